@@ -1,0 +1,41 @@
+# ============================================================================
+# Makefile  --  Skipper-RSU build, checks and sign-off
+# ============================================================================
+
+SHELL   := /bin/bash
+CONFIG  := signoff/skipper_rsu.toml
+THREADS ?= 8
+
+.PHONY: all vectors bench ci-checks signoff early lock help
+
+all: place
+
+# ----------------------------------------------------------------------------
+# Verification
+# ----------------------------------------------------------------------------
+
+vectors:
+	python3 model/gen_cases.py --out tests/cases
+
+bench:
+	signoff run $(CONFIG) --only design,bench --out build/signoff_bench
+
+lock:
+	signoff lock
+
+# ----------------------------------------------------------------------------
+# Flow stages and models
+# ----------------------------------------------------------------------------
+
+-include flow/flow.mk
+-include murphi/murphi.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+early:
+	signoff run $(CONFIG) --early build/flow/3_place_global.odb --out build/signoff_early
+
+signoff:
+	signoff run $(CONFIG) --out build/signoff_full
