@@ -1,0 +1,405 @@
+#!/usr/bin/env python3
+# ============================================================================
+#  rsu_model.py          Bit-exact reference model of Skipper-RSU
+# ============================================================================
+
+import copy
+
+LANES      = 32
+SCAN_LANES = 16
+MASK32     = 0xFFFFFFFF
+
+# ----------------------------------------------------------------------------
+#  Descriptor
+# ----------------------------------------------------------------------------
+
+OP_LOAD       = 0
+OP_STORE      = 1
+OP_XOR        = 2
+OP_ROTATE     = 3
+OP_SHIFT_UP   = 4
+OP_SHIFT_DOWN = 5
+OP_COMPACT    = 6
+OP_REDUCE     = 7
+OP_SCAN_INCL  = 8
+OP_SCAN_EXCL  = 9
+
+CFG_WRITE = 0
+CFG_READ  = 1
+
+FN_ADD  = 0
+FN_SMIN = 1
+FN_UMIN = 2
+FN_SMAX = 3
+FN_UMAX = 4
+FN_AND  = 5
+FN_OR   = 6
+FN_XOR  = 7
+
+IDENTITY = {
+    FN_ADD:  0x00000000,
+    FN_SMIN: 0x7FFFFFFF,
+    FN_UMIN: 0xFFFFFFFF,
+    FN_SMAX: 0x80000000,
+    FN_UMAX: 0x00000000,
+    FN_AND:  0xFFFFFFFF,
+    FN_OR:   0x00000000,
+    FN_XOR:  0x00000000,
+}
+
+GROUP_SIZES = (4, 8, 16, 32)
+
+
+def encode_desc(opcode, function=0, group=0, amount=0, config=0):
+    return ((opcode & 0xF)
+            | (function & 0x7) << 4
+            | (group & 0x3) << 7
+            | (amount & 0x1F) << 9
+            | (config & 0x1) << 14)
+
+
+def decode_desc(desc):
+    return {
+        "opcode":   desc & 0xF,
+        "function": (desc >> 4) & 0x7,
+        "group":    (desc >> 7) & 0x3,
+        "amount":   (desc >> 9) & 0x1F,
+        "config":   (desc >> 14) & 0x1,
+    }
+
+
+def responds(desc):
+    d = decode_desc(desc)
+    if d["config"]:
+        return d["opcode"] == CFG_READ
+    return d["opcode"] in (OP_LOAD, OP_XOR, OP_ROTATE, OP_SHIFT_UP,
+                           OP_SHIFT_DOWN, OP_COMPACT, OP_REDUCE,
+                           OP_SCAN_INCL, OP_SCAN_EXCL)
+
+
+# ----------------------------------------------------------------------------
+#  Scan functions
+# ----------------------------------------------------------------------------
+
+def signed(value):
+    return value - (1 << 32) if value & 0x80000000 else value
+
+
+def combine(function, a, b):
+    if function == FN_ADD:
+        return (a + b) & MASK32
+    if function == FN_SMIN:
+        return a if signed(a) <= signed(b) else b
+    if function == FN_UMIN:
+        return min(a, b)
+    if function == FN_SMAX:
+        return a if signed(a) >= signed(b) else b
+    if function == FN_UMAX:
+        return max(a, b)
+    if function == FN_AND:
+        return a & b
+    if function == FN_OR:
+        return a | b
+    return a ^ b
+
+
+def bit(value, index):
+    return (value >> index) & 1
+
+
+def lowest_bit(value):
+    return (value & -value).bit_length() - 1
+
+
+def highest_bit(value):
+    return value.bit_length() - 1
+
+
+# ----------------------------------------------------------------------------
+#  Pass rule for load and store warps
+# ----------------------------------------------------------------------------
+
+def load_conflict(i, j, slot_i, slot_j):
+    m = lowest_bit(i ^ j)
+    return m >= 1 and (slot_i >> m) == (slot_j >> m)
+
+
+def store_conflict(i, j, slot_i, slot_j):
+    m = highest_bit(i ^ j)
+    low = (2 << m) - 1
+    return m <= 3 and (slot_i & low) == (slot_j & low)
+
+
+def pass_masks(is_store, banks, rows, slots, mask):
+    """Served mask of every pass, in order."""
+    if mask == 0:
+        return [0]
+    pending = mask
+    served_list = []
+    while pending:
+        winning_row = {}
+        for i in range(LANES):
+            if bit(pending, i) and banks[i] not in winning_row:
+                winning_row[banks[i]] = rows[i]
+        cand = [bool(bit(pending, i)) and rows[i] == winning_row.get(banks[i])
+                for i in range(LANES)]
+        served = 0
+        if not is_store:
+            for i in range(LANES):
+                if not cand[i]:
+                    continue
+                blocked = any(cand[j] and slots[j] != slots[i]
+                              and load_conflict(i, j, slots[i], slots[j])
+                              for j in range(i))
+                if not blocked:
+                    served |= 1 << i
+        else:
+            shadow = [cand[i] and any(cand[j] and slots[j] == slots[i]
+                                      for j in range(i + 1, LANES))
+                      for i in range(LANES)]
+            writer = [cand[i] and not shadow[i] for i in range(LANES)]
+            for i in range(LANES):
+                if not cand[i]:
+                    continue
+                blocked = any(writer[j] and store_conflict(i, j, slots[i], slots[j])
+                              for j in range(i))
+                if shadow[i] or not blocked:
+                    served |= 1 << i
+        assert served & (pending & -pending), "lowest pending lane not served"
+        served_list.append(served)
+        pending &= ~served
+    return served_list
+
+
+# ----------------------------------------------------------------------------
+#  Model
+# ----------------------------------------------------------------------------
+
+class Response:
+    def __init__(self, tag, mask, data):
+        self.tag = tag
+        self.mask = mask
+        self.data = data
+
+    def __eq__(self, other):
+        return (self.tag, self.mask, self.data) == (other.tag, other.mask, other.data)
+
+
+class Result:
+    def __init__(self, response, passes, served):
+        self.response = response
+        self.passes = passes
+        self.served = served
+
+
+class UndefinedRead(Exception):
+    pass
+
+
+class RsuModel:
+    def __init__(self):
+        self.memory = {}
+        self.reset()
+
+    def reset(self):
+        self.swizzle_enable = 0
+        self.swizzle_field = 0
+        self.config_bits = 0
+        self.pass_counter = 0
+        self.replay_counter = 0
+
+    def snapshot(self):
+        return copy.deepcopy(self.memory)
+
+    # address mapping
+    def location(self, address):
+        row = (address >> 5) & 0xFF
+        bank = (address >> 2) & 0x7
+        word = address & 0x3
+        if self.swizzle_enable:
+            shift = min(self.swizzle_field, 5)
+            bank ^= (row >> shift) & 0x7
+        return bank, row, word
+
+    def slot(self, address):
+        bank, _, word = self.location(address)
+        return 4 * bank + word
+
+    def read_word(self, address, memory=None):
+        memory = self.memory if memory is None else memory
+        bank, row, word = self.location(address)
+        value = memory.get((bank, row, word))
+        if value is None:
+            raise UndefinedRead("read of unwritten word at address 0x%04x" % address)
+        return value
+
+    def fields(self, addresses):
+        places = [self.location(a) for a in addresses]
+        banks = [p[0] for p in places]
+        rows = [p[1] for p in places]
+        slots = [4 * p[0] + p[2] for p in places]
+        return banks, rows, slots
+
+    # operations
+    def execute(self, desc, tag, mask, addresses, data):
+        d = decode_desc(desc)
+        opcode = d["opcode"]
+        mask &= MASK32
+
+        if d["config"]:
+            if opcode == CFG_WRITE:
+                self.config_bits = data[0] & 0xF
+                self.swizzle_enable = (data[0] >> 3) & 1
+                self.swizzle_field = data[0] & 0x7
+                return Result(None, 1, [0])
+            if opcode == CFG_READ:
+                lanes = [0] * LANES
+                lanes[0] = self.config_bits
+                lanes[1] = self.pass_counter
+                lanes[2] = self.replay_counter
+                lanes[3] = 0
+                return Result(Response(tag, 0xF, lanes), 1, [0])
+            return Result(None, 1, [0])
+
+        if opcode in (OP_LOAD, OP_STORE):
+            return self.memory_op(opcode == OP_STORE, tag, mask, addresses, data)
+        if opcode in (OP_XOR, OP_ROTATE, OP_SHIFT_UP, OP_SHIFT_DOWN, OP_COMPACT):
+            return Result(self.permute(d, tag, mask, data), 1, [0])
+        if opcode in (OP_REDUCE, OP_SCAN_INCL, OP_SCAN_EXCL):
+            return Result(self.scan(d, tag, mask, data), LANES // SCAN_LANES, [0])
+        return Result(None, 1, [0])
+
+    def memory_op(self, is_store, tag, mask, addresses, data):
+        banks, rows, slots = self.fields(addresses)
+        served = pass_masks(is_store, banks, rows, slots, mask)
+        self.pass_counter = (self.pass_counter + len(served)) & MASK32
+        self.replay_counter = (self.replay_counter + len(served) - 1) & MASK32
+
+        if not is_store:
+            lanes = [0] * LANES
+            for i in range(LANES):
+                if bit(mask, i):
+                    lanes[i] = self.read_word(addresses[i])
+            return Result(Response(tag, mask, lanes), len(served), served)
+
+        # highest lane wins
+        final = {}
+        for i in range(LANES):
+            if bit(mask, i):
+                final[(banks[i], rows[i], slots[i] & 3)] = data[i] & MASK32
+
+        # pass by pass, writers only, as a check of the pass rule
+        written = {}
+        pending = mask
+        for served_mask in served:
+            winning_row = {}
+            for i in range(LANES):
+                if bit(pending, i) and banks[i] not in winning_row:
+                    winning_row[banks[i]] = rows[i]
+            cand = [bool(bit(pending, i)) and rows[i] == winning_row.get(banks[i])
+                    for i in range(LANES)]
+            for i in range(LANES):
+                if not bit(served_mask, i):
+                    continue
+                shadowed = any(cand[j] and slots[j] == slots[i] for j in range(i + 1, LANES))
+                if not shadowed:
+                    written[(banks[i], rows[i], slots[i] & 3)] = data[i] & MASK32
+            pending &= ~served_mask
+        assert written == final, "pass-by-pass store differs from highest-lane-wins"
+
+        self.memory.update(final)
+        return Result(None, len(served), served)
+
+    @staticmethod
+    def permute(d, tag, mask, data):
+        size = GROUP_SIZES[d["group"]]
+        amount = d["amount"]
+        opcode = d["opcode"]
+        lanes = [0] * LANES
+        out_mask = mask
+
+        if opcode == OP_COMPACT:
+            out_mask = 0
+            for base in range(0, LANES, size):
+                active = [data[base + j] for j in range(size) if bit(mask, base + j)]
+                for j, value in enumerate(active):
+                    lanes[base + j] = value & MASK32
+                    out_mask |= 1 << (base + j)
+            return Response(tag, out_mask, lanes)
+
+        for i in range(LANES):
+            if not bit(mask, i):
+                continue
+            base = i - i % size
+            j = i - base
+            if opcode == OP_XOR:
+                source = base + (j ^ (amount % size))
+            elif opcode == OP_ROTATE:
+                source = base + (j + amount) % size
+            elif opcode == OP_SHIFT_UP:
+                source = i - amount if j >= amount else i
+            else:
+                source = i + amount if j + amount < size else i
+            lanes[i] = data[source] & MASK32
+        return Response(tag, out_mask, lanes)
+
+    @staticmethod
+    def scan(d, tag, mask, data):
+        size = GROUP_SIZES[d["group"]]
+        function = d["function"]
+        identity = IDENTITY[function]
+        opcode = d["opcode"]
+        lanes = [0] * LANES
+        for base in range(0, LANES, size):
+            total = identity
+            for j in range(size):
+                if bit(mask, base + j):
+                    total = combine(function, total, data[base + j] & MASK32)
+            running = identity
+            for j in range(size):
+                i = base + j
+                active = bit(mask, i)
+                before = running
+                if active:
+                    running = combine(function, running, data[i] & MASK32)
+                if not active:
+                    continue
+                if opcode == OP_REDUCE:
+                    lanes[i] = total
+                elif opcode == OP_SCAN_INCL:
+                    lanes[i] = running
+                else:
+                    lanes[i] = before
+        return Response(tag, mask, lanes)
+
+
+# ----------------------------------------------------------------------------
+#  Spot checks
+# ----------------------------------------------------------------------------
+
+def load_passes(model, addresses, mask=MASK32):
+    banks, rows, slots = model.fields(addresses)
+    return len(pass_masks(False, banks, rows, slots, mask))
+
+
+def store_passes(model, addresses, mask=MASK32):
+    banks, rows, slots = model.fields(addresses)
+    return len(pass_masks(True, banks, rows, slots, mask))
+
+
+def self_test():
+    model = RsuModel()
+    unit = [64 + i for i in range(LANES)]
+    assert load_passes(model, unit) == 1
+    assert store_passes(model, unit) == 1
+    assert load_passes(model, [7] * LANES) == 1
+    assert load_passes(model, [i // 16 for i in range(LANES)]) == 2
+    assert load_passes(model, [i // 8 for i in range(LANES)]) == 4
+    assert load_passes(model, [4 * (i % 8) + i // 8 for i in range(LANES)]) == 4
+    assert load_passes(model, [32 * i for i in range(LANES)]) == 32
+    assert store_passes(model, [32 * i for i in range(LANES)]) == 32
+    print("rsu_model self test passed")
+
+
+if __name__ == "__main__":
+    self_test()
