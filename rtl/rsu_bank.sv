@@ -1,0 +1,200 @@
+// =============================================================================
+// rsu_bank.sv
+// One scratchpad bank with read capture and write queue
+// =============================================================================
+
+module rsu_bank
+    import rsu_pkg::*;
+(
+    input  logic         clk,
+    input  logic         rst_q,
+    input  logic         scan_en,
+    input  logic         freeze,
+    input  logic         age_tick,
+
+    // Port use of the pass in the P register
+    input  logic         read,
+    input  logic [7:0]   read_row,
+    output logic         drain,
+
+    // Capture of the pass in the A register
+    input  logic         capture_enable,
+    input  logic [7:0]   capture_row,
+    output logic [127:0] capture_data,
+
+    // Merged row from W
+    input  logic         enqueue,
+    input  logic [7:0]   enqueue_row,
+    input  logic [127:0] enqueue_data,
+
+    // Entry that entered at the last edge
+    output logic         newest_fresh,
+    output logic [7:0]   newest_row,
+    output logic [127:0] newest_data,
+
+    output logic         wait_over
+);
+
+    // -------------------------------------------------------------------------
+    // Queue state
+    // -------------------------------------------------------------------------
+    // New entries shift in at index 0, so the youngest entry is always entry 0
+    // and the oldest is the highest valid one.
+    logic [WQ_DEPTH-1:0] entry_valid;
+    logic [1:0]          entry_ticks [WQ_DEPTH];
+    logic [7:0]          entry_row   [WQ_DEPTH];
+    logic [127:0]        entry_data  [WQ_DEPTH];
+
+    logic [WQ_DEPTH-1:0] head;
+    logic [7:0]          head_row;
+    logic [127:0]        head_data;
+
+    always_comb begin
+        head_row  = 8'd0;
+        head_data = 128'd0;
+        for (int index = 0; index < WQ_DEPTH; index++) begin
+            head[index] = entry_valid[index] && (index == WQ_DEPTH - 1 || !entry_valid[(index + 1) % WQ_DEPTH]);
+            if (head[index]) begin
+                head_row  = head_row  | entry_row[index];
+                head_data = head_data | entry_data[index];
+            end
+        end
+    end
+
+    assign drain = !read && entry_valid[0] && !freeze && rst_q;
+
+    // -------------------------------------------------------------------------
+    // Macro
+    // -------------------------------------------------------------------------
+    logic macro_clk;
+
+    rsu_clock_gate u_gate_macro (
+        .clk         (clk),
+        .enable      (!freeze || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (macro_clk)
+    );
+
+    logic [127:0] read_data;
+
+    rsu_sram_256x128 u_sram (
+        .clk          (macro_clk),
+        .chip_enable  (rst_q && (read || drain)),
+        .write_enable (drain),
+        .address      (drain ? head_row : read_row),
+        .write_data   (head_data),
+        .read_data    (read_data)
+    );
+
+    // -------------------------------------------------------------------------
+    // Read capture
+    // -------------------------------------------------------------------------
+    // The youngest queue entry of the row replaces the macro data, which the
+    // capture mux passes straight into the flop beside the macro pins.
+    logic         hit;
+    logic [127:0] hit_data;
+
+    always_comb begin
+        hit      = 1'b0;
+        hit_data = 128'd0;
+        for (int index = WQ_DEPTH - 1; index >= 0; index--) begin
+            if (entry_valid[index] && entry_row[index] == capture_row) begin
+                hit      = 1'b1;
+                hit_data = entry_data[index];
+            end
+        end
+    end
+
+    logic capture_clk;
+
+    rsu_clock_gate u_gate_capture (
+        .clk         (clk),
+        .enable      ((capture_enable && !freeze) || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (capture_clk)
+    );
+
+    always_ff @(posedge capture_clk) begin
+        capture_data <= hit ? hit_data : read_data;
+    end
+
+    // -------------------------------------------------------------------------
+    // Queue update
+    // -------------------------------------------------------------------------
+    logic [WQ_DEPTH-1:0] kept;
+    logic [1:0]          aged [WQ_DEPTH];
+
+    always_comb begin
+        for (int index = 0; index < WQ_DEPTH; index++) begin
+            kept[index] = entry_valid[index] && !(drain && head[index]);
+            aged[index] = (age_tick && entry_ticks[index] != 2'd2) ? entry_ticks[index] + 2'd1 : entry_ticks[index];
+        end
+    end
+
+    logic queue_clk;
+    logic entry_clk;
+
+    rsu_clock_gate u_gate_queue (
+        .clk         (clk),
+        .enable      (!freeze || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+        if (!rst_q) begin
+            entry_valid  <= '0;
+            newest_fresh <= 1'b0;
+        end else begin
+            entry_valid  <= enqueue ? {kept[WQ_DEPTH-2:0], 1'b1} : kept;
+            newest_fresh <= enqueue;
+        end
+        for (int index = 0; index < WQ_DEPTH; index++) begin
+            if (!enqueue) begin
+                entry_ticks[index] <= aged[index];
+            end else if (index == 0) begin
+                entry_ticks[index] <= 2'd0;
+            end else begin
+                entry_ticks[index] <= aged[index-1];
+            end
+        end
+    end
+
+    rsu_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      ((enqueue && !freeze) || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+        entry_row[0]  <= enqueue_row;
+        entry_data[0] <= enqueue_data;
+        for (int index = 1; index < WQ_DEPTH; index++) begin
+            entry_row[index]  <= entry_row[index-1];
+            entry_data[index] <= entry_data[index-1];
+        end
+    end
+
+    assign newest_row  = entry_row[0];
+    assign newest_data = entry_data[0];
+
+    // An entry that has seen two age ticks has waited more than one tick
+    // period, and one that has waited two periods has always seen two.
+    always_comb begin
+        wait_over = 1'b0;
+        for (int index = 0; index < WQ_DEPTH; index++) begin
+            wait_over = wait_over || (entry_valid[index] && entry_ticks[index] == 2'd2);
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Assertions
+    // -------------------------------------------------------------------------
+    a_queue_no_overflow: assert property (@(posedge clk) disable iff (!rst_q)
+        !(enqueue && !freeze && kept[WQ_DEPTH-1]));
+
+    a_no_macro_access_frozen: assert property (@(posedge clk)
+        !(freeze && rst_q && drain));
+
+endmodule

@@ -1,0 +1,518 @@
+// =============================================================================
+// rsu_bank_ctrl.sv
+// Pass issue, replay, credits and the A and M stages
+// =============================================================================
+
+module rsu_bank_ctrl
+    import rsu_pkg::*;
+#(
+    parameter int SCAN_LANES = 16
+) (
+    input  logic          clk,
+    input  logic          rst_q,
+    input  logic          scan_en,
+    input  logic          freeze,
+
+    // D register
+    input  logic          d_valid,
+    input  kind_t         d_kind,
+    input  logic [1023:0] d_data,
+    input  logic [31:0]   d_mask,
+    input  logic [31:0]   d_pend,
+    input  logic [14:0]   d_desc,
+    input  logic [7:0]    d_tag,
+    input  logic [95:0]   d_bank,
+    input  logic [63:0]   d_word,
+    input  logic [255:0]  d_row,
+    input  logic          d_cost,
+
+    // Request side
+    input  logic          r_cost,
+    input  logic          skid_cost,
+    input  logic          req_ready,
+    input  logic          queue_block,
+    output logic          front_move,
+    output logic          room_full,
+    output logic          room_partial,
+
+    // Bank ports at A
+    input  logic [7:0]    drain,
+    output logic          age_tick,
+    output logic [7:0]    bank_read,
+    output logic [63:0]   bank_row,
+
+    // Scan tree feed
+    output logic          p_scan_valid,
+    output logic [1023:0] p_data,
+    output logic [31:0]   p_mask,
+    output logic [31:0]   p_served,
+    output logic [14:0]   p_desc,
+    output logic          p_first,
+
+    // A register for read capture
+    output logic [7:0]    a_read,
+    output logic [63:0]   a_row,
+
+    // M register
+    output logic          m_valid,
+    output kind_t         m_kind,
+    output logic          m_first,
+    output logic          m_last,
+    output logic [7:0]    m_tag,
+    output logic [1023:0] m_data,
+    output logic [159:0]  m_select,
+    output logic [31:0]   m_bits,
+    output logic [31:0]   m_own,
+    output logic [63:0]   m_row
+);
+
+    // -------------------------------------------------------------------------
+    // Pass source
+    // -------------------------------------------------------------------------
+    // Passes 2..k read the warp back from the P register, so the front hold
+    // is the replay_active flop and never the pass logic itself.
+    logic          replay_active;
+    logic          p_valid;
+    kind_t         p_kind;
+    logic [31:0]   p_remaining;
+    logic [7:0]    p_tag;
+    logic [95:0]   p_bank;
+    logic [63:0]   p_word;
+    logic [255:0]  p_row;
+    logic [31:0]   p_write_lanes;
+    logic [63:0]   p_win_row;
+
+    kind_t         source_kind;
+    logic [31:0]   source_pend;
+    logic [95:0]   source_bank;
+    logic [63:0]   source_word;
+    logic [255:0]  source_row;
+
+    assign front_move  = !freeze && !replay_active;
+
+    assign source_kind = replay_active ? p_kind      : d_kind;
+    assign source_pend = replay_active ? p_remaining : d_pend;
+    assign source_bank = replay_active ? p_bank      : d_bank;
+    assign source_word = replay_active ? p_word      : d_word;
+    assign source_row  = replay_active ? p_row       : d_row;
+
+    logic [31:0] served;
+    logic [31:0] write_lanes;
+    logic [63:0] win_row;
+    logic [7:0]  pend_banks;
+
+    rsu_pass_select #(
+        .SCAN_LANES (SCAN_LANES)
+    ) u_pass_select (
+        .kind        (source_kind),
+        .pend        (source_pend),
+        .bank        (source_bank),
+        .word        (source_word),
+        .row         (source_row),
+        .served      (served),
+        .write_lanes (write_lanes),
+        .win_row     (win_row),
+        .pend_banks  (pend_banks)
+    );
+
+    // -------------------------------------------------------------------------
+    // Credits
+    // -------------------------------------------------------------------------
+    // credit counts the queue entries of a bank plus the store passes in the
+    // A, M, N1 and N2 registers. The pass in the P register is added through
+    // its own write flags.
+    logic [7:0][CREDIT_BITS-1:0] credit;
+    logic [7:0]             p_write;
+    logic [1:0]             front_cost;
+    logic [1:0]             front_cost_after;
+    logic [7:0]             replay_room;
+    logic [7:0]             room_full_bank;
+    logic [7:0]             room_partial_bank;
+    logic                   source_store;
+
+    assign source_store     = source_kind == KIND_STORE;
+    assign front_cost       = 2'(skid_cost) + 2'(r_cost) + 2'(d_valid && d_cost);
+    assign front_cost_after = 2'(skid_cost) + 2'(r_cost) + 2'(d_valid && d_cost && !front_move);
+
+    for (genvar b = 0; b < 8; b++) begin : g_room
+        logic [CREDIT_BITS:0] settled;
+        logic [CREDIT_BITS:0] after_issue;
+
+        assign settled     = (CREDIT_BITS+1)'(credit[b]) + (CREDIT_BITS+1)'(p_write[b]) - (CREDIT_BITS+1)'(drain[b]);
+        assign after_issue = settled + (CREDIT_BITS+1)'(!freeze && (replay_active || d_valid) && source_store
+                                                        && pend_banks[b]);
+
+        assign replay_room[b]       = !pend_banks[b]
+                                   || settled + 1 + (CREDIT_BITS+1)'(front_cost) + (CREDIT_BITS+1)'(req_ready)
+                                      <= (CREDIT_BITS+1)'(WQ_DEPTH);
+        assign room_full_bank[b]    = after_issue + (CREDIT_BITS+1)'(front_cost_after) <= (CREDIT_BITS+1)'(WQ_DEPTH);
+        assign room_partial_bank[b] = after_issue + (CREDIT_BITS+1)'(front_cost_after) < (CREDIT_BITS+1)'(WQ_DEPTH);
+    end
+
+    assign room_full    = &room_full_bank;
+    assign room_partial = &room_partial_bank;
+
+    logic credit_clk;
+
+    rsu_clock_gate u_gate_credit (
+        .clk         (clk),
+        .enable      (!freeze || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (credit_clk)
+    );
+
+    always_ff @(posedge credit_clk) begin
+        for (int b = 0; b < 8; b++) begin
+            if (!rst_q) begin
+                credit[b] <= '0;
+            end else begin
+                credit[b] <= credit[b] + CREDIT_BITS'(p_write[b]) - CREDIT_BITS'(drain[b]);
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Pass issue
+    // -------------------------------------------------------------------------
+    // Only replay passes of a store wait for queue room. They leave room for
+    // the partial stores already accepted behind them.
+    logic credit_ok;
+    logic issue;
+    logic replay_next;
+
+    assign credit_ok   = !source_store || &replay_room;
+    assign issue       = replay_active ? credit_ok : d_valid;
+    assign replay_next = replay_active ? (!credit_ok || |(source_pend & ~served))
+                                       : (d_valid && |(source_pend & ~served));
+
+    // -------------------------------------------------------------------------
+    // P register
+    // -------------------------------------------------------------------------
+    logic          p_ctrl_clk;
+    logic          p_warp_clk;
+    logic [7:0]    p_slice_clk;
+
+    rsu_clock_gate u_gate_p_ctrl (
+        .clk         (clk),
+        .enable      (!freeze || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (p_ctrl_clk)
+    );
+
+    always_ff @(posedge p_ctrl_clk) begin
+        if (!rst_q) begin
+            p_valid       <= 1'b0;
+            replay_active <= 1'b0;
+        end else begin
+            p_valid       <= issue;
+            replay_active <= replay_next;
+        end
+        p_served      <= served;
+        p_write_lanes <= write_lanes;
+        p_win_row     <= win_row;
+        p_first       <= !replay_active;
+        p_remaining   <= (replay_active && !credit_ok) ? p_remaining : source_pend & ~served;
+    end
+
+    rsu_clock_gate u_gate_p_warp (
+        .clk         (clk),
+        .enable      (front_move || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (p_warp_clk)
+    );
+
+    always_ff @(posedge p_warp_clk) begin
+        p_kind <= d_kind;
+        p_desc <= d_desc;
+        p_tag  <= d_tag;
+    end
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_p_slice
+        rsu_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (front_move || !rst_q),
+            .test_enable (scan_en),
+            .gated_clk   (p_slice_clk[slice])
+        );
+
+        always_ff @(posedge p_slice_clk[slice]) begin
+            p_data[128*slice +: 128] <= d_data[128*slice +: 128];
+            p_mask[4*slice +: 4]     <= d_mask[4*slice +: 4];
+            p_bank[12*slice +: 12]   <= d_bank[12*slice +: 12];
+            p_word[8*slice +: 8]     <= d_word[8*slice +: 8];
+            p_row[32*slice +: 32]    <= d_row[32*slice +: 32];
+        end
+    end
+
+    assign p_scan_valid = p_valid && p_kind == KIND_SCAN;
+
+    // -------------------------------------------------------------------------
+    // Counters
+    // -------------------------------------------------------------------------
+    logic        memory_issue;
+    logic        pass_clk;
+    logic        replay_clk;
+    logic        stall_clk;
+    logic [31:0] pass_count;
+    logic [31:0] replay_count;
+    logic [31:0] stall_count;
+
+    assign memory_issue = !freeze && issue && (source_kind == KIND_LOAD || source_store);
+
+    rsu_clock_gate u_gate_pass_count (
+        .clk         (clk),
+        .enable      (memory_issue || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (pass_clk)
+    );
+
+    rsu_clock_gate u_gate_replay_count (
+        .clk         (clk),
+        .enable      ((memory_issue && replay_active) || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (replay_clk)
+    );
+
+    rsu_clock_gate u_gate_stall_count (
+        .clk         (clk),
+        .enable      (queue_block || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (stall_clk)
+    );
+
+    always_ff @(posedge pass_clk) begin
+        pass_count <= rst_q ? pass_count + 32'd1 : 32'd0;
+    end
+
+    always_ff @(posedge replay_clk) begin
+        replay_count <= rst_q ? replay_count + 32'd1 : 32'd0;
+    end
+
+    always_ff @(posedge stall_clk) begin
+        stall_count <= rst_q ? stall_count + 32'd1 : 32'd0;
+    end
+
+    // -------------------------------------------------------------------------
+    // Queue age tick
+    // -------------------------------------------------------------------------
+    logic [AGE_TICK_BITS-1:0] tick_count;
+
+    always_ff @(posedge credit_clk) begin
+        tick_count <= rst_q ? tick_count + AGE_TICK_BITS'(1) : '0;
+    end
+
+    assign age_tick = !freeze && &tick_count;
+
+    // -------------------------------------------------------------------------
+    // Port use at A
+    // -------------------------------------------------------------------------
+    logic        p_load;
+    logic        p_store;
+    logic [31:0] slot_write;
+    logic [7:0]  bank_any;
+
+    assign p_load  = p_valid && p_kind == KIND_LOAD;
+    assign p_store = p_valid && p_kind == KIND_STORE;
+
+    // Slots and banks are decoded per position, not written through a
+    // variable index, so the netlist holds plain comparators.
+    always_comb begin
+        slot_write = 32'd0;
+        bank_any   = 8'd0;
+        for (int slot = 0; slot < 32; slot++) begin
+            for (int lane = 0; lane < 32; lane++) begin
+                if (p_write_lanes[lane] && {p_bank[3*lane +: 3], p_word[2*lane +: 2]} == 5'(slot)) begin
+                    slot_write[slot] = 1'b1;
+                end
+            end
+        end
+        for (int b = 0; b < 8; b++) begin
+            for (int lane = 0; lane < 32; lane++) begin
+                if (p_write_lanes[lane] && p_bank[3*lane +: 3] == 3'(b)) begin
+                    bank_any[b] = 1'b1;
+                end
+            end
+        end
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_port
+        assign p_write[b]   = p_store && |slot_write[4*b +: 4];
+        assign bank_read[b] = p_load ? bank_any[b]
+                                     : (p_write[b] && !(&slot_write[4*b +: 4]));
+    end
+
+    assign bank_row = p_win_row;
+
+    // -------------------------------------------------------------------------
+    // Routing tags
+    // -------------------------------------------------------------------------
+    // A store routes each slot from its highest writer, a load each lane from
+    // its slot.
+    logic [159:0] store_source;
+    logic [159:0] load_source;
+    logic [159:0] route_select;
+
+    always_comb begin
+        for (int lane = 0; lane < 32; lane++) begin
+            load_source[5*lane +: 5] = {p_bank[3*lane +: 3], p_word[2*lane +: 2]};
+        end
+    end
+
+    always_comb begin
+        store_source = 160'd0;
+        for (int slot = 0; slot < 32; slot++) begin
+            for (int lane = 0; lane < 32; lane++) begin
+                if (p_write_lanes[lane] && {p_bank[3*lane +: 3], p_word[2*lane +: 2]} == 5'(slot)) begin
+                    store_source[5*slot +: 5] = 5'(lane);
+                end
+            end
+        end
+    end
+
+    rsu_route_ctrl u_route_ctrl (
+        .source (p_store ? store_source : load_source),
+        .valid  (p_store ? slot_write : p_write_lanes),
+        .select (route_select)
+    );
+
+    logic [159:0] permute_select;
+    logic [31:0]  own_value;
+    logic [31:0]  out_mask;
+
+    rsu_permute_ctrl u_permute_ctrl (
+        .opcode    (p_desc[3:0]),
+        .group     (p_desc[8:7]),
+        .amount    (p_desc[13:9]),
+        .mask      (p_mask),
+        .select    (permute_select),
+        .own_value (own_value),
+        .out_mask  (out_mask)
+    );
+
+    // -------------------------------------------------------------------------
+    // A register
+    // -------------------------------------------------------------------------
+    logic          a_valid;
+    kind_t         a_kind;
+    logic          a_first;
+    logic          a_last;
+    logic [7:0]    a_tag;
+    logic [1023:0] a_data;
+    logic [159:0]  a_select;
+    logic [31:0]   a_bits;
+    logic [31:0]   a_own;
+    logic [31:0]   bits;
+    logic [1023:0] data;
+
+    always_comb begin
+        case (p_kind)
+            KIND_LOAD:     bits = p_write_lanes;
+            KIND_STORE:    bits = slot_write;
+            KIND_PERMUTE:  bits = out_mask;
+            KIND_SCAN:     bits = p_mask;
+            KIND_CFG_READ: bits = 32'h0000_000F;
+            default:       bits = 32'd0;
+        endcase
+    end
+
+    // Configuration read takes the counters at its P cycle, after every pass
+    // of an older warp and before any pass of a younger one.
+    assign data = (p_kind == KIND_CFG_READ) ? {p_data[1023:128], stall_count, replay_count, pass_count, p_data[31:0]}
+                                            : p_data;
+
+    logic       a_ctrl_clk;
+    logic [7:0] a_slice_clk;
+
+    rsu_clock_gate u_gate_a_ctrl (
+        .clk         (clk),
+        .enable      (!freeze || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (a_ctrl_clk)
+    );
+
+    always_ff @(posedge a_ctrl_clk) begin
+        if (!rst_q) begin
+            a_valid <= 1'b0;
+        end else begin
+            a_valid <= p_valid;
+        end
+        a_kind   <= p_kind;
+        a_first  <= p_first;
+        a_last   <= !replay_active;
+        a_tag    <= p_tag;
+        a_read   <= bank_read;
+        a_row    <= p_win_row;
+    end
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_a_slice
+        rsu_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (!freeze || !rst_q),
+            .test_enable (scan_en),
+            .gated_clk   (a_slice_clk[slice])
+        );
+
+        always_ff @(posedge a_slice_clk[slice]) begin
+            a_data[128*slice +: 128] <= data[128*slice +: 128];
+            a_bits[4*slice +: 4]     <= bits[4*slice +: 4];
+            a_own[4*slice +: 4]      <= (p_kind == KIND_PERMUTE) ? own_value[4*slice +: 4] : 4'd0;
+            for (int stage = 0; stage < 5; stage++) begin
+                a_select[32*stage+4*slice +: 4] <= (p_kind == KIND_PERMUTE) ? permute_select[32*stage+4*slice +: 4]
+                                                                            : route_select[32*stage+4*slice +: 4];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // M register
+    // -------------------------------------------------------------------------
+    logic       m_ctrl_clk;
+    logic [7:0] m_slice_clk;
+
+    rsu_clock_gate u_gate_m_ctrl (
+        .clk         (clk),
+        .enable      (!freeze || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (m_ctrl_clk)
+    );
+
+    always_ff @(posedge m_ctrl_clk) begin
+        if (!rst_q) begin
+            m_valid <= 1'b0;
+        end else begin
+            m_valid <= a_valid;
+        end
+        m_kind  <= a_kind;
+        m_first <= a_first;
+        m_last  <= a_last;
+        m_tag   <= a_tag;
+        m_row   <= a_row;
+    end
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_m_slice
+        rsu_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (!freeze || !rst_q),
+            .test_enable (scan_en),
+            .gated_clk   (m_slice_clk[slice])
+        );
+
+        always_ff @(posedge m_slice_clk[slice]) begin
+            m_data[128*slice +: 128] <= a_data[128*slice +: 128];
+            m_bits[4*slice +: 4]     <= a_bits[4*slice +: 4];
+            m_own[4*slice +: 4]      <= a_own[4*slice +: 4];
+            for (int stage = 0; stage < 5; stage++) begin
+                m_select[32*stage+4*slice +: 4] <= a_select[32*stage+4*slice +: 4];
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Assertions
+    // -------------------------------------------------------------------------
+    for (genvar b = 0; b < 8; b++) begin : g_credit_check
+        a_credit_no_wrap: assert property (@(posedge clk) disable iff (!rst_q)
+            !(credit[b] == '1 && p_write[b] && !drain[b] && !freeze));
+    end
+
+endmodule

@@ -1,0 +1,157 @@
+// =============================================================================
+// rsu_decode.sv
+// Descriptor decode, swizzle and lane bank fields
+// =============================================================================
+
+module rsu_decode
+    import rsu_pkg::*;
+(
+    input  logic          clk,
+    input  logic          rst_q,
+    input  logic          scan_en,
+    input  logic          front_move,
+
+    input  logic          r_valid,
+    input  logic [1023:0] r_data,
+    input  logic [415:0]  r_addr,
+    input  logic [31:0]   r_mask,
+    input  logic [14:0]   r_desc,
+    input  logic [7:0]    r_tag,
+    input  logic          r_cost,
+
+    output logic          d_valid,
+    output kind_t         d_kind,
+    output logic [1023:0] d_data,
+    output logic [31:0]   d_mask,
+    output logic [31:0]   d_pend,
+    output logic [14:0]   d_desc,
+    output logic [7:0]    d_tag,
+    output logic [95:0]   d_bank,
+    output logic [63:0]   d_word,
+    output logic [255:0]  d_row,
+    output logic          d_cost
+);
+
+    // -------------------------------------------------------------------------
+    // Operation kind
+    // -------------------------------------------------------------------------
+    kind_t kind;
+    logic  cfg_write;
+
+    always_comb begin
+        kind = KIND_NONE;
+        if (r_desc[14]) begin
+            if (r_desc[3:0] == OP_CFG_READ) begin
+                kind = KIND_CFG_READ;
+            end
+        end else begin
+            case (r_desc[3:0])
+                4'd0:                      kind = KIND_LOAD;
+                4'd1:                      kind = KIND_STORE;
+                4'd2, 4'd3, 4'd4, 4'd5,
+                4'd6:                      kind = KIND_PERMUTE;
+                4'd7, 4'd8, 4'd9:          kind = KIND_SCAN;
+                default:                   kind = KIND_NONE;
+            endcase
+        end
+    end
+
+    assign cfg_write = r_valid && r_desc[14] && r_desc[3:0] == OP_CFG_WRITE;
+
+    // -------------------------------------------------------------------------
+    // Configuration register
+    // -------------------------------------------------------------------------
+    // The swizzle changes at the edge that moves the write into D, so the next
+    // request is the first one decoded with it.
+    logic       cfg_clk;
+    logic [3:0] config_value;
+
+    rsu_clock_gate u_gate_cfg (
+        .clk         (clk),
+        .enable      ((front_move && cfg_write) || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (cfg_clk)
+    );
+
+    always_ff @(posedge cfg_clk) begin
+        if (!rst_q) begin
+            config_value <= 4'd0;
+        end else begin
+            config_value <= r_data[3:0];
+        end
+    end
+
+    logic [2:0] swizzle_position;
+
+    assign swizzle_position = (config_value[2:0] > 3'd5) ? 3'd5 : config_value[2:0];
+
+    // -------------------------------------------------------------------------
+    // Lane address fields
+    // -------------------------------------------------------------------------
+    logic [95:0]  bank;
+    logic [255:0] row;
+    logic         is_memory;
+
+    assign is_memory = kind == KIND_LOAD || kind == KIND_STORE;
+
+    for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+        logic [7:0] lane_row;
+        logic [2:0] swizzle;
+
+        assign lane_row = r_addr[13*lane+5 +: 8];
+        assign swizzle  = config_value[3] ? lane_row[swizzle_position +: 3] : 3'd0;
+
+        assign row[8*lane +: 8]  = lane_row;
+        assign bank[3*lane +: 3] = r_addr[13*lane+2 +: 3] ^ swizzle;
+    end
+
+    // Configuration read takes the setting here, ahead of any younger write
+    logic [1023:0] data;
+
+    assign data = (kind == KIND_CFG_READ) ? {r_data[1023:32], 28'd0, config_value} : r_data;
+
+    // -------------------------------------------------------------------------
+    // D register
+    // -------------------------------------------------------------------------
+    logic       d_ctrl_clk;
+    logic [7:0] d_slice_clk;
+
+    rsu_clock_gate u_gate_d_ctrl (
+        .clk         (clk),
+        .enable      (front_move || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (d_ctrl_clk)
+    );
+
+    always_ff @(posedge d_ctrl_clk) begin
+        if (!rst_q) begin
+            d_valid <= 1'b0;
+        end else begin
+            d_valid <= r_valid;
+        end
+        d_kind        <= kind;
+        d_desc        <= r_desc;
+        d_tag         <= r_tag;
+        d_cost        <= r_cost;
+    end
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_d_slice
+        rsu_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (front_move || !rst_q),
+            .test_enable (scan_en),
+            .gated_clk   (d_slice_clk[slice])
+        );
+
+        always_ff @(posedge d_slice_clk[slice]) begin
+            d_data[128*slice +: 128] <= data[128*slice +: 128];
+            d_mask[4*slice +: 4]     <= r_mask[4*slice +: 4];
+            d_pend[4*slice +: 4]     <= is_memory ? r_mask[4*slice +: 4] : 4'hF;
+            d_bank[12*slice +: 12]   <= bank[12*slice +: 12];
+            d_word[8*slice +: 8]     <= {r_addr[13*(4*slice+3) +: 2], r_addr[13*(4*slice+2) +: 2],
+                                         r_addr[13*(4*slice+1) +: 2], r_addr[13*(4*slice) +: 2]};
+            d_row[32*slice +: 32]    <= row[32*slice +: 32];
+        end
+    end
+
+endmodule

@@ -1,0 +1,160 @@
+// =============================================================================
+// rsu_pass_select.sv
+// Lanes served by one pass
+// =============================================================================
+
+module rsu_pass_select
+    import rsu_pkg::*;
+#(
+    parameter int SCAN_LANES = 16
+) (
+    input  kind_t        kind,
+    input  logic [31:0]  pend,
+    input  logic [95:0]  bank,
+    input  logic [63:0]  word,
+    input  logic [255:0] row,
+
+    output logic [31:0]  served,
+    output logic [31:0]  write_lanes,
+    output logic [63:0]  win_row,
+    output logic [7:0]   pend_banks
+);
+
+    // -------------------------------------------------------------------------
+    // Lowest pending lane of each bank
+    // -------------------------------------------------------------------------
+    logic [31:0] lowest;
+    logic [31:0] cand;
+    logic [31:0] shadow;
+    logic [31:0] load_blocked;
+    logic [31:0] store_blocked;
+
+    for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+        logic [31:0] below_same_bank;
+        logic [31:0] winner_same_row;
+        logic [31:0] above_same_word;
+        logic [31:0] load_conflict;
+        logic [31:0] store_conflict;
+
+        for (genvar other = 0; other < 32; other++) begin : g_other
+            localparam int DIFF = lane ^ other;
+            localparam int LOW  = (DIFF % 2 == 1) ? 0 : (DIFF % 4 == 2) ? 1 : (DIFF % 8 == 4) ? 2 : (DIFF % 16 == 8) ? 3 : 4;
+            localparam int HIGH = (DIFF >= 16) ? 4 : (DIFF >= 8) ? 3 : (DIFF >= 4) ? 2 : (DIFF >= 2) ? 1 : 0;
+
+            if (other != lane) begin : g_pair
+                logic       same_bank;
+                logic       same_row;
+                logic [4:0] slot_lane;
+                logic [4:0] slot_other;
+
+                assign same_bank  = bank[3*lane +: 3] == bank[3*other +: 3];
+                assign same_row   = row[8*lane +: 8] == row[8*other +: 8];
+                assign slot_lane  = {bank[3*lane +: 3], word[2*lane +: 2]};
+                assign slot_other = {bank[3*other +: 3], word[2*other +: 2]};
+            end
+
+            if (other < lane) begin : g_lower
+                assign below_same_bank[other] = pend[other] && g_pair.same_bank;
+                assign winner_same_row[other] = lowest[other] && g_pair.same_bank && g_pair.same_row;
+                assign above_same_word[other] = 1'b0;
+
+                // Source-tag routing collisions in the inverse butterfly
+                if (LOW >= 1) begin : g_load_conflict
+                    assign load_conflict[other] = cand[other] && g_pair.slot_lane != g_pair.slot_other
+                                               && g_pair.slot_lane[4:LOW] == g_pair.slot_other[4:LOW];
+                end else begin : g_load_free
+                    assign load_conflict[other] = 1'b0;
+                end
+
+                if (HIGH <= 3) begin : g_store_conflict
+                    assign store_conflict[other] = cand[other] && !shadow[other]
+                                                && g_pair.slot_lane[HIGH:0] == g_pair.slot_other[HIGH:0];
+                end else begin : g_store_free
+                    assign store_conflict[other] = 1'b0;
+                end
+            end else if (other > lane) begin : g_higher
+                assign below_same_bank[other] = 1'b0;
+                assign winner_same_row[other] = 1'b0;
+                assign above_same_word[other] = pend[other] && g_pair.same_bank && g_pair.same_row
+                                             && word[2*lane +: 2] == word[2*other +: 2];
+                assign load_conflict[other]   = 1'b0;
+                assign store_conflict[other]  = 1'b0;
+            end else begin : g_self
+                assign below_same_bank[other] = 1'b0;
+                assign winner_same_row[other] = lowest[lane];
+                assign above_same_word[other] = 1'b0;
+                assign load_conflict[other]   = 1'b0;
+                assign store_conflict[other]  = 1'b0;
+            end
+        end
+
+        assign lowest[lane]        = pend[lane] && !(|below_same_bank);
+        assign cand[lane]          = pend[lane] && |winner_same_row;
+        assign shadow[lane]        = |above_same_word;
+        assign load_blocked[lane]  = |load_conflict;
+        assign store_blocked[lane] = |store_conflict;
+    end
+
+    // -------------------------------------------------------------------------
+    // Winning row and pending banks
+    // -------------------------------------------------------------------------
+    // Decoded per bank rather than written through a variable index, so the
+    // netlist holds plain comparators.
+    always_comb begin
+        win_row    = 64'd0;
+        pend_banks = 8'd0;
+        for (int b = 0; b < 8; b++) begin
+            for (int lane = 0; lane < 32; lane++) begin
+                if (lowest[lane] && bank[3*lane +: 3] == 3'(b)) begin
+                    win_row[8*b +: 8] = row[8*lane +: 8];
+                end
+                if (pend[lane] && bank[3*lane +: 3] == 3'(b)) begin
+                    pend_banks[b] = 1'b1;
+                end
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Scan chunk
+    // -------------------------------------------------------------------------
+    // A scan serves the lowest chunk of SCAN_LANES lanes that is still pending.
+    localparam int CHUNKS = 32 / SCAN_LANES;
+
+    logic [31:0] scan_lanes;
+
+    always_comb begin
+        scan_lanes = 32'd0;
+        for (int chunk = CHUNKS - 1; chunk >= 0; chunk--) begin
+            if (pend[chunk*SCAN_LANES]) begin
+                scan_lanes = {32{1'b0}};
+                scan_lanes[chunk*SCAN_LANES +: SCAN_LANES] = {SCAN_LANES{1'b1}};
+            end
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Served lanes
+    // -------------------------------------------------------------------------
+    always_comb begin
+        case (kind)
+            KIND_LOAD: begin
+                served      = cand & ~load_blocked;
+                write_lanes = served;
+            end
+            KIND_STORE: begin
+                served      = cand & (shadow | ~store_blocked);
+                write_lanes = cand & ~shadow & ~store_blocked;
+            end
+            KIND_SCAN: begin
+                served      = scan_lanes;
+                write_lanes = 32'd0;
+            end
+            default: begin
+                served      = pend;
+                write_lanes = 32'd0;
+            end
+        endcase
+    end
+
+endmodule

@@ -1,0 +1,212 @@
+// =============================================================================
+// rsu_request.sv
+// Request register, request skid and ready throttle
+// =============================================================================
+
+module rsu_request
+    import rsu_pkg::*;
+(
+    input  logic          clk,
+    input  logic          rst_n,
+    input  logic          rst_q,
+    input  logic          scan_en,
+
+    input  logic          req_valid,
+    output logic          req_ready,
+    input  logic [1023:0] req_data,
+    input  logic [415:0]  req_addr,
+    input  logic [31:0]   req_mask,
+    input  logic [14:0]   req_desc,
+    input  logic [7:0]    req_tag,
+
+    input  logic          front_move,
+    input  logic          room_full,
+    input  logic          room_partial,
+    input  logic          wait_over,
+
+    output logic          r_valid,
+    output logic [1023:0] r_data,
+    output logic [415:0]  r_addr,
+    output logic [31:0]   r_mask,
+    output logic [14:0]   r_desc,
+    output logic [7:0]    r_tag,
+    output logic          r_cost,
+    output logic          skid_cost,
+    output logic          queue_block
+);
+
+    // -------------------------------------------------------------------------
+    // Partial store flag
+    // -------------------------------------------------------------------------
+    // A store whose every lane quad is either idle or writes the four words of
+    // one row in order is served in whole quads, so each of its passes writes
+    // full rows and leaves its bank port free. Any other store is charged one
+    // queue entry while it waits in front of P.
+    logic [7:0] quad_full;
+    logic       port_store;
+    logic       port_partial;
+
+    for (genvar quad = 0; quad < 8; quad++) begin : g_quad
+        logic [3:0] lane_ok;
+
+        for (genvar word = 0; word < 4; word++) begin : g_word
+            localparam int LANE = 4 * quad + word;
+
+            assign lane_ok[word] = req_addr[13*LANE +: 2] == 2'(word)
+                                && req_addr[13*LANE+2 +: 11] == req_addr[13*4*quad+2 +: 11];
+        end
+
+        assign quad_full[quad] = req_mask[4*quad +: 4] == 4'b0000
+                              || (req_mask[4*quad +: 4] == 4'b1111 && &lane_ok);
+    end
+
+    assign port_store   = !req_desc[14] && req_desc[3:0] == OP_STORE;
+    assign port_partial = port_store && !(&quad_full);
+
+    // -------------------------------------------------------------------------
+    // Transfer steering
+    // -------------------------------------------------------------------------
+    logic skid_valid;
+    logic r_free;
+    logic accept;
+    logic r_load;
+    logic skid_capture;
+    logic skid_release;
+    logic skid_valid_next;
+    logic r_partial;
+    logic skid_partial;
+
+    assign r_free       = !r_valid || front_move;
+    assign accept       = req_valid && req_ready;
+    assign r_load       = r_free && (skid_valid || req_ready);
+    assign skid_capture = !r_free && !skid_valid && req_ready;
+    assign skid_release = r_free && skid_valid;
+
+    assign skid_valid_next = skid_valid ? !r_free : (!r_free && accept);
+
+    // -------------------------------------------------------------------------
+    // Request register
+    // -------------------------------------------------------------------------
+    logic       r_ctrl_clk;
+    logic [7:0] r_slice_clk;
+
+    logic [1023:0] skid_data;
+    logic [415:0]  skid_addr;
+    logic [31:0]   skid_mask;
+    logic [14:0]   skid_desc;
+    logic [7:0]    skid_tag;
+
+    rsu_clock_gate u_gate_r_ctrl (
+        .clk         (clk),
+        .enable      (r_free || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (r_ctrl_clk)
+    );
+
+    always_ff @(posedge r_ctrl_clk) begin
+        if (!rst_q) begin
+            r_valid <= 1'b0;
+        end else begin
+            r_valid <= skid_valid || accept;
+        end
+    end
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_r_slice
+        rsu_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (r_load || !rst_q),
+            .test_enable (scan_en),
+            .gated_clk   (r_slice_clk[slice])
+        );
+
+        always_ff @(posedge r_slice_clk[slice]) begin
+            if (skid_valid) begin
+                r_data[128*slice +: 128] <= skid_data[128*slice +: 128];
+                r_addr[52*slice +: 52]   <= skid_addr[52*slice +: 52];
+                r_mask[4*slice +: 4]     <= skid_mask[4*slice +: 4];
+            end else begin
+                r_data[128*slice +: 128] <= req_data[128*slice +: 128];
+                r_addr[52*slice +: 52]   <= req_addr[52*slice +: 52];
+                r_mask[4*slice +: 4]     <= req_mask[4*slice +: 4];
+            end
+        end
+    end
+
+    always_ff @(posedge r_slice_clk[4]) begin
+        if (skid_valid) begin
+            r_desc    <= skid_desc;
+            r_tag     <= skid_tag;
+            r_partial <= skid_partial;
+        end else begin
+            r_desc    <= req_desc;
+            r_tag     <= req_tag;
+            r_partial <= port_partial;
+        end
+    end
+
+    // -------------------------------------------------------------------------
+    // Request skid
+    // -------------------------------------------------------------------------
+    logic       skid_ctrl_clk;
+    logic [7:0] skid_slice_clk;
+
+    rsu_clock_gate u_gate_skid_ctrl (
+        .clk         (clk),
+        .enable      (skid_capture || skid_release || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (skid_ctrl_clk)
+    );
+
+    always_ff @(posedge skid_ctrl_clk) begin
+        if (!rst_q) begin
+            skid_valid <= 1'b0;
+        end else begin
+            skid_valid <= skid_valid_next;
+        end
+    end
+
+    for (genvar slice = 0; slice < 8; slice++) begin : g_skid_slice
+        rsu_clock_gate u_gate (
+            .clk         (clk),
+            .enable      (skid_capture || !rst_q),
+            .test_enable (scan_en),
+            .gated_clk   (skid_slice_clk[slice])
+        );
+
+        always_ff @(posedge skid_slice_clk[slice]) begin
+            skid_data[128*slice +: 128] <= req_data[128*slice +: 128];
+            skid_addr[52*slice +: 52]   <= req_addr[52*slice +: 52];
+            skid_mask[4*slice +: 4]     <= req_mask[4*slice +: 4];
+        end
+    end
+
+    always_ff @(posedge skid_slice_clk[4]) begin
+        skid_desc    <= req_desc;
+        skid_tag     <= req_tag;
+        skid_partial <= port_partial;
+    end
+
+    assign r_cost    = r_valid && r_partial;
+    assign skid_cost = skid_valid && skid_partial;
+
+    // -------------------------------------------------------------------------
+    // Ready throttle
+    // -------------------------------------------------------------------------
+    // The raw rst_n clears req_ready at the first edge that samples it low, a
+    // cycle before rst_q reaches the rest of the request stage.
+    logic room;
+
+    assign room = (accept && port_partial) ? room_partial : room_full;
+
+    always_ff @(posedge clk) begin
+        req_ready   <= rst_n && rst_q && !skid_valid_next && room && !wait_over;
+        queue_block <= rst_n && rst_q && !(room && !wait_over);
+    end
+
+    // -------------------------------------------------------------------------
+    // Assertions
+    // -------------------------------------------------------------------------
+    a_skid_no_overflow: assert property (@(posedge clk) disable iff (!rst_q)
+        !(skid_valid && !r_free && accept));
+
+endmodule
