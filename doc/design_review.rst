@@ -1,0 +1,260 @@
+=========================
+Skipper-RSU Design Review
+=========================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the requirements before design
+work started, by working concrete cases through it: area and pin counts,
+timing budgets, clock and reset behaviour, and the design's own ordering
+hazards. A second review covered the changes made afterwards. The plan carries
+every fix below, and the Skipper-RSU Specification and Interface Specification
+state the result.
+
+Edges count from the request register (R at 0, D 1, P 2, A 3, M 4, N1 5, N2 6,
+W 7, O 8). Bench runs are ``tb/skipper_rsu_tb.sv`` with ``+test=NAME``. A run
+marked "not yet run" is a layout or synthesis run whose record does not exist
+yet.
+
+2. First review
+===============
+
+The findings of the first review are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - 1
+     - A load of a row stored 1 to 3 cycles earlier was held at P until the
+       store reached the pending write. Store at 0, load at 1: response at
+       10, not 8.
+     - high
+     - Store words are forwarded in slot order into the network's input
+       select: the store one ahead from its N2 output, two ahead from its N2
+       register, older from the write queue. No load waits for a store.
+     - Bench run ``forward`` (loads 1 to 4 cycles behind full and partial
+       stores, data and exact 8-cycle latency). ``rsu_pipeline.m``, sequences
+       of a store and loads 1 to 4 behind, with the 8-cycle check.
+   * - 2
+     - One pending write per bank had no drain slot. Stores to rows 0 and 1
+       followed by four loads lose data or deadlock, and mixes lost up to 6
+       cycles in 20 operations.
+     - high
+     - A write queue per bank, drained oldest first in free port slots, with
+       credits taken at ``req_ready`` and a bound on an entry's wait.
+     - ``rsu_pipeline.m`` (store, store, four loads, no lost store, no
+       overflow, bounded waits). Bench runs ``forward`` (the same mix, a
+       32-pass partial store) and ``workload`` (throughput).
+   * - 3
+     - A queued store could drain and be replaced between a reader's read and
+       its forward, so the reader merged stale data (full store to row 0,
+       loads, partial stores to rows 1 and 0, free slot at 12).
+     - high
+     - A read captures the youngest queue entry of its row at the read. Later
+       stores are forwarded at N1, and a store's old row is assembled there,
+       so every queue entry is a complete row.
+     - ``rsu_pipeline.m``, the same sequence. Bench run ``forward``, the same
+       sequence on banks 0 and 3.
+   * - 4
+     - ``req_ready`` was still high at the first edge that samples reset, so
+       a request held valid through reset was accepted and dropped.
+     - high
+     - The raw ``rst_n`` also clears the ``req_ready`` and ``rsp_valid``
+       flops. A transfer at the first reset edge is discarded with the work
+       in flight, as the Interface Specification states.
+     - Bench run ``reset`` (``req_valid`` high through assertion and
+       release) and the handshake assertion of every run. Four-state reset
+       simulation: not yet run.
+   * - 5
+     - With only a registered ``rsp_ready`` the response register was
+       overwritten, and under a frozen pipeline the ungated macro clock
+       latched the access held in A.
+     - high
+     - The raw ``rsp_ready`` gates O and its skid. The skid's full flag
+       freezes the rest, each macro's clock gate included.
+     - Bench runs ``backpressure`` and ``random``. ``rsu_pipeline.m`` with
+       every stall pattern. ``rsp_ready`` path in the placed timing report:
+       not yet run.
+   * - 6
+     - "Highest lane wins" failed when writers of one word were served in
+       different passes (lanes 0, 1 and 2, lanes 1 and 2 on one word).
+     - high
+     - Each slot routes only its highest candidate writer. Lower writers of
+       that word retire in the same pass and leave the conflict check.
+     - Bench runs ``scatter`` and ``conflicts``.
+   * - 7
+     - Words of one row read by several lanes do not route in one pass: lane i reading
+       word i/16 takes 2 passes, i/8 takes 4, a float4 de-interleave 4.
+       Clamped shift by source tags conflicts.
+     - high
+     - One-pass list corrected, routing conflicts are a second conflict class
+       with pass counts in the Interface Specification, and clamped shift is
+       a rotate with an own-value select at W. Not removed: a single-pass path
+       for every gather needs a second network or a crossbar of about 32,000
+       cells.
+     - Bench runs ``conflicts`` (group broadcasts, de-interleaves, strides,
+       pass counts) and ``permute`` (clamped shift in every group and
+       amount).
+   * - 8
+     - The plan counted 1,024 network wires across every cut. A cut under
+       bank 3 carries 1,344, and about 2,550 in all with the scan tree in the
+       central column (111% of usable tracks).
+     - high
+     - The scan tree lies in lane order along the band, M6 carries no straps
+       over the macros, and the cuts under banks 2 to 5 set the routing
+       budget.
+     - Global route overflow and congestion map of the first placed run: not
+       yet run.
+   * - 9
+     - The central column could not hold scan tree, bank control and flops,
+       and three min or max levels in one stage need 0.9 to 1.15 ns.
+     - medium
+     - Scan tree moved out of the column with its levels spread over four
+       stages, and the column sized from synthesis.
+     - Placed density of the column and slack of the scan stages: not yet
+       run.
+   * - 10
+     - The front hold left the pass loop late and reached about 5,200
+       registers: 935 to 1,085 ps against 1,000.
+     - medium
+     - The hold comes from the flop ``replay_active``, and the specification
+       states the latency of a k-pass warp (n+7+k).
+     - Bench runs ``conflicts`` (exact 7+k latency up to k = 32) and
+       ``scan`` (exact 9-cycle latency). Placed timing of the hold enables:
+       not yet run.
+   * - 11
+     - The plan's 14,000 flops and 6,500 um2 of cells were low.
+     - medium
+     - Budgets restated at 20,000 to 25,000 flops and about 11,000 um2 of
+       cells, set from the first synthesis.
+     - First synthesis record: not yet written.
+   * - 12
+     - Partial stores to different rows of one bank need the port twice and
+       cannot run at one per cycle.
+     - medium
+     - None possible with a single-port macro without write mask. The
+       Interface Specification states one store per two cycles in that bank.
+     - Bench run ``bankstall`` (measured 2.000 cycles per store).
+   * - 13
+     - A store could wait in the queue indefinitely under a steady load
+       stream, so a reset could lose a store accepted long before.
+     - medium
+     - A queue entry's wait is bounded at 64 cycles through ``req_ready``,
+       and the specification states which stores survive a reset.
+     - Bench run ``reset`` (stores queued under a load stream for 136
+       cycles, then read back after reset). ``rsu_pipeline.m`` bounds the
+       wait in the model.
+
+3. Second review
+================
+
+The second review covered the changes above and found the cases in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - S1
+     - Synchronous reset did not reach flops whose clocks a response stall
+       had stopped.
+     - high
+     - Every clock gate is forced on while reset is asserted, the response
+       gates by the raw ``rst_n`` and all others by ``rst_q``.
+     - Bench run ``reset`` (reset with ``rsp_ready`` low throughout and 6
+       cycles after).
+   * - S2
+     - A conflict-free load behind partial stores to different rows of one
+       bank took more than 8 cycles, because the stores stalled at P.
+     - high
+     - The stall is taken at ``req_ready`` with credits, and a first pass
+       never waits at P.
+     - Bench run ``bankstall`` (load from bank 1 behind the stream, exactly
+       8 cycles). ``rsu_pipeline.m`` checks that no first pass waits.
+   * - S3
+     - Choosing ``SCAN_LANES`` by cell count picked 8, which fails the rate
+       of one scan every two cycles.
+     - medium
+     - Only 16 or 32 are allowed, and 16 is chosen.
+     - Bench runs ``workload`` (cycles per scan, fails above 2) and
+       ``scan``.
+
+4. Faults found in later work
+=============================
+
+Writing the specifications and the Murphi models found the faults in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - L1
+     - The plan listed unit stride at any alignment as one pass. Base 1 puts
+       word 1 of row r and word 0 of row r+1 in bank 0, a bank conflict, and
+       with the swizzle on an aligned access across two rows can conflict.
+     - medium
+     - One-pass list corrected in the Interface Specification: unaligned unit
+       stride takes two passes, aligned unit stride one with the swizzle off.
+     - Bench run ``conflicts`` (unit stride at all 32 bases).
+   * - L2
+     - A two-pass store, a store with a routing conflict and a full-row
+       store to bank 0, back to back: the second store's replay pass took
+       the last credit at the edge where the stale ``req_ready`` accepted the
+       third store, which then waited at P and delayed the loads behind it.
+     - high
+     - A replay pass also keeps a credit for the request that ``req_ready``
+       can accept at the same edge.
+     - ``rsu_pipeline.m`` (found the case, passes with the fix). Bench run
+       ``forward`` (2-pass store followed by single-pass stores and a load),
+       which is not shown to reach the last credit at a depth of 6.
+   * - L3
+     - Credits count the five store passes in flight, so a write queue of 5
+       could not carry one full-row store per cycle. The throttle needs a
+       depth of 9 for a pure stream of such stores, against 6 in the RTL.
+     - medium
+     - Credit rule and derivation written in the specification. Whether a
+       depth of 6 is enough is decided by the measured throughput.
+     - Bench run ``workload`` (mixed stream, fails below 128 bytes per
+       cycle). A pure full-row store stream is not measured.
+   * - L4
+     - The 100-cycle figure for stores that survive a reset holds only for
+       single-pass traffic. With 32-pass warps around a store it reaches
+       about 340 cycles.
+     - medium
+     - Both bounds stated in the specification, section 8.
+     - Bench run ``reset`` covers single-pass traffic only. The multi-pass
+       bound is not tested.
+   * - L5
+     - Partial stores to one row of a bank also use its port twice, so they
+       run at one per two cycles, not only those to different rows.
+     - low
+     - None possible for the same reason as finding 12. The Interface
+       Specification states the rate for any rows.
+     - Bench run ``bankstall`` measures different rows. The same-row rate is
+       not measured.
+   * - L6
+     - Group broadcasts by 2 and 4 take 5 and 7 passes, more than those by 8
+       and 16.
+     - low
+     - None: the routing test against every lower candidate keeps the pass
+       select within one cycle. The counts are stated in the Interface
+       Specification.
+     - Bench run ``conflicts`` (pass counts of group broadcasts).

@@ -1,0 +1,511 @@
+==========================
+Skipper-RSU Specification
+==========================
+
+1. Design
+=========
+
+Skipper-RSU is the reduction and scan unit of the GPU compute unit, and it
+holds the unit's 32 KB scratchpad. It is one flat ASAP7 block,
+``skipper_rsu``, on one clock ``clk`` at 1.0 GHz. It accepts one warp
+operation per cycle on the request port and returns results in request order
+on the response port. Its units are the
+request stage, the lane permute network, the scan tree, bank control, eight
+scratchpad banks and the response stage. Every operation passes the same
+pipeline of eight stages, so a conflict-free load leaves the response register
+8 cycles after it entered the request register.
+
+The sizing parameter is ``SCAN_LANES``, the width of the scan tree. Only 16
+and 32 are allowed, because 8 would take four cycles per scan and miss the
+rate of one scan every two cycles. The value is 16. The cell count that
+follows from it is set after the first synthesis.
+
+The ports, the results of every operation and the ordering seen at the ports
+are specified in the Skipper-RSU Interface Specification. This document
+specifies how the block produces them.
+
+2. Operations and descriptor
+============================
+
+The descriptor ``req_desc[14:0]`` holds the fields below.
+
+=========  ==================  =====================================================
+Bits       Field               Values
+=========  ==================  =====================================================
+[3:0]      opcode              see the next table
+[6:4]      scan function       0 add, 1 signed min, 2 unsigned min, 3 signed max,
+                               4 unsigned max, 5 AND, 6 OR, 7 XOR
+[8:7]      group               0 = 4 lanes, 1 = 8, 2 = 16, 3 = 32
+[13:9]     amount              0 to 31
+[14]       configuration flag  1 selects the configuration operations
+=========  ==================  =====================================================
+
+The opcodes with the configuration flag at 0 are listed in the following
+table, with the passes each operation takes. A pass is one cycle of the
+operation at stage P.
+
+======  ==========================  ========  ===============
+Opcode  Operation                   Response  Passes
+======  ==========================  ========  ===============
+0       load                        yes       1 to 32
+1       store                       no        1 to 32
+2       XOR shuffle                 yes       1
+3       rotate                      yes       1
+4       clamped shift up            yes       1
+5       clamped shift down          yes       1
+6       compaction of active lanes  yes       1
+7       reduction                   yes       32 / SCAN_LANES
+8       inclusive scan              yes       32 / SCAN_LANES
+9       exclusive scan              yes       32 / SCAN_LANES
+10-15   reserved                    no        1
+======  ==========================  ========  ===============
+
+With the configuration flag at 1, opcode 0 is a configuration write (no
+response), opcode 1 a configuration read (response) and opcodes 2 to 15 are
+reserved. Each takes one pass. Reserved opcodes have no effect, and fields
+that an operation does not use are ignored.
+
+3. Scratchpad and bank mapping
+==============================
+
+The scratchpad is 32 KB in eight banks of 16 bytes. Each bank is one
+``fakeram_256x128`` macro (256 rows of 128 bits, single port, no write mask)
+behind the wrapper ``rsu_sram_256x128``.
+
+A 13-bit word address ``a`` splits into row ``a[12:5]``, bank field ``a[4:2]``
+and word ``a[1:0]``. The swizzle XORs three bits of the row into the bank field.
+
+  bank = a[4:2] XOR (enable ? row[s+2:s] : 0)
+
+``enable`` and the field position ``s`` (0 to 5, where 6 and 7 act as 5) are
+set by a configuration write. Word ``w`` of row ``r`` of bank ``b`` is bits
+``32w+31:32w`` of row ``r`` of macro ``b``. The network position, or slot, of a
+word is ``4 x bank + word``, so bank ``b`` owns slots ``4b`` to ``4b+3``, which
+lie directly above lanes ``4b`` to ``4b+3``.
+
+4. Lane permute network
+=======================
+
+The network is a 32-lane, 32-bit inverse butterfly of five stages with pair
+distances 1, 2, 4, 8 and 16 from input to output. Each switch is two 2:1
+multiplexers per bit with their own selects, so a switch can pass, swap or
+broadcast. The stages of distance 1, 2 and 4 sit in N1 and those of distance
+8 and 16 in N2.
+
+For permutes the selects are computed at D from the descriptor and mask:
+
+* Rotate and clamped shift use the parallel rotation control of the reference
+  paper on the reconfigurable rotation unit on the InverseButterfly/Butterfly
+  network, section 3.2 (parallel rotation algorithm) and section 3.3 (its
+  extension to rotations within sub-words of 2^i bits), applied per group.
+* Compaction uses the extract-shift routing of Research and Design of
+  High-speed Reconfigurable Extract-shift Unit, section 3 (routing information
+  from prefix population counts of the mask) and section 4 (the tree of
+  population counts), with the counts restarted at every group boundary.
+* XOR shuffle uses one select per stage, from bit k of the amount.
+
+Clamped shift is routed as a rotate within the group. Lanes whose source would
+cross the group edge take their own value at W, so the permute's own data is
+carried alongside the network.
+
+For loads and stores the network is the lane-to-bank path. Each output selects
+by its source tag. The node before the stage of distance 2^k carries the
+source whose bits 4..k and the destination's bits k-1..0 name it. A load routes
+slots to lanes (source = slot, destination = lane) and a store routes lanes to
+slots (source = lane, destination = slot). Two destinations that need different
+sources at one node have a routing conflict, which is the second conflict class
+beside bank conflicts.
+
+5. Scan tree
+============
+
+The scan tree is a parallel prefix over ``SCAN_LANES`` lanes of 32 bits with a
+carry between passes for groups wider than the tree. Its levels lie in stages
+A, M, N1 and N2, after the pass split at P, along the band below the macros in
+lane order, where the operands already lie. A min or max level is a 32-bit
+compare and select of about 350 ps at SS, so no stage holds more than two
+levels. At 16 lanes a warp takes two passes, and the request port accepts one
+scan or reduction every two cycles.
+
+6. Bank control
+===============
+
+6.1 Pass select
+---------------
+
+A load or store warp is served in one or more passes. ``pend`` starts as the
+active lanes, and each pass applies the steps below.
+
+1. For each bank ``b``, ``win_row[b]`` is the row of the lowest pending lane in
+   bank ``b``.
+2. A lane ``i`` is a candidate when it is pending and its row equals the
+   winning row of its bank. ``s_i`` is its slot.
+3. Load: lane ``i`` is blocked when a lower candidate ``j`` has ``s_j != s_i``
+   and ``lconf(i, j)``. With ``m`` the lowest set bit of ``i XOR j``,
+   ``lconf(i, j)`` holds when ``m >= 1`` and ``s_i[4:m] == s_j[4:m]``. Served
+   lanes are the candidates that are not blocked.
+4. Store: a candidate is shadowed when a higher candidate writes the same slot
+   in this pass, and the unshadowed candidates are writers. Lane ``i`` is
+   blocked when a lower writer ``j`` has ``sconf(i, j)``. With ``M`` the highest
+   set bit of ``i XOR j``, ``sconf(i, j)`` holds when ``M <= 3`` and
+   ``s_i[M:0] == s_j[M:0]``. Served lanes are the shadowed candidates and the
+   writers that are not blocked. Shadowed lanes retire without writing, so the
+   highest lane that names a word writes it, whatever pass that takes.
+5. Served lanes leave ``pend``. Another pass follows while ``pend`` is not
+   empty.
+
+A warp with no active lane takes one empty pass. The lowest pending lane is
+always served, so a warp takes 1 to 32 passes. ``lconf`` and ``sconf`` are
+exactly the node collisions of source-tag routing. The test runs against every
+lower candidate or writer, served or not. This is conservative, and it keeps
+the loop from pending mask to served mask to pending mask within one cycle.
+
+6.2 Replay and front hold
+-------------------------
+
+The P register holds the warp being served. For passes 2 to k the pass select
+reads the pending mask and lane fields back from the P register, and the front
+(request skid, R and D) holds. The hold comes from the flop ``replay_active``,
+set at the edge that issues a pass leaving lanes pending, because it fans out
+to about 5,000 registers through their clock gates. No bubble is inserted
+between warps.
+
+A single-pass warp loaded into R at edge n is in the response register from
+edge n+8, and a warp of k passes from edge n+7+k. Each extra pass of a warp
+delays every younger warp by one cycle. The 8-cycle load therefore holds for a
+conflict-free load whenever every older warp that has not finished its passes
+when the load enters R takes one pass (a scan takes two) and the response port
+has not stalled.
+
+6.3 Write queues
+----------------
+
+Each bank has a write queue of ``WQ_DEPTH`` entries of one merged row each
+(row, 128 bits, valid). ``WQ_DEPTH`` is 6 in the RTL package (``rsu_pkg``). A
+store pass produces at W one complete merged row for every bank it writes, and
+that row enters the bank's queue at the W edge. Entries drain oldest first, one
+per cycle, in cycles where the bank's port is free, which is when the pass at A
+does not read that bank. An entry is eligible from the cycle after it enters.
+
+A load pass reads every bank in which it serves a lane. A store pass reads a
+bank row only when it writes some but not all four words of it (a partial row).
+A store pass that writes all four words does not read.
+
+Credits protect the queues. The credit count of a bank is its queue entries
+plus the store passes writing it in P, A, M, N1 and N2. The rules are the
+following:
+
+* ``req_ready`` is a flop. It falls when, for some bank, the credit count plus
+  the store warps in the request skid, R and D plus one would exceed
+  ``WQ_DEPTH``, counted on the registers after the edge. The one extra place is
+  for a request accepted on the stale value of the flop.
+* A first pass never waits at P for a credit.
+* A replay pass of a store issues only while, for each bank it writes, the
+  credit count plus the store warps in the skid, R and D, plus one when
+  ``req_ready`` is high, plus one, is within ``WQ_DEPTH``. This leaves room
+  for every store already accepted behind the replaying store. Without the
+  ``req_ready`` term the pipeline model finds a first pass that waits
+  (section 12).
+* ``WQ_DEPTH`` must be at least 4, so that a waiting replay pass can issue once
+  its queue has drained.
+
+A store issued at edge e stays in flight until e+5, and its entry drains at
+e+6 at the earliest. A stream of full-row stores at one per cycle therefore
+holds six credits per bank on the registers after the edge, and with the two
+stores in R and D the throttle above needs ``WQ_DEPTH`` of at least 9 to keep
+``req_ready`` high for such a stream. ``rsu_bank_ctrl`` has ``WQ_DEPTH`` 6.
+Whether ``req_ready`` stays high for a mixed stream of loads, full-row
+unit-stride stores and permutes is measured by the bench workload run, which
+fails below 128 bytes per cycle.
+
+``req_ready`` also falls while the oldest entry of any bank has waited 64 or
+more cycles, until that entry drains. Partial stores to one bank use its port
+twice, once to read and once to drain, so a stream of them runs at one store
+per two cycles in that bank, whatever the rows.
+
+6.4 Read capture and forwarding
+-------------------------------
+
+Every read sees every older store and no younger one. No load waits for a
+store. A read captures, at the M edge beside the macro, the youngest queue
+entry of its bank and row present in the capture cycle, else the macro's read
+data. The input select at N1 then assembles each slot of a load pass, and of
+the old row of a partial store pass, from the sources below, in priority order.
+
+========  ========================================  ===================================
+Priority  Source                                    Condition
+========  ========================================  ===================================
+1         store pass one ahead, N2 stage output     writes the slot, same row in bank
+2         store pass two ahead, N2 register         writes the slot, same row in bank
+3         queue entry that entered at the M edge    same row (complete row)
+4         captured row                              always
+========  ========================================  ===================================
+
+A store's old row is carried beside the macros through N1 and N2. At W the new
+row is the store's own words over the old row, so every queue entry is a
+complete row. Back-to-back partial stores to one row merge through source 1 in
+one cycle: row compare, select and lane merge. Because the capture takes the
+queue entry at the read, an entry may drain in the cycle after it enters.
+
+6.5 Configuration and counters
+------------------------------
+
+The configuration register (swizzle enable and field position) and the
+counters of passes, replays and write queue stall cycles live in bank control.
+A configuration write takes effect at D for every younger request. A
+configuration read returns the counters including every pass of every older
+warp. Their layout is in the Interface Specification.
+
+7. Pipeline
+===========
+
+Every operation uses the network in the same stages. Store and permute data is
+delayed alongside the addresses. "Ends at edge" counts from the edge that loads
+the request register.
+
+=====  ============  ========================================================
+Stage  Ends at edge  Work
+=====  ============  ========================================================
+R      0             request register at the south pins, request skid
+D      1             decode, bank, row and slot per lane, permute selects
+P      2             pass select, credits, routing tags (bank control, centre)
+A      3             macro address, enable and write data, latched at this edge
+M      4             macro access (218 ps), capture beside the macro pins
+N1     5             input select with forwards, network stages 1, 2 and 4
+N2     6             network stages 8 and 16 (the centre crossing)
+W      7             store merge, queue entry, own-value select, response lanes
+O      8             response register and response skid at the south pins
+=====  ============  ========================================================
+
+The raw ``rsp_ready`` drives only the clock gate enables of O and the response
+skid. When a response is not taken, the next one goes to the skid, and the full
+flag of the skid (a flop) freezes every stage from R to W, the pass logic, the
+write queues and each macro's clock gate from the next cycle. A frozen macro
+never latches a new access, and no response is lost or duplicated. A request
+that arrives while R cannot advance goes to the one-entry request skid.
+
+8. Reset
+========
+
+``rst_n`` is registered once (``rst_q``, a plain flop near the west edge), and
+``rst_q`` reaches every register within a full cycle. The raw ``rst_n`` also
+clears the ``req_ready`` and ``rsp_valid`` flops, so no request is accepted at
+the first edge that samples reset. Every clock gate is forced on while reset is
+asserted, the gates of O and the response skid by the raw ``rst_n`` and all
+others by ``rst_q``, so reset reaches flops whose clocks a response stall has
+stopped. ``rst_n`` must be low for at least two edges.
+
+The block has one clock domain, and a reset affects the state below.
+
+=====================================  ===========================================
+State                                  After reset
+=====================================  ===========================================
+pipeline valid bits, both skids        cleared, work in flight is lost
+replay state, credits                  cleared
+write queues                           cleared, queued stores are lost
+configuration                          swizzle off (enable 0, field 0)
+counters                               0
+scratchpad macros                      kept
+=====================================  ===========================================
+
+A store reaches W at most 8 cycles after its handshake when the warps around it
+take one pass. Its entry then waits at most 64 cycles, plus one for the
+``req_ready`` flop, plus the passes of the warps already accepted (at most
+five, in the request skid, R, D, P and A), plus ``WQ_DEPTH`` drains. With ``WQ_DEPTH`` 6 that is 84 cycles, so for
+single-pass traffic a store whose handshake came at least 100 unfrozen cycles
+(cycles with the response skid empty) before the first edge that samples
+``rst_n`` low has reached the scratchpad. Every extra pass of the store, of the
+three warps ahead of it and of the four warps accepted behind it adds one
+cycle, which gives about 340 cycles in the worst case of 32-pass warps. A
+younger store may be lost whole or per bank.
+
+9. Clocks, scan and clock gating
+================================
+
+``clk`` is the only clock. Mode ``func`` runs it at 1.0 ns and mode ``shift``
+at 10 ns with ``scan_en`` high. Setup uncertainty is 30 ps and hold uncertainty
+8 ps in both modes. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF,
+with 5% OCV and 10% on the macros, whose Liberty view is typical only, so
+macro figures are estimates.
+
+Every register group with an enable sits behind ``rsu_clock_gate`` (an ASAP7
+ICG with its test enable on ``scan_en``). Wide stages have one gate per bank
+slice of four lanes, placed with its registers, and each macro has its own
+gate. Every flop is a scan flop, stitched after placement into 16 chains by
+location. The macro clock pins are on their own branch of the clock tree,
+balanced to arrive ahead of the bank registers, which covers the macros' 50 ps
+hold requirement. The clock, reset and scan pins are on the west edge.
+
+10. Floorplan
+=============
+
+The die is a rectangle of about 2:1, sized at 46% utilization (cells and macros
+over the core) from the first synthesis and fixed at RTL freeze. The eight
+macros stand upright (16.72 by 84 um) along the north edge in four pairs, bank
+``b`` above lanes ``4b`` to ``4b+3``. In a pair the even bank is mirrored (MY)
+and the odd bank unrotated (R0), so both face a common channel of about 10 um
+that holds their address, write and capture flops. The read data pins lie on
+the lower half of each macro, nearest the network.
+
+Below the macros, from south to north, lie the port registers in lane slices,
+the request data delay and the scan tree in lane order, network stage N1, and
+N2 with the distance-16 crossing on the horizontal layers. Bank control,
+decode and configuration sit in a central column between the second and third
+macro pairs, next to the 35 control pins, and are sized from the synthesized
+netlist.
+
+Signals use M1 to M7, and M8 and M9 carry the top's grid. The grid has M1 and
+M2 rails, M5 and M6 straps over the logic and M5 straps alone over the macros,
+whose supply pins are M4 stripes, so M6 stays free for signals over the
+macros. Static drop must stay within 3% per rail at the workload's power,
+counting each macro at 3 mW. LVT is unrestricted and SLVT is limited to 28% of
+cells.
+
+11. Derived sizes and margins
+=============================
+
+11.1 Die
+--------
+
+The macros take 8 x 16.72 x 84 = 11,236 um2. With the first estimate of
+11,000 um2 of cells, 22,236 um2 at 46% gives a core of 48,340 um2, which at 2:1
+is 311 by 155 um. The macro row takes 84 um of that height and leaves 71 um for
+the logic below. The final die is computed by ``flow/floorplan.tcl`` from the
+synthesized area and is set after the first synthesis.
+
+11.2 Pins
+---------
+
+The south edge holds 2,563 pins: 32 lane slices of 79 (``req_data`` 32,
+``req_addr`` 13, ``req_mask`` 1, ``rsp_data`` 32, ``rsp_mask`` 1) and 35 common
+control pins. They alternate between M5 and M7, so each layer carries 1,282
+pins along 311 um, one every 243 nm. At double pitch M5 offers 3,240 slots
+(96 nm) and M7 2,430 (128 nm), so the pins take 40% and 53% of them.
+
+11.3 Routing cuts
+-----------------
+
+A vertical cut at a lane boundary ``c`` is crossed, for each stage of distance
+``d``, by the pairs ``(n, n+d)`` with ``n`` below ``c``, ``n+d`` at or above it
+and bit ``d`` of ``n`` clear, with 64 wires per pair (32 bits each way). At the
+centre (c = 16) only the distance-16 stage crosses, with 16 pairs and 1,024
+wires. Between lanes 12 and 13, under bank 3, the stages of distance 16, 8, 4,
+2 and 1 cross with 13, 3, 3, 1 and 1 pairs, which gives 1,344 wires. The cuts
+under banks 2 to 5 other than the centre carry 1,216 to 1,344 wires, and those
+at the outer banks fall to 320. Below the macros M4 offers 1,490
+horizontal tracks across the 71 um of logic height, and M6 offers 2,430 over
+the full 155 um because it carries no straps over the macros. The network
+therefore takes about 35% of the raw horizontal tracks of these cuts. The cuts
+under banks 2 to 5 set the routing budget, and the first global route is
+recorded in a run record.
+
+11.4 Stage and port budgets
+---------------------------
+
+Each stage has 970 ps after the 30 ps setup uncertainty. The budgets below are
+the ones the floorplan must meet.
+
+===================================  =====================================================
+Path                                 Budget
+===================================  =====================================================
+request pin to R register            1,000 - 380 - 30 = 590 ps, less setup
+O register to response pin           1,000 - 420 - 30 = 550 ps, less clock to output
+raw ``rsp_ready`` to O and skid      590 ps, about 320 ps needed
+  clock gates
+macro read (M)                       240 ps derated access, then the capture flop within
+                                     10 um, about 300 ps in all, 670 ps margin
+store forward (source 1)             store N2 output to load N1 register in one cycle,
+                                     about 700 ps
+pass loop (P)                        pending mask to served mask to pending mask, one cycle
+scan levels                          two min or max levels per stage, about 700 ps
+===================================  =====================================================
+
+The flop count was budgeted at 20,000 to 25,000 and the cell count at 50,000
+planned with 100,000 as the ceiling. Both are set after the first synthesis.
+
+12. Murphi models
+=================
+
+The ordering and replay rules of section 6 are the block's memory protocol.
+They were model-checked with Rumur before the bank control RTL. Two models live
+in ``murphi/``, and ``make model`` runs both through ``murphi/run.sh``, which
+fails on any error, unmet cover, time-out or missing tool.
+
+12.1 Message model
+------------------
+
+``rsu_messages.m`` models the protocol as messages between bank control, the
+passes in flight, the bank ports, the write queues and the response port:
+REQ, PASS, READ with its DATA, FWD, ENTRY, DRAIN and RSP. It has two lanes, two
+banks, two rows, one word per row and bank, a queue depth of 2, three passes in
+flight and three requests. Timing is free, except that passes keep their order
+at each stage and a reader assembles only when every FWD it is owed has
+arrived. An ENTRY at a full queue, a FWD at a reader that does not wait for it
+and a response out of order are errors. It checks that the youngest holder of
+each row (store in flight, queue entry or macro) holds its newest value, that
+every load reads every older store and no younger one, that entries and
+responses keep their order, that no store is lost, and deadlock (no state
+without a move, and every state can drain). It explores 784,354 states in about
+60 s on two threads.
+
+12.2 Pipeline model
+-------------------
+
+``rsu_pipeline.m`` follows sections 6 and 7 cycle by cycle: request skid, R, D,
+P with pass select and replay, A with port use and drains, M with the capture,
+N1 with the four sources of section 6.4, N2, W with the merge and queue entry,
+the W register, O and the response skid with the freeze, credits,
+``req_ready`` and the wait bound. It has two lanes, two banks, two rows, two
+words per row and bank, ``WQ_DEPTH`` 4 and a wait bound of 2 cycles. Every
+load result and every merged row is compared with a sequential reference
+memory, and it checks no lost store, no queue overflow, no first pass waiting
+for a credit, a bound of 12 cycles on a replay's credit wait, a bound of 16
+cycles on a queue entry's wait, that an idle block is ready, and responses in
+order. Its traffic is the eleven sequences of the design review (a store
+followed by loads 1, 2, 3 and 4 cycles behind it, full and partial; store row
+0, store row 1, four loads; full store to row 0, loads, partial stores to rows 1
+and 0, a free slot and a load), where the loads must take exactly 8 cycles,
+plus free traffic of three requests from 36 patterns, and two requests under
+every pattern of response stalls. It explores 2,468,042 states in about 115 s
+on two threads.
+
+12.3 Results
+------------
+
+Both models pass with the rules as written here. The pipeline model found one
+fault. With the replay rule first written (credit count plus front stores plus
+one), a two-pass store, a store that took two passes by a routing conflict and
+a full-row store, all to bank 0 and back to back, let the second store's replay
+pass take the last credit at the edge where ``req_ready``, computed a cycle
+earlier, accepted the third store. That store then waited at P, which would
+also delay the loads behind it. The ``req_ready`` term of section 6.3 fixes it.
+
+To show that the checks can fail, four altered models were run and each
+produced a counterexample: without source 1 a load one cycle behind a full
+store read the old row; without the queue capture a load four cycles behind a
+store read the old row; without the ``req_ready`` term of the replay rule a
+first pass waited; and in the message model a reader that is owed no FWD read a
+stale value.
+
+12.4 Decisions and omissions
+----------------------------
+
+The following choices were made to build the models.
+
+* Routing conflicts are a free choice: lane 1 may lose its pass to lane 0
+  whenever both are candidates on different slots. Every conflict of the real
+  network is one of these choices.
+* Every store writes a value made of its own number and lane, and memory starts
+  at 0, so every stale or misplaced word shows.
+* Deadlock in the pipeline model is checked by the bounded waits above and by
+  the idle check, because a liveness proof over its states ran past an hour.
+* Banks, rows and words are symmetric at reset, so the first free request uses
+  bank 0 and row 0.
+
+The models leave out the following, which the bench covers instead: 30 of the
+32 lanes, six of the eight banks, all but two rows, data width (values 0 to 7),
+the real queue depth and wait bound, the network itself (slots only),
+permutes, scans and configuration operations, the swizzle, warps with no
+active lane, reset, and traffic longer than three requests apart from the
+review's sequences. The 100-cycle reset figure of section 8 rests on reasoning
+and the bench reset run, not on a model.
