@@ -16,6 +16,7 @@ module rsu_bank
     input  logic         read,
     input  logic [7:0]   read_row,
     output logic         drain,
+    output logic         occupied,
 
     // Capture of the pass in the A register
     input  logic         capture_enable,
@@ -61,7 +62,8 @@ module rsu_bank
         end
     end
 
-    assign drain = !read && entry_valid[0] && !freeze && rst_q;
+    assign occupied = entry_valid[0];
+    assign drain    = !read && occupied && !freeze && rst_q;
 
     // -------------------------------------------------------------------------
     // Macro

@@ -25,6 +25,8 @@ module rsu_bank_ctrl
     input  logic [63:0]   d_word,
     input  logic [255:0]  d_row,
     input  logic          d_cost,
+    input  logic [7:0]    d_store_banks,
+    input  logic [7:0]    d_load_banks,
 
     // Request side
     input  logic          r_cost,
@@ -37,6 +39,7 @@ module rsu_bank_ctrl
 
     // Bank ports at A
     input  logic [7:0]    drain,
+    input  logic [7:0]    queue_used,
     output logic          age_tick,
     output logic [7:0]    bank_read,
     output logic [63:0]   bank_row,
@@ -67,10 +70,12 @@ module rsu_bank_ctrl
 );
 
     // -------------------------------------------------------------------------
-    // Pass source
+    // Pass select
     // -------------------------------------------------------------------------
-    // Passes 2..k read the warp back from the P register, so the front hold
-    // is the replay_active flop and never the pass logic itself.
+    // The first pass of a warp is selected from the D register and passes 2..k
+    // from the P register, each by its own copy of the select logic. Only the
+    // final result mux sees replay_active, so neither the flop's fan-out nor a
+    // source mux sits inside the pending mask loop.
     logic          replay_active;
     logic          p_valid;
     kind_t         p_kind;
@@ -81,39 +86,54 @@ module rsu_bank_ctrl
     logic [255:0]  p_row;
     logic [31:0]   p_write_lanes;
     logic [63:0]   p_win_row;
+    logic [7:0]    p_store_banks;
+    logic [7:0]    p_load_banks;
+    logic          p_cost;
 
-    kind_t         source_kind;
-    logic [31:0]   source_pend;
-    logic [95:0]   source_bank;
-    logic [63:0]   source_word;
-    logic [255:0]  source_row;
+    assign front_move = !freeze && !replay_active;
 
-    assign front_move  = !freeze && !replay_active;
-
-    assign source_kind = replay_active ? p_kind      : d_kind;
-    assign source_pend = replay_active ? p_remaining : d_pend;
-    assign source_bank = replay_active ? p_bank      : d_bank;
-    assign source_word = replay_active ? p_word      : d_word;
-    assign source_row  = replay_active ? p_row       : d_row;
-
-    logic [31:0] served;
-    logic [31:0] write_lanes;
-    logic [63:0] win_row;
-    logic [7:0]  pend_banks;
+    logic [31:0] first_served;
+    logic [31:0] first_write_lanes;
+    logic [63:0] first_win_row;
+    logic [31:0] replay_served;
+    logic [31:0] replay_write_lanes;
+    logic [63:0] replay_win_row;
 
     rsu_pass_select #(
         .SCAN_LANES (SCAN_LANES)
-    ) u_pass_select (
-        .kind        (source_kind),
-        .pend        (source_pend),
-        .bank        (source_bank),
-        .word        (source_word),
-        .row         (source_row),
-        .served      (served),
-        .write_lanes (write_lanes),
-        .win_row     (win_row),
-        .pend_banks  (pend_banks)
+    ) u_pass_first (
+        .kind        (d_kind),
+        .pend        (d_pend),
+        .bank        (d_bank),
+        .word        (d_word),
+        .row         (d_row),
+        .served      (first_served),
+        .write_lanes (first_write_lanes),
+        .win_row     (first_win_row)
     );
+
+    rsu_pass_select #(
+        .SCAN_LANES (SCAN_LANES)
+    ) u_pass_replay (
+        .kind        (p_kind),
+        .pend        (p_remaining),
+        .bank        (p_bank),
+        .word        (p_word),
+        .row         (p_row),
+        .served      (replay_served),
+        .write_lanes (replay_write_lanes),
+        .win_row     (replay_win_row)
+    );
+
+    kind_t       source_kind;
+    logic [31:0] served;
+    logic [31:0] write_lanes;
+    logic [63:0] win_row;
+
+    assign source_kind = replay_active ? p_kind             : d_kind;
+    assign served      = replay_active ? replay_served      : first_served;
+    assign write_lanes = replay_active ? replay_write_lanes : first_write_lanes;
+    assign win_row     = replay_active ? replay_win_row     : first_win_row;
 
     // -------------------------------------------------------------------------
     // Credits
@@ -128,21 +148,32 @@ module rsu_bank_ctrl
     logic [7:0]             replay_room;
     logic [7:0]             room_full_bank;
     logic [7:0]             room_partial_bank;
-    logic                   source_store;
 
-    assign source_store     = source_kind == KIND_STORE;
     assign front_cost       = 2'(skid_cost) + 2'(r_cost) + 2'(d_valid && d_cost);
     assign front_cost_after = 2'(skid_cost) + 2'(r_cost) + 2'(d_valid && d_cost && !front_move);
+
+    // The room checks take the P pass's writes and the coming drains from the
+    // warp's bank sets, not from its decoded write lanes. This never counts
+    // fewer entries than the credit register will hold, and it is exact for
+    // single-pass loads, full-row stores and permutes, so the throughput
+    // stream keeps its ready.
+    logic [7:0] write_bound;
+    logic [7:0] read_bound;
+    logic [7:0] drain_bound;
 
     for (genvar b = 0; b < 8; b++) begin : g_room
         logic [CREDIT_BITS:0] settled;
         logic [CREDIT_BITS:0] after_issue;
 
-        assign settled     = (CREDIT_BITS+1)'(credit[b]) + (CREDIT_BITS+1)'(p_write[b]) - (CREDIT_BITS+1)'(drain[b]);
-        assign after_issue = settled + (CREDIT_BITS+1)'(!freeze && (replay_active || d_valid) && source_store
-                                                        && pend_banks[b]);
+        assign write_bound[b] = p_valid && p_store_banks[b];
+        assign read_bound[b]  = p_valid && (p_load_banks[b] || (p_cost && p_store_banks[b]));
+        assign drain_bound[b] = !read_bound[b] && queue_used[b] && !freeze && rst_q;
 
-        assign replay_room[b]       = !pend_banks[b]
+        assign settled     = (CREDIT_BITS+1)'(credit[b]) + (CREDIT_BITS+1)'(write_bound[b]) - (CREDIT_BITS+1)'(drain_bound[b]);
+        assign after_issue = settled + (CREDIT_BITS+1)'(!freeze && (replay_active ? p_store_banks[b]
+                                                                                : d_valid && d_store_banks[b]));
+
+        assign replay_room[b]       = !p_store_banks[b]
                                    || settled + 1 + (CREDIT_BITS+1)'(front_cost) + (CREDIT_BITS+1)'(req_ready)
                                       <= (CREDIT_BITS+1)'(WQ_DEPTH);
         assign room_full_bank[b]    = after_issue + (CREDIT_BITS+1)'(front_cost_after) <= (CREDIT_BITS+1)'(WQ_DEPTH);
@@ -176,14 +207,18 @@ module rsu_bank_ctrl
     // -------------------------------------------------------------------------
     // Only replay passes of a store wait for queue room. They leave room for
     // the partial stores already accepted behind them.
-    logic credit_ok;
-    logic issue;
-    logic replay_next;
+    logic        credit_ok;
+    logic        issue;
+    logic        replay_next;
+    logic [31:0] first_left;
+    logic [31:0] replay_left;
 
-    assign credit_ok   = !source_store || &replay_room;
+    assign first_left  = d_pend & ~first_served;
+    assign replay_left = p_remaining & ~replay_served;
+
+    assign credit_ok   = !(p_kind == KIND_STORE) || &replay_room;
     assign issue       = replay_active ? credit_ok : d_valid;
-    assign replay_next = replay_active ? (!credit_ok || |(source_pend & ~served))
-                                       : (d_valid && |(source_pend & ~served));
+    assign replay_next = replay_active ? (!credit_ok || |replay_left) : (d_valid && |first_left);
 
     // -------------------------------------------------------------------------
     // P register
@@ -211,7 +246,7 @@ module rsu_bank_ctrl
         p_write_lanes <= write_lanes;
         p_win_row     <= win_row;
         p_first       <= !replay_active;
-        p_remaining   <= (replay_active && !credit_ok) ? p_remaining : source_pend & ~served;
+        p_remaining   <= replay_active ? (credit_ok ? replay_left : p_remaining) : first_left;
     end
 
     rsu_clock_gate u_gate_p_warp (
@@ -222,9 +257,12 @@ module rsu_bank_ctrl
     );
 
     always_ff @(posedge p_warp_clk) begin
-        p_kind <= d_kind;
-        p_desc <= d_desc;
-        p_tag  <= d_tag;
+        p_store_banks <= d_store_banks;
+        p_load_banks  <= d_load_banks;
+        p_cost        <= d_cost;
+        p_kind        <= d_kind;
+        p_desc        <= d_desc;
+        p_tag         <= d_tag;
     end
 
     for (genvar slice = 0; slice < 8; slice++) begin : g_p_slice
@@ -257,7 +295,7 @@ module rsu_bank_ctrl
     logic [31:0] replay_count;
     logic [31:0] stall_count;
 
-    assign memory_issue = !freeze && issue && (source_kind == KIND_LOAD || source_store);
+    assign memory_issue = !freeze && issue && (source_kind == KIND_LOAD || source_kind == KIND_STORE);
 
     rsu_clock_gate u_gate_pass_count (
         .clk         (clk),
@@ -314,25 +352,38 @@ module rsu_bank_ctrl
     assign p_load  = p_valid && p_kind == KIND_LOAD;
     assign p_store = p_valid && p_kind == KIND_STORE;
 
-    // Slots and banks are decoded per position, not written through a
-    // variable index, so the netlist holds plain comparators.
-    always_comb begin
-        slot_write = 32'd0;
-        bank_any   = 8'd0;
-        for (int slot = 0; slot < 32; slot++) begin
+    // Served writers are unique per slot, so each slot ORs the tags of its
+    // lanes instead of running a priority chain. The tag is the slot's
+    // highest writer and routes the store from lanes to slots.
+    logic [159:0] store_source;
+
+    for (genvar slot = 0; slot < 32; slot++) begin : g_slot
+        logic [31:0]  hit;
+        logic [159:0] lane_tag;
+
+        for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+            assign hit[lane]             = p_write_lanes[lane] && {p_bank[3*lane +: 3], p_word[2*lane +: 2]} == 5'(slot);
+            assign lane_tag[5*lane +: 5] = hit[lane] ? 5'(lane) : 5'd0;
+        end
+
+        assign slot_write[slot] = |hit;
+
+        always_comb begin
+            store_source[5*slot +: 5] = 5'd0;
             for (int lane = 0; lane < 32; lane++) begin
-                if (p_write_lanes[lane] && {p_bank[3*lane +: 3], p_word[2*lane +: 2]} == 5'(slot)) begin
-                    slot_write[slot] = 1'b1;
-                end
+                store_source[5*slot +: 5] = store_source[5*slot +: 5] | lane_tag[5*lane +: 5];
             end
         end
-        for (int b = 0; b < 8; b++) begin
-            for (int lane = 0; lane < 32; lane++) begin
-                if (p_write_lanes[lane] && p_bank[3*lane +: 3] == 3'(b)) begin
-                    bank_any[b] = 1'b1;
-                end
-            end
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank_any
+        logic [31:0] in_bank;
+
+        for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+            assign in_bank[lane] = p_bank[3*lane +: 3] == 3'(b);
         end
+
+        assign bank_any[b] = |(p_write_lanes & in_bank);
     end
 
     for (genvar b = 0; b < 8; b++) begin : g_port
@@ -346,27 +397,11 @@ module rsu_bank_ctrl
     // -------------------------------------------------------------------------
     // Routing tags
     // -------------------------------------------------------------------------
-    // A store routes each slot from its highest writer, a load each lane from
-    // its slot.
-    logic [159:0] store_source;
     logic [159:0] load_source;
     logic [159:0] route_select;
 
-    always_comb begin
-        for (int lane = 0; lane < 32; lane++) begin
-            load_source[5*lane +: 5] = {p_bank[3*lane +: 3], p_word[2*lane +: 2]};
-        end
-    end
-
-    always_comb begin
-        store_source = 160'd0;
-        for (int slot = 0; slot < 32; slot++) begin
-            for (int lane = 0; lane < 32; lane++) begin
-                if (p_write_lanes[lane] && {p_bank[3*lane +: 3], p_word[2*lane +: 2]} == 5'(slot)) begin
-                    store_source[5*slot +: 5] = 5'(lane);
-                end
-            end
-        end
+    for (genvar lane = 0; lane < 32; lane++) begin : g_load_source
+        assign load_source[5*lane +: 5] = {p_bank[3*lane +: 3], p_word[2*lane +: 2]};
     end
 
     rsu_route_ctrl u_route_ctrl (

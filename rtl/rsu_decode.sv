@@ -29,7 +29,9 @@ module rsu_decode
     output logic [95:0]   d_bank,
     output logic [63:0]   d_word,
     output logic [255:0]  d_row,
-    output logic          d_cost
+    output logic          d_cost,
+    output logic [7:0]    d_store_banks,
+    output logic [7:0]    d_load_banks
 );
 
     // -------------------------------------------------------------------------
@@ -105,6 +107,20 @@ module rsu_decode
         assign bank[3*lane +: 3] = r_addr[13*lane+2 +: 3] ^ swizzle;
     end
 
+    logic [7:0] store_banks;
+    logic [7:0] load_banks;
+
+    for (genvar b = 0; b < 8; b++) begin : g_store_bank
+        logic [31:0] in_bank;
+
+        for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+            assign in_bank[lane] = bank[3*lane +: 3] == 3'(b);
+        end
+
+        assign store_banks[b] = kind == KIND_STORE && |(r_mask & in_bank);
+        assign load_banks[b]  = kind == KIND_LOAD && |(r_mask & in_bank);
+    end
+
     // Configuration read takes the setting here, ahead of any younger write
     logic [1023:0] data;
 
@@ -133,6 +149,8 @@ module rsu_decode
         d_desc        <= r_desc;
         d_tag         <= r_tag;
         d_cost        <= r_cost;
+        d_store_banks <= store_banks;
+        d_load_banks  <= load_banks;
     end
 
     for (genvar slice = 0; slice < 8; slice++) begin : g_d_slice

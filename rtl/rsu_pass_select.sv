@@ -16,8 +16,7 @@ module rsu_pass_select
 
     output logic [31:0]  served,
     output logic [31:0]  write_lanes,
-    output logic [63:0]  win_row,
-    output logic [7:0]   pend_banks
+    output logic [63:0]  win_row
 );
 
     // -------------------------------------------------------------------------
@@ -96,21 +95,24 @@ module rsu_pass_select
     end
 
     // -------------------------------------------------------------------------
-    // Winning row and pending banks
+    // Winning row
     // -------------------------------------------------------------------------
     // Decoded per bank rather than written through a variable index, so the
     // netlist holds plain comparators.
-    always_comb begin
-        win_row    = 64'd0;
-        pend_banks = 8'd0;
-        for (int b = 0; b < 8; b++) begin
+    for (genvar b = 0; b < 8; b++) begin : g_bank
+        logic [31:0]  in_bank;
+        logic [255:0] lowest_row;
+
+        for (genvar lane = 0; lane < 32; lane++) begin : g_lane
+            assign in_bank[lane]            = bank[3*lane +: 3] == 3'(b);
+            assign lowest_row[8*lane +: 8] = (lowest[lane] && in_bank[lane]) ? row[8*lane +: 8] : 8'd0;
+        end
+
+        // lowest is one-hot within a bank, so an OR selects its row
+        always_comb begin
+            win_row[8*b +: 8] = 8'd0;
             for (int lane = 0; lane < 32; lane++) begin
-                if (lowest[lane] && bank[3*lane +: 3] == 3'(b)) begin
-                    win_row[8*b +: 8] = row[8*lane +: 8];
-                end
-                if (pend[lane] && bank[3*lane +: 3] == 3'(b)) begin
-                    pend_banks[b] = 1'b1;
-                end
+                win_row[8*b +: 8] = win_row[8*b +: 8] | lowest_row[8*lane +: 8];
             end
         end
     end

@@ -192,12 +192,14 @@ module rsu_request
     // -------------------------------------------------------------------------
     // Ready throttle
     // -------------------------------------------------------------------------
-    // The raw rst_n clears req_ready at the first edge that samples it low, a
-    // cycle before rst_q reaches the rest of the request stage.
+    // room_partial implies room_full, so the port's partial flag, which
+    // arrives late from the request inputs, only enters the last gate.
     logic room;
 
-    assign room = (accept && port_partial) ? room_partial : room_full;
+    assign room = room_full && (!port_partial || !accept || room_partial);
 
+    // The raw rst_n clears req_ready at the first edge that samples it low, a
+    // cycle before rst_q reaches the rest of the request stage.
     always_ff @(posedge clk) begin
         req_ready   <= rst_n && rst_q && !skid_valid_next && room && !wait_over;
         queue_block <= rst_n && rst_q && !(room && !wait_over);

@@ -4,37 +4,81 @@
 // =============================================================================
 
 module rsu_scan_combine (
-    input  logic [2:0]  scan_function,
+    input  logic        pass,
+    input  logic        add,
+    input  logic        minimum,
+    input  logic        maximum,
+    input  logic        signed_compare,
+    input  logic        subtract,
+    input  logic        bit_and,
+    input  logic        bit_or,
+    input  logic        bit_xor,
     input  logic [31:0] left,
     input  logic [31:0] right,
     output logic [31:0] result
 );
 
-    // Min and max share the adder: it computes left - right, and the carry out
-    // is the compare. Signed compares flip both sign bits first.
-    logic        subtract;
-    logic        signed_compare;
-    logic        take_larger;
-    logic [31:0] sign_flip;
-    logic [32:0] sum;
+    // -------------------------------------------------------------------------
+    // Shared adder
+    // -------------------------------------------------------------------------
+    // Min and max compute left - right, and the carry out is the compare.
+    // Signed compares flip both sign bits first.
+    logic [31:0] augend;
+    logic [31:0] addend;
+    logic [31:0] propagate;
+    logic [31:0] generate_bit;
+    logic [31:0] carry [6];
+    logic [31:0] span [5];
+    logic [31:0] sum;
     logic        left_smaller;
 
-    assign subtract       = scan_function >= 3'd1 && scan_function <= 3'd4;
-    assign signed_compare = scan_function == 3'd1 || scan_function == 3'd3;
-    assign take_larger    = scan_function == 3'd3 || scan_function == 3'd4;
-    assign sign_flip      = {signed_compare, 31'd0};
+    assign augend       = {left[31] ^ signed_compare, left[30:0]};
+    assign addend       = {right[31] ^ signed_compare, right[30:0]} ^ {32{subtract}};
+    assign propagate    = augend ^ addend;
+    assign generate_bit = augend & addend;
 
-    assign sum          = {1'b0, left ^ sign_flip} + {1'b0, right ^ sign_flip ^ {32{subtract}}} + 33'(subtract);
-    assign left_smaller = !sum[32];
+    // Sklansky carry tree, carry in folded into bit 0
+    assign carry[0] = {generate_bit[31:1], generate_bit[0] || (propagate[0] && subtract)};
+    assign span[0]  = propagate;
 
-    always_comb begin
-        case (scan_function)
-            3'd0:    result = sum[31:0];
-            3'd5:    result = left & right;
-            3'd6:    result = left | right;
-            3'd7:    result = left ^ right;
-            default: result = (left_smaller ^ take_larger) ? left : right;
-        endcase
+    for (genvar level = 0; level < 5; level++) begin : g_carry_level
+        for (genvar position = 0; position < 32; position++) begin : g_position
+            localparam int PARTNER = (position & ~((2 << level) - 1)) + (1 << level) - 1;
+
+            if ((position & (1 << level)) != 0) begin : g_merge
+                assign carry[level+1][position] = carry[level][position] || (span[level][position] && carry[level][PARTNER]);
+            end else begin : g_keep
+                assign carry[level+1][position] = carry[level][position];
+            end
+
+            // The last level needs no span.
+            if (level < 4 && (position & (1 << level)) != 0) begin : g_span_merge
+                assign span[level+1][position] = span[level][position] && span[level][PARTNER];
+            end else if (level < 4) begin : g_span_keep
+                assign span[level+1][position] = span[level][position];
+            end
+        end
     end
+
+    assign sum          = propagate ^ {carry[5][30:0], subtract};
+    assign left_smaller = !carry[5][31];
+
+    // -------------------------------------------------------------------------
+    // Result select
+    // -------------------------------------------------------------------------
+    // The selects are one-hot and come from registers. Pass gives the right
+    // operand, for levels that would cross a group edge.
+    logic take_left;
+    logic take_right;
+
+    assign take_left  = (minimum && left_smaller) || (maximum && !left_smaller);
+    assign take_right = pass || (minimum && !left_smaller) || (maximum && left_smaller);
+
+    assign result = ({32{add}} & sum)
+                  | ({32{take_left}} & left)
+                  | ({32{take_right}} & right)
+                  | ({32{bit_and}} & left & right)
+                  | ({32{bit_or}} & (left | right))
+                  | ({32{bit_xor}} & (left ^ right));
 
 endmodule

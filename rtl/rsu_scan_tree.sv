@@ -24,49 +24,82 @@ module rsu_scan_tree #(
     output logic [1023:0]            result_data
 );
 
-    localparam int  WIDTH        = 32 * SCAN_LANES;
-    localparam int  LEVELS       = (SCAN_LANES == 32) ? 5 : 4;
-    localparam int  SLICES       = SCAN_LANES / 4;
-    localparam bit  TWO_PASSES   = SCAN_LANES == 16;
-    localparam int  CONTROL_BITS = TWO_PASSES ? 8 : 7;
+    localparam int WIDTH      = 32 * SCAN_LANES;
+    localparam int SLICES     = SCAN_LANES / 4;
+    localparam bit TWO_PASSES = SCAN_LANES == 16;
 
-    function automatic logic [31:0] identity(logic [2:0] scan_function);
-        case (scan_function)
-            3'd1:    return 32'h7fff_ffff;
-            3'd2:    return 32'hffff_ffff;
-            3'd3:    return 32'h8000_0000;
-            3'd5:    return 32'hffff_ffff;
-            default: return 32'h0000_0000;
-        endcase
+    // Combiner select bits, one-hot except signed and subtract
+    localparam int SELECT_PASS     = 0;
+    localparam int SELECT_ADD      = 1;
+    localparam int SELECT_MINIMUM  = 2;
+    localparam int SELECT_MAXIMUM  = 3;
+    localparam int SELECT_SIGNED   = 4;
+    localparam int SELECT_SUBTRACT = 5;
+    localparam int SELECT_AND      = 6;
+    localparam int SELECT_OR       = 7;
+    localparam int SELECT_XOR      = 8;
+
+    function automatic logic [8:0] decode(logic [2:0] scan_function, logic enable);
+        logic [8:0] select;
+
+        select                  = '0;
+        select[SELECT_PASS]     = !enable;
+        select[SELECT_ADD]      = enable && scan_function == 3'd0;
+        select[SELECT_MINIMUM]  = enable && (scan_function == 3'd1 || scan_function == 3'd2);
+        select[SELECT_MAXIMUM]  = enable && (scan_function == 3'd3 || scan_function == 3'd4);
+        select[SELECT_SIGNED]   = enable && (scan_function == 3'd1 || scan_function == 3'd3);
+        select[SELECT_SUBTRACT] = enable && scan_function >= 3'd1 && scan_function <= 3'd4;
+        select[SELECT_AND]      = enable && scan_function == 3'd5;
+        select[SELECT_OR]       = enable && scan_function == 3'd6;
+        select[SELECT_XOR]      = enable && scan_function == 3'd7;
+        return select;
+    endfunction
+
+    // Identities are {high, 31 x low}
+    function automatic logic identity_high(logic [2:0] scan_function);
+        return scan_function == 3'd2 || scan_function == 3'd3 || scan_function == 3'd5;
+    endfunction
+
+    function automatic logic identity_low(logic [2:0] scan_function);
+        return scan_function == 3'd1 || scan_function == 3'd2 || scan_function == 3'd5;
     endfunction
 
     // -------------------------------------------------------------------------
     // Control pipeline
     // -------------------------------------------------------------------------
-    // Control word: [2:0] function, [4:3] group, [5] reduce, [6] exclusive,
-    // [7] first pass (two-pass tree only).
-    logic [CONTROL_BITS-1:0] in_control;
-    logic [CONTROL_BITS-1:0] a_control;
-    logic [CONTROL_BITS-1:0] m_control;
-    logic [CONTROL_BITS-1:0] n1_control;
-    logic                    a_valid;
-    logic                    m_valid;
-    logic                    n1_valid;
-    logic                    a_control_clk;
-    logic                    m_control_clk;
-    logic                    n1_control_clk;
-
-    if (TWO_PASSES) begin : g_control_two
-        assign in_control = {in_first, in_exclusive, in_reduce, in_group, in_function};
-    end else begin : g_control_one
-        // Every pass of a 32-lane tree is a whole warp.
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic unused_first;
-        /* verilator lint_on UNUSEDSIGNAL */
-
-        assign unused_first = in_first;
-        assign in_control   = {in_exclusive, in_reduce, in_group, in_function};
-    end
+    // Each stage registers the combiner selects of the level that follows it,
+    // so no function decode sits between a data register and a combiner.
+    logic       a_valid;
+    logic [2:0] a_function;
+    logic [1:0] a_group;
+    logic       a_reduce;
+    logic       a_exclusive;
+    logic [8:0] a_select;
+    logic       m_valid;
+    logic [2:0] m_function;
+    logic [1:0] m_group;
+    logic       m_reduce;
+    logic       m_exclusive;
+    logic [8:0] m_select;
+    logic       n1_valid;
+    logic [2:0] n1_function;
+    logic       n1_whole;
+    logic [8:0] n1_select;
+    logic       n1_keep;
+    logic       n1_shift;
+    logic       n1_start4;
+    logic       n1_start8;
+    logic       n1_last4;
+    logic       n1_last8;
+    logic       n1_last16;
+    logic       n1_identity_high;
+    logic       n1_identity_low;
+    logic [8:0] n2_select;
+    logic       n2_broadcast;
+    logic       a_control_clk;
+    logic       m_control_clk;
+    logic       n1_control_clk;
+    logic       n2_control_clk;
 
     // Control gates stay on in reset so that the valid bits clear while frozen.
     rsu_clock_gate u_a_control_gate (
@@ -90,89 +123,137 @@ module rsu_scan_tree #(
         .gated_clk   (n1_control_clk)
     );
 
+    rsu_clock_gate u_n2_control_gate (
+        .clk         (clk),
+        .enable      (advance_n2 && n1_valid),
+        .test_enable (scan_en),
+        .gated_clk   (n2_control_clk)
+    );
+
     always_ff @(posedge a_control_clk) begin
-        a_valid   <= rst_n && in_valid;
-        a_control <= in_control;
+        a_valid     <= rst_n && in_valid;
+        a_function  <= in_function;
+        a_group     <= in_group;
+        a_reduce    <= in_reduce;
+        a_exclusive <= in_exclusive;
+        a_select    <= decode(in_function, 1'b1);
     end
 
     always_ff @(posedge m_control_clk) begin
-        m_valid   <= rst_n && a_valid;
-        m_control <= a_control;
+        m_valid     <= rst_n && a_valid;
+        m_function  <= a_function;
+        m_group     <= a_group;
+        m_reduce    <= a_reduce;
+        m_exclusive <= a_exclusive;
+        m_select    <= decode(a_function, a_group != 2'd0);
     end
 
     always_ff @(posedge n1_control_clk) begin
-        n1_valid   <= rst_n && m_valid;
-        n1_control <= m_control;
+        n1_valid         <= rst_n && m_valid;
+        n1_function      <= m_function;
+        n1_whole         <= m_group == 2'd3;
+        n1_select        <= decode(m_function, m_group >= 2'd2);
+        n1_keep          <= !m_reduce && !m_exclusive;
+        n1_shift         <= m_exclusive;
+        n1_start4        <= m_exclusive && m_group == 2'd0;
+        n1_start8        <= m_exclusive && m_group <= 2'd1;
+        n1_last4         <= m_reduce && m_group == 2'd0;
+        n1_last8         <= m_reduce && m_group == 2'd1;
+        n1_last16        <= m_reduce && m_group >= 2'd2;
+        n1_identity_high <= identity_high(m_function);
+        n1_identity_low  <= identity_low(m_function);
+    end
+
+    always_ff @(posedge n2_control_clk) begin
+        n2_select    <= decode(n1_function, n1_whole);
+        n2_broadcast <= n1_last16 && n1_whole;
+    end
+
+    // First-pass flag of the two-pass tree
+    logic n1_first;
+
+    if (TWO_PASSES) begin : g_first
+        logic a_first;
+        logic m_first;
+
+        always_ff @(posedge a_control_clk) begin
+            a_first <= in_first;
+        end
+
+        always_ff @(posedge m_control_clk) begin
+            m_first <= a_first;
+        end
+
+        always_ff @(posedge n1_control_clk) begin
+            n1_first <= m_first;
+        end
+    end else begin : g_no_first
+        // Every pass of a 32-lane tree is a whole warp.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic unused_first;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign unused_first = in_first;
+        assign n1_first     = 1'b1;
     end
 
     // -------------------------------------------------------------------------
-    // Prefix levels
+    // Prefix levels 0 to 3
     // -------------------------------------------------------------------------
-    // Sklansky prefix: at level k every lane with bit k set combines with the
-    // last lane of the lower half of its 2^(k+1) block. Levels at or above the
-    // group size pass their input through, so groups never mix.
+    // Sklansky prefix, one level per stage: at level k every lane with bit k
+    // set combines with the last lane of the lower half of its 2^(k+1) block.
+    // A level at or above the group size passes, so groups never mix.
     logic [WIDTH-1:0] operand;
     logic [WIDTH-1:0] a_data;
     logic [WIDTH-1:0] m_data;
     logic [WIDTH-1:0] n1_data;
     logic [31:0]      in_identity;
 
-    assign in_identity = identity(in_function);
+    assign in_identity = {identity_high(in_function), {31{identity_low(in_function)}}};
 
     for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_operand
         assign operand[32*lane +: 32] = in_active[lane] ? in_data[32*lane +: 32] : in_identity;
     end
 
-    for (genvar level = 0; level < LEVELS; level++) begin : g_level
+    for (genvar level = 0; level < 4; level++) begin : g_level
         localparam int HALF = 1 << level;
 
         logic [WIDTH-1:0] value_in;
         logic [WIDTH-1:0] value_out;
-        logic [2:0]       scan_function;
-        logic             enable;
+        logic [8:0]       select;
 
-        // Levels 0 in A, 1 and 2 in M, 3 and 4 in N1.
         if (level == 0) begin : g_source_input
-            assign value_in      = operand;
-            assign scan_function = in_function;
+            assign value_in = operand;
+            assign select   = decode(in_function, 1'b1);
         end else if (level == 1) begin : g_source_a
-            assign value_in      = a_data;
-            assign scan_function = a_control[2:0];
-        end else if (level == 2) begin : g_source_level1
-            assign value_in      = g_level[1].value_out;
-            assign scan_function = a_control[2:0];
-        end else if (level == 3) begin : g_source_m
-            assign value_in      = m_data;
-            assign scan_function = m_control[2:0];
-        end else begin : g_source_level3
-            assign value_in      = g_level[3].value_out;
-            assign scan_function = m_control[2:0];
-        end
-
-        if (level < 2) begin : g_always
-            assign enable = 1'b1;
-        end else if (level == 2) begin : g_group8
-            assign enable = a_control[4:3] != 2'd0;
-        end else if (level == 3) begin : g_group16
-            assign enable = m_control[4:3] >= 2'd2;
-        end else begin : g_group32
-            assign enable = m_control[4:3] == 2'd3;
+            assign value_in = a_data;
+            assign select   = a_select;
+        end else if (level == 2) begin : g_source_m
+            assign value_in = m_data;
+            assign select   = m_select;
+        end else begin : g_source_n1
+            assign value_in = n1_data;
+            assign select   = n1_select;
         end
 
         for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_lane
             localparam int PARTNER = (lane & ~(2 * HALF - 1)) + HALF - 1;
 
             if ((lane & HALF) != 0) begin : g_combine
-                logic [31:0] result;
-
                 rsu_scan_combine u_combine (
-                    .scan_function (scan_function),
-                    .left          (value_in[32*PARTNER +: 32]),
-                    .right         (value_in[32*lane +: 32]),
-                    .result        (result)
+                    .pass           (select[SELECT_PASS]),
+                    .add            (select[SELECT_ADD]),
+                    .minimum        (select[SELECT_MINIMUM]),
+                    .maximum        (select[SELECT_MAXIMUM]),
+                    .signed_compare (select[SELECT_SIGNED]),
+                    .subtract       (select[SELECT_SUBTRACT]),
+                    .bit_and        (select[SELECT_AND]),
+                    .bit_or         (select[SELECT_OR]),
+                    .bit_xor        (select[SELECT_XOR]),
+                    .left           (value_in[32*PARTNER +: 32]),
+                    .right          (value_in[32*lane +: 32]),
+                    .result         (value_out[32*lane +: 32])
                 );
-
-                assign value_out[32*lane +: 32] = enable ? result : value_in[32*lane +: 32];
             end else begin : g_pass
                 assign value_out[32*lane +: 32] = value_in[32*lane +: 32];
             end
@@ -180,53 +261,48 @@ module rsu_scan_tree #(
     end
 
     // -------------------------------------------------------------------------
-    // Carry between passes
+    // Exclusive shift and reduction broadcast within 16 lanes
     // -------------------------------------------------------------------------
-    // A group of 32 on the 16-lane tree: the total of pass 0 is kept from its
-    // N1 edge and folded into every lane of pass 1.
-    logic [WIDTH-1:0] n1_next;
+    logic [WIDTH-1:0] prefix;
+    logic [WIDTH-1:0] n2_next;
+    logic [31:0]      n1_identity;
 
-    if (TWO_PASSES) begin : g_carry
-        logic [31:0] carry;
-        logic        carry_clk;
-        logic        apply;
+    assign prefix      = g_level[3].value_out;
+    assign n1_identity = {n1_identity_high, {31{n1_identity_low}}};
 
-        rsu_clock_gate u_carry_gate (
-            .clk         (clk),
-            .enable      (advance_n1 && m_valid && m_control[7] && m_control[4:3] == 2'd3),
-            .test_enable (scan_en),
-            .gated_clk   (carry_clk)
-        );
+    for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_shift
+        logic        start;
+        logic [31:0] previous;
 
-        always_ff @(posedge carry_clk) begin
-            carry <= g_level[LEVELS-1].value_out[WIDTH-1 -: 32];
+        if (lane % 16 == 0) begin : g_start16
+            assign start    = n1_shift;
+            assign previous = '0;
+        end else if (lane % 8 == 0) begin : g_start8
+            assign start    = n1_start8;
+            assign previous = n1_shift && !start ? prefix[32*(lane-1) +: 32] : '0;
+        end else if (lane % 4 == 0) begin : g_start4
+            assign start    = n1_start4;
+            assign previous = n1_shift && !start ? prefix[32*(lane-1) +: 32] : '0;
+        end else begin : g_inner
+            assign start    = 1'b0;
+            assign previous = n1_shift ? prefix[32*(lane-1) +: 32] : '0;
         end
 
-        assign apply = m_control[4:3] == 2'd3 && !m_control[7];
-
-        for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_lane
-            logic [31:0] result;
-
-            rsu_scan_combine u_combine (
-                .scan_function (m_control[2:0]),
-                .left          (carry),
-                .right         (g_level[LEVELS-1].value_out[32*lane +: 32]),
-                .result        (result)
-            );
-
-            assign n1_next[32*lane +: 32] = apply ? result : g_level[LEVELS-1].value_out[32*lane +: 32];
-        end
-    end else begin : g_no_carry
-        assign n1_next = g_level[LEVELS-1].value_out;
+        assign n2_next[32*lane +: 32] = ({32{n1_keep}} & prefix[32*lane +: 32])
+                                      | previous
+                                      | ({32{start}} & n1_identity)
+                                      | ({32{n1_last4}} & prefix[32*(lane | 3) +: 32])
+                                      | ({32{n1_last8}} & prefix[32*(lane | 7) +: 32])
+                                      | ({32{n1_last16}} & prefix[32*(lane | 15) +: 32]);
     end
 
     // -------------------------------------------------------------------------
     // Data registers A, M and N1
     // -------------------------------------------------------------------------
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
-        logic        a_clk;
-        logic        m_clk;
-        logic        n1_clk;
+        logic         a_clk;
+        logic         m_clk;
+        logic         n1_clk;
         logic [127:0] a_stored;
         logic [127:0] m_stored;
         logic [127:0] n1_stored;
@@ -257,11 +333,11 @@ module rsu_scan_tree #(
         end
 
         always_ff @(posedge m_clk) begin
-            m_stored <= g_level[2].value_out[128*slice +: 128];
+            m_stored <= g_level[1].value_out[128*slice +: 128];
         end
 
         always_ff @(posedge n1_clk) begin
-            n1_stored <= n1_next[128*slice +: 128];
+            n1_stored <= g_level[2].value_out[128*slice +: 128];
         end
 
         assign a_data[128*slice +: 128]  = a_stored;
@@ -270,71 +346,43 @@ module rsu_scan_tree #(
     end
 
     // -------------------------------------------------------------------------
-    // Exclusive shift and reduction broadcast
+    // Result register N2 and carry
     // -------------------------------------------------------------------------
-    logic [WIDTH-1:0] n2_next;
-    logic [31:0]      n1_identity;
-    logic [1:0]       n1_group;
+    // The 16-lane tree keeps pass 0 in the low half until pass 1 arrives. The
+    // carry holds the inclusive value of warp lane 15 for a group of 32.
+    logic [1023:0] n2_data;
+    logic [31:0]   carry;
+    logic          carry_clk;
 
-    assign n1_identity = identity(n1_control[2:0]);
-    assign n1_group    = n1_control[4:3];
+    rsu_clock_gate u_carry_gate (
+        .clk         (clk),
+        .enable      (advance_n2 && n1_valid && n1_first),
+        .test_enable (scan_en),
+        .gated_clk   (carry_clk)
+    );
 
-    for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_result
-        logic [31:0] group_last;
-        logic [31:0] previous;
-
-        always_comb begin
-            case (n1_group)
-                2'd0:    group_last = n1_data[32*(lane | 3) +: 32];
-                2'd1:    group_last = n1_data[32*(lane | 7) +: 32];
-                2'd2:    group_last = n1_data[32*(lane | 15) +: 32];
-                default: group_last = n1_data[WIDTH-32 +: 32];
-            endcase
-        end
-
-        if (lane == 0) begin : g_first_lane
-            if (TWO_PASSES) begin : g_two
-                assign previous = (n1_group == 2'd3 && !n1_control[7]) ? g_carry.carry : n1_identity;
-            end else begin : g_one
-                assign previous = n1_identity;
-            end
-        end else begin : g_later_lane
-            logic group_start;
-
-            assign group_start = (lane % 16 == 0 && n1_group != 2'd3)
-                              || (lane % 8 == 0 && n1_group <= 2'd1)
-                              || (lane % 4 == 0 && n1_group == 2'd0);
-            assign previous    = group_start ? n1_identity : n1_data[32*(lane-1) +: 32];
-        end
-
-        assign n2_next[32*lane +: 32] = n1_control[5] ? group_last
-                                      : n1_control[6] ? previous
-                                      : n1_data[32*lane +: 32];
-    end
-
-    // -------------------------------------------------------------------------
-    // Result register N2
-    // -------------------------------------------------------------------------
-    // The 16-lane tree keeps pass 0 in the low half until pass 1 arrives. A
-    // group-32 reduction reloads the low half from pass 1, which holds the total.
-    logic [1:0] bank_load;
-
-    if (TWO_PASSES) begin : g_two_banks
-        assign bank_load[0] = n1_control[7] || (n1_control[5] && n1_group == 2'd3);
-        assign bank_load[1] = !n1_control[7];
-    end else begin : g_one_bank
-        assign bank_load = 2'b11;
+    always_ff @(posedge carry_clk) begin
+        carry <= prefix[32*15 +: 32];
     end
 
     for (genvar slice = 0; slice < 8; slice++) begin : g_result_slice
-        localparam int BANK = (slice * 4) / SCAN_LANES;
+        localparam bit LOW = slice < 4;
 
-        logic        n2_clk;
+        logic         n2_clk;
+        logic         load;
         logic [127:0] n2_stored;
+
+        if (!TWO_PASSES) begin : g_every_pass
+            assign load = 1'b1;
+        end else if (LOW) begin : g_first_pass
+            assign load = n1_first;
+        end else begin : g_second_pass
+            assign load = !n1_first;
+        end
 
         rsu_clock_gate u_n2_gate (
             .clk         (clk),
-            .enable      (advance_n2 && n1_valid && bank_load[BANK]),
+            .enable      (advance_n2 && n1_valid && load),
             .test_enable (scan_en),
             .gated_clk   (n2_clk)
         );
@@ -343,7 +391,33 @@ module rsu_scan_tree #(
             n2_stored <= n2_next[128*(slice % SLICES) +: 128];
         end
 
-        assign result_data[128*slice +: 128] = n2_stored;
+        assign n2_data[128*slice +: 128] = n2_stored;
+    end
+
+    // -------------------------------------------------------------------------
+    // Top level in W
+    // -------------------------------------------------------------------------
+    // Lanes 16 to 31 fold in the carry for a group of 32 and pass otherwise.
+    // This level is combinational into result_data, ahead of the response
+    // register. A reduction over 32 lanes copies the total to lanes 0 to 15.
+    for (genvar lane = 16; lane < 32; lane++) begin : g_top
+        rsu_scan_combine u_combine (
+            .pass           (n2_select[SELECT_PASS]),
+            .add            (n2_select[SELECT_ADD]),
+            .minimum        (n2_select[SELECT_MINIMUM]),
+            .maximum        (n2_select[SELECT_MAXIMUM]),
+            .signed_compare (n2_select[SELECT_SIGNED]),
+            .subtract       (n2_select[SELECT_SUBTRACT]),
+            .bit_and        (n2_select[SELECT_AND]),
+            .bit_or         (n2_select[SELECT_OR]),
+            .bit_xor        (n2_select[SELECT_XOR]),
+            .left           (carry),
+            .right          (n2_data[32*lane +: 32]),
+            .result         (result_data[32*lane +: 32])
+        );
+
+        assign result_data[32*(lane-16) +: 32] = n2_broadcast ? result_data[32*lane +: 32]
+                                                               : n2_data[32*(lane-16) +: 32];
     end
 
 endmodule
