@@ -35,7 +35,7 @@ lock:
 # ----------------------------------------------------------------------------
 
 early:
-	signoff run $(CONFIG) --early build/flow/3_place_global.odb --out build/signoff_early
+	signoff run $(CONFIG) --early build/flow/3_1_global_place.odb --out build/signoff_early
 
 signoff:
 	signoff run $(CONFIG) --out build/signoff_full

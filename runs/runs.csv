@@ -1,1 +1,6 @@
 run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
+flow_synthesis_16,2026-12-20,6b7d98e,synthesis,-0.590,-604.1,,,,20365,159818,SCAN_LANES 16; ideal wires; 26920 flops; std-cell area without macros; runs/flow_synthesis_16.rst
+flow_synthesis_32,2026-12-20,6b7d98e,synthesis,,,,,,23138,183739,SCAN_LANES 32; count only; not timed; runs/flow_synthesis_16.rst
+flow_synthesis_16_abc_area,2026-12-20,6b7d98e,synthesis,,,,,,21151,176327,ABC_AREA 1 comparison; not adopted; runs/flow_synthesis_16.rst
+flow_placement_16_unconstrained,2026-12-20,6b7d98e,global placement,,,,,,,,SDC silently not applied; discarded; runs/flow_placement_16.rst
+flow_placement_16,2026-12-20,6b7d98e,detailed placement,-0.967,-1014.7,,84,,24357,177827,ideal clock; SS with derates; bounded setup repair; runs/flow_placement_16.rst
