@@ -17,6 +17,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Functional mode is defined by scan_en held low. The port is static in this
+# mode, and its 27,000-pin net is timed in shift mode instead.
+set_case_analysis 0 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
 # On-chip variation
 # ------------------------------------------------------------------------------
 set_timing_derate -early 0.95 -cell_delay
@@ -37,12 +44,11 @@ set_load 4 [all_outputs]
 # ------------------------------------------------------------------------------
 # Request and response interfaces
 # ------------------------------------------------------------------------------
-# scan_en stays free here, so shift paths are timed and repaired with the
-# functional ones. The scan ports get their delays from skipper_rsu_scan.sdc.
+# The scan ports get their delays from skipper_rsu_scan.sdc.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-set request_inputs [get_ports {rst_n req_valid req_data[*] req_addr[*] req_mask[*] req_desc[*] req_tag[*] rsp_ready scan_en}]
+set request_inputs [get_ports {rst_n req_valid req_data[*] req_addr[*] req_mask[*] req_desc[*] req_tag[*] rsp_ready}]
 set response_outputs [get_ports {req_ready rsp_valid rsp_data[*] rsp_mask[*] rsp_tag[*]}]
 
 set input_budget  380

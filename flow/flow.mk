@@ -124,9 +124,9 @@ $(FLOW_BUILD)/picture.inputs: flow-force $(FLOW_BUILD)/3_3_detail_place.odb
 	$(call flow_inputs,picture,$(FLOW_BUILD)/3_3_detail_place.odb $(FLOW_ROOT)/flow/picture.tcl $(FLOW_ROOT)/flow/picture.py,)
 
 $(FLOW_BUILD)/skipper_rsu.png: $(FLOW_BUILD)/picture.inputs $(FLOW_BUILD)/3_3_detail_place.odb
-	$(call flow_stage,picture,$(FLOW_BUILD)/3_3_detail_place.odb,$(FLOW_BUILD)/picture.def)
-	FLOW_HOME=$(FLOW_HOME) timeout 20m klayout -zz -r $(FLOW_ROOT)/flow/picture.py \
-	  -rd def=$(FLOW_BUILD)/picture.def -rd png=$@
+	$(call flow_stage,picture,$(FLOW_BUILD)/3_3_detail_place.odb,$(FLOW_BUILD)/picture_boxes.csv)
+	timeout 20m klayout -zz -r $(FLOW_ROOT)/flow/picture.py \
+	  -rd boxes=$(FLOW_BUILD)/picture_boxes.csv -rd png=$@
 	test -s $@
 
 report: $(FLOW_BUILD)/reports/report.done

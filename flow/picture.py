@@ -1,41 +1,77 @@
 # ==============================================================================
 # picture.py
-# Placement picture for the README, drawn by KLayout
+# Placement picture coloured by unit, drawn by KLayout
 # ==============================================================================
-# Run as klayout -zz -r flow/picture.py -rd def=DEF -rd png=PNG.
+# Run as klayout -zz -r flow/picture.py -rd boxes=CSV -rd png=PNG.
 
-import os
 import klayout.db as db
 import klayout.lay as lay
 
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
-
-options = db.LoadLayoutOptions()
-lefdef = options.lefdef_config
-lefdef.lef_files = [
-    os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
-    os.path.join(platform, "lef", "asap7sc7p5t_28_L_1x_220121a.lef"),
-    os.path.join(platform, "lef", "asap7sc7p5t_28_SL_1x_220121a.lef"),
-    os.path.join(platform, "lef", "fakeram_256x128.lef"),
+# Unit of each cell, from the leading part of its instance name
+units = [
+    ("u_scan_tree", 0x2ca02c),
+    ("u_forward",   0x1f77b4),
+    ("u_bank_ctrl", 0xd62728),
+    ("g_bank",      0xff7f0e),
+    ("u_request",   0x9467bd),
+    ("u_response",  0x8c564b),
+    ("u_decode",    0xe377c2),
 ]
-lefdef.read_lef_with_def = False
+other_colour = 0x9a9a9a
+macro_colour = 0x303030
 
-def_path = globals()["def"]
-png_path = globals()["png"]
+layout = db.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("skipper_rsu")
+layer_of = {}
+for index, (prefix, colour) in enumerate(units + [("other", other_colour), ("macro", macro_colour), ("die", 0x000000)]):
+    layer_of[prefix] = layout.layer(index + 1, 0)
+
+def box(x0, y0, x1, y1):
+    return db.Box(int(float(x0) * 1000), int(float(y0) * 1000), int(float(x1) * 1000), int(float(y1) * 1000))
+
+with open(globals()["boxes"]) as handle:
+    for line in handle:
+        fields = line.strip().split(",")
+        kind = fields[0]
+        if kind == "die":
+            top.shapes(layer_of["die"]).insert(db.Path([db.Point(*p) for p in [
+                (int(float(fields[1]) * 1000), int(float(fields[2]) * 1000)),
+                (int(float(fields[3]) * 1000), int(float(fields[2]) * 1000)),
+                (int(float(fields[3]) * 1000), int(float(fields[4]) * 1000)),
+                (int(float(fields[1]) * 1000), int(float(fields[4]) * 1000)),
+                (int(float(fields[1]) * 1000), int(float(fields[2]) * 1000))]], 400))
+            continue
+        name = fields[5]
+        if kind == "macro":
+            layer = layer_of["macro"]
+        else:
+            layer = layer_of["other"]
+            for prefix, colour in units:
+                if name.startswith(prefix):
+                    layer = layer_of[prefix]
+                    break
+        top.shapes(layer).insert(box(*fields[1:5]))
 
 view = lay.LayoutView()
-view.load_layout(def_path, options, True)
+view.set_config("background-color", "#ffffff")
+view.set_config("grid-visible", "false")
+view.set_config("text-visible", "false")
+cell_view = view.create_layout(True)
+view.cellview(cell_view).layout().assign(layout)
+view.cellview(cell_view).cell = view.cellview(cell_view).layout().top_cell()
+
+for prefix, colour in units + [("other", other_colour), ("macro", macro_colour), ("die", 0x000000)]:
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{layer_of[prefix] + 1}/0@{cell_view + 1}"
+    properties.source_layer = layout.get_info(layer_of[prefix]).layer
+    properties.source_datatype = 0
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    properties.width = 0
+    view.insert_layer(view.end_layers(), properties)
+
 view.max_hier()
 view.zoom_fit()
-
-# Supply straps, rails and vias hide the cells, so only M1 to M4 are drawn.
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current()
-    name = properties.source.split("@")[0].split(" ")[0]
-    if name.startswith(("M5", "M6", "M7", "M8", "M9", "V")) or name.startswith(("M1.", "M2.")):
-        properties.visible = False
-    layer.next()
-
-# About 800 pixels across the die.
-view.save_image(png_path, 800, 410)
+view.save_image(globals()["png"], 800, 410)

@@ -17,12 +17,11 @@ repair_design -slew_margin 10 -cap_margin 10
 # ------------------------------------------------------------------------------
 # Setup
 # ------------------------------------------------------------------------------
-# Hold is left to the clock tree stage, where the clock is propagated. Only
-# the worst path of each endpoint group is worked on (-repair_tns 0) and the
-# passes are bounded, because paths that miss by several hundred ps need RTL
-# changes and would otherwise keep repair busy for hours at this size.
+# Hold is left to the clock tree stage, where the clock is propagated. The
+# passes are bounded so that a path that needs an RTL change cannot keep
+# repair busy for hours at this size.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -skip_last_gasp
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 40 -skip_last_gasp
 
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -4,3 +4,5 @@ flow_synthesis_32,2026-12-20,6b7d98e,synthesis,,,,,,23138,183739,SCAN_LANES 32; 
 flow_synthesis_16_abc_area,2026-12-20,6b7d98e,synthesis,,,,,,21151,176327,ABC_AREA 1 comparison; not adopted; runs/flow_synthesis_16.rst
 flow_placement_16_unconstrained,2026-12-20,6b7d98e,global placement,,,,,,,,SDC silently not applied; discarded; runs/flow_placement_16.rst
 flow_placement_16,2026-12-20,6b7d98e,detailed placement,-0.967,-1014.7,,84,,24357,177827,ideal clock; SS with derates; bounded setup repair; runs/flow_placement_16.rst
+flow_placement_r2_bounded,2026-12-20,2d4c6ac,detailed placement,-2.718,-27445,,,,,,scan_en free in the func SDC; bounded repair; runs/flow_placement_r2.rst
+flow_placement_r2,2026-12-20,2d4c6ac,detailed placement,-0.048,-0.094,,,,25456,177951,scan_en held at 0; full repair on the earlier global placement; runs/flow_placement_r2.rst

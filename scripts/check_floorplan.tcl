@@ -295,6 +295,22 @@ if {$linked == 0} {
 }
 
 # ------------------------------------------------------------------------------
+# Vt mix
+# ------------------------------------------------------------------------------
+# The specification's leakage budget allows SLVT on at most 28% of the cells.
+set cells 0
+set slvt  0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} continue
+    incr cells
+    if {[string match *_SL [$master getName]]} { incr slvt }
+}
+if {$cells == 0} { error "check_floorplan: the placed database holds no standard cells" }
+set share [expr {100.0 * $slvt / $cells}]
+verdict [expr {$share <= 28.0}] "SLVT share" [format "%.1f%% of %d cells (at most 28)" $share $cells]
+
+# ------------------------------------------------------------------------------
 # Verdict
 # ------------------------------------------------------------------------------
 if {$failures} {
