@@ -20,13 +20,27 @@
     "rtl/skipper_rsu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "skipper_rsu_tb",
-    "files": ["tb/skipper_rsu_tb.sv"],
+    "files": [
+      "tb/skipper_rsu_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -38,6 +52,7 @@
       "+test=scan",
       "+test=config",
       "+test=bankstall",
+      "+test=throttle",
       "+test=reset",
       "+test=backpressure +seed=2",
       "+test=random +seed=3"
@@ -45,9 +60,22 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/rsu_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/skipper_rsu.sdc"]},
-  "goal": {"figure": "bench_stream_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/skipper_rsu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_stream_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

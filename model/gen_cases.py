@@ -422,6 +422,24 @@ def case_conflicts():
     case.config_read(gap=GAP_RANDOM)
     for row in range(0, 64, 4):
         case.load(unit(32 * row), gap=0)
+
+    # lane pairs one address bit apart: the lowest active lane on one word,
+    # every lane above it on the word that differs in that bit, with the bit
+    # set on either side
+    for lowest in range(LANES - 1):
+        mask = FULL & ~((1 << lowest) - 1)
+        for value in (0, 1):
+            written = []
+            for flip in range(13):
+                base = rng.randrange(8192) & ~(1 << flip) | (value << flip)
+                addresses = [base if lane <= lowest else base ^ (1 << flip) for lane in range(LANES)]
+                case.store(addresses, mask=mask, gap=rng.choice([0, 1, 3]))
+                written += [base, base ^ (1 << flip)]
+            case.load(written + written[:6], gap=0)
+            for flip in range(5 if value else 2, 11):
+                base = rng.randrange(64 * 32) & ~(1 << flip) | (value << flip)
+                addresses = [base if lane <= lowest else base ^ (1 << flip) for lane in range(LANES)]
+                case.load(addresses, mask=mask, gap=rng.choice([0, 1, 3]))
     return case
 
 
@@ -861,9 +879,140 @@ def case_random():
     return case
 
 
+# ============================================================================
+#  throttle: write queue credits at the stream rate, one bank
+# ============================================================================
+
+# A single-pass store counts against its bank after eight edges, from the
+# one that loads it into R until its queue entry drains, when the bank's
+# port is free. req_ready stays high while no bank counts more than
+# WQ_DEPTH - 1 stores, so five stores to one bank in every eight warps run
+# at full rate when no other warp reads that bank, and four when one does.
+# Streams are checked against this count before they are written. The
+# testbench fails at the first edge that leaves a full-rate request waiting.
+
+PHASE_FULL_RATE = 5
+WQ_DEPTH        = 6
+TARGET_BANK     = 3
+TARGET_LANES    = 0xF << (4 * TARGET_BANK)
+
+
+def credit_peak(kinds):
+    """Highest count of one bank's stores over a stream offered every cycle.
+
+    S writes the bank, Q writes and reads it, R reads it, N leaves it alone.
+    Warp k is in R after edge k; a store enters the queue at edge k + 7, and
+    an entry drains at the first edge m after it entered whose pass at A
+    (warp m - 3) does not read the bank.
+    """
+    queue = []
+    peak = 0
+    for edge in range(len(kinds) + 8):
+        def kind(k):
+            return kinds[k] if 0 <= k < len(kinds) else "-"
+        if queue and queue[0] < edge and kind(edge - 3) not in "RQ":
+            queue.pop(0)
+        if kind(edge - 7) in "SQ":
+            queue.append(edge)
+        flight = sum(kind(k) in "SQ" for k in range(edge - 6, edge + 1))
+        peak = max(peak, flight + len(queue))
+    return peak
+
+
+def case_throttle():
+    case = Case("throttle", 1212)
+    rng = case.rng
+    case.init_rows(range(32), rsp_mode=RSP_HIGH)
+    written = list(range(32))
+
+    # a lost queue entry shows only when no younger entry holds its row
+    def target_row():
+        row = rng.choice([r for r in range(32) if r not in written[-8:]])
+        written.append(row)
+        return row
+
+    def full_store(**kw):
+        row = target_row()
+        if rng.random() < 0.5:
+            words = [address(row, TARGET_BANK, w) for w in range(4)] * 8
+            return case.store(words, expect_passes=1, **kw)
+        return case.store(row_of_all_banks(row), mask=TARGET_LANES, expect_passes=1, **kw)
+
+    def partial_store(**kw):
+        row = target_row()
+        words = [address(row, TARGET_BANK, w) for w in range(4)] * 8
+        return case.store(words, mask=rng.choice([0x1, 0x6, 0x7, 0xB, 0x8]) << 12,
+                          expect_passes=1, **kw)
+
+    def target_load(**kw):
+        row = rng.choice(written[-6:])
+        return case.load(row_of_all_banks(row), mask=FULL if rng.random() < 0.7
+                         else case.random_mask(0.8) | TARGET_LANES, expect_passes=1, **kw)
+
+    def other(**kw):
+        if rng.random() < 0.6:
+            return case.load(row_of_all_banks(rng.randrange(32)),
+                             mask=case.random_mask(0.8) & ~TARGET_LANES, expect_passes=1, **kw)
+        return case.random_permute(**kw)
+
+    def two_row_store(**kw):
+        first = target_row()
+        second = target_row()
+        words = [address(first, TARGET_BANK, w) for w in range(4)] + \
+            [address(second, TARGET_BANK, w) for w in range(4)]
+        return case.store(words * 4, mask=0xFF, expect_passes=2, **kw)
+
+    kinds = {"S": full_store, "Q": partial_store, "R": target_load, "N": other,
+             "M": two_row_store}
+
+    def stream(patterns, repeats):
+        sequence = "".join(patterns) * repeats
+        assert credit_peak(sequence) <= WQ_DEPTH - 1, "%s: credits exceed the stream rate" % sequence
+        first = True
+        for _ in range(repeats):
+            for pattern in patterns:
+                for kind in pattern:
+                    kinds[kind](gap=16 if first else 0, phase=PHASE_FULL_RATE)
+                    first = False
+
+    # five stores in eight, none of the others reading the bank
+    stream(["SSSSSNNN"], 16)
+    stream(["SSNSSNSN"], 6)
+    stream(["SNSSNSSN"], 6)
+
+    # four stores in eight with one load of the bank, and one store per load
+    stream(["SSSSRNNN", "SSSSNRNN", "SSSSNNRN"], 4)
+    stream(["SRSR", "SSRR", "RSSR"], 8)
+
+    # partial stores, each using the port twice
+    stream(["QN", "QNN", "QQNN", "QNSN"], 6)
+    stream(["QQQNNN"], 6)
+
+    # every load reads seven banks, so each bank drains in one cycle of eight
+    case.store(row_of_all_banks(40), gap=16, expect_passes=1, phase=PHASE_FULL_RATE)
+    for n in range(120):
+        case.load(row_of_all_banks(rng.randrange(32)), mask=FULL & ~(0xF << (4 * (n % 8))),
+                  gap=0, expect_passes=1, phase=PHASE_FULL_RATE)
+    case.load(row_of_all_banks(40), gap=0)
+
+    # denser than the credits allow, so req_ready may fall; only the data is checked
+    for _ in range(240):
+        kinds[rng.choice("SSSQRRN")](gap=0)
+
+    # store bursts that fill the queue behind loads of the bank
+    for pattern in ["SSSSSSSSRRRRRRRR", "QQQQQQRRRRRR", "SSSSQQQQRRRRRRRR",
+                    "MMMMMRRRRRRRR", "SMSMSMRRRRRRRR"] * 3:
+        for kind in pattern:
+            kinds[kind](gap=0)
+    for row in range(32):
+        case.load(row_of_all_banks(row), gap=0)
+    case.config_read(gap=0)
+    return case
+
+
 CASES = [case_workload, case_conflicts, case_forward, case_scatter, case_permute,
          case_scan, case_config, case_bankstall, case_reset, case_backpressure,
-         case_random]
+         case_random, case_throttle]
 
 
 def main():

@@ -24,6 +24,9 @@ module skipper_rsu_tb;
   localparam int          RECORD        = 8;
   localparam int          REPEAT        = 16;
 
+  localparam int          PHASE_STREAM    = 1;
+  localparam int          PHASE_FULL_RATE = 5;
+
   logic [559:0]  request_vectors  [MAX_REQUESTS];
   logic [1023:0] data_vectors     [MAX_DATA];
   logic [1079:0] response_vectors [MAX_RESPONSES];
@@ -150,6 +153,8 @@ module skipper_rsu_tb;
   int    phase_accepted = 0;
   int    phase_cycles [16];
   int    phase_warps  [16];
+  bit    full_rate_offer = 1'b0;
+  int    full_rate_edges = 0;
 
   // ==========================================================================
   //  Failure
@@ -299,6 +304,15 @@ module skipper_rsu_tb;
       ready_high_since_store++;
       if (young_marker)
         old_store_margin++;
+    end
+
+    // A request of a full-rate stream must be taken at the first edge that
+    // offers it, so req_ready is checked at every edge of the stream.
+    if (full_rate_offer && req_valid && rst_n) begin
+      if (req_ready !== 1'b1)
+        fail($sformatf("req_ready low at edge %0d inside a stream that the write queue credits allow at full rate",
+                       next_edge));
+      full_rate_edges++;
     end
 
     // transfers at the coming edge
@@ -537,6 +551,8 @@ module skipper_rsu_tb;
     end
 
     drive_vector(index);
+    full_rate_offer = field_gap(v) == 12'd0 && !field_reset(v)
+                      && (field_phase(v) == PHASE_STREAM || field_phase(v) == PHASE_FULL_RATE);
     if (field_reset(v)) begin
       // request held valid through reset, response port as the vector says
       ready_hold_low = (field_stall_len(v) != 0);
@@ -551,6 +567,7 @@ module skipper_rsu_tb;
     request_accepted = 1'b0;
     while (!request_accepted)
       cycle();
+    full_rate_offer = 1'b0;
     drive_idle();
   endtask
 
@@ -637,6 +654,8 @@ module skipper_rsu_tb;
     $display("test %s: %0d requests accepted, %0d responses, %0d latencies checked exactly (%0d of several passes), %0d resets in traffic",
              test_name, accepted_total, responses_total, exact_checks, exact_multi_checks, resets_done);
     $display("FIGURE cycles %0d", edge_count);
+    if (full_rate_edges != 0)
+      $display("req_ready high at all %0d edges of the full-rate streams", full_rate_edges);
 
     if (phase_warps[1] != 0) begin
       value = 128.0 * phase_warps[1] / phase_cycles[1];
