@@ -12,14 +12,14 @@ module rsu_bank
     input  logic         freeze,
     input  logic         age_tick,
 
-    // Port use of the pass in the P register
-    input  logic         read,
+    // Port use of the pass entering the P register
+    input  logic         pass_valid,
+    input  logic         read_next,
     input  logic [7:0]   read_row,
     output logic         drain,
     output logic         occupied,
 
     // Capture of the pass in the A register
-    input  logic         capture_enable,
     input  logic [7:0]   capture_row,
     output logic [127:0] capture_data,
 
@@ -61,6 +61,12 @@ module rsu_bank
             end
         end
     end
+
+    logic read_flag;
+    logic read;
+    logic capture_read;
+
+    assign read = read_flag && pass_valid;
 
     assign occupied = entry_valid[0];
     assign drain    = !read && occupied && !freeze && rst_q;
@@ -111,7 +117,7 @@ module rsu_bank
 
     rsu_clock_gate u_gate_capture (
         .clk         (clk),
-        .enable      ((capture_enable && !freeze) || !rst_q),
+        .enable      ((capture_read && !freeze) || !rst_q),
         .test_enable (scan_en),
         .gated_clk   (capture_clk)
     );
@@ -147,10 +153,13 @@ module rsu_bank
         if (!rst_q) begin
             entry_valid  <= '0;
             newest_fresh <= 1'b0;
+            read_flag    <= 1'b0;
         end else begin
             entry_valid  <= enqueue ? {kept[WQ_DEPTH-2:0], 1'b1} : kept;
             newest_fresh <= enqueue;
+            read_flag    <= read_next;
         end
+        capture_read <= read;
         for (int index = 0; index < WQ_DEPTH; index++) begin
             if (!enqueue) begin
                 entry_ticks[index] <= aged[index];

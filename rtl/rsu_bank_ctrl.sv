@@ -30,18 +30,19 @@ module rsu_bank_ctrl
 
     // Request side
     input  logic          r_cost,
-    input  logic          skid_cost,
+    input  logic          r_store,
+    input  logic          skid_store,
     input  logic          req_ready,
     input  logic          queue_block,
     output logic          front_move,
-    output logic          room_full,
-    output logic          room_partial,
+    output logic          room,
 
     // Bank ports at A
     input  logic [7:0]    drain,
     input  logic [7:0]    queue_used,
     output logic          age_tick,
-    output logic [7:0]    bank_read,
+    output logic          pass_valid,
+    output logic [7:0]    bank_read_next,
     output logic [63:0]   bank_row,
 
     // Scan tree feed
@@ -53,7 +54,6 @@ module rsu_bank_ctrl
     output logic          p_first,
 
     // A register for read capture
-    output logic [7:0]    a_read,
     output logic [63:0]   a_row,
 
     // M register
@@ -75,7 +75,8 @@ module rsu_bank_ctrl
     // The first pass of a warp is selected from the D register and passes 2..k
     // from the P register, each by its own copy of the select logic. Only the
     // final result mux sees replay_active, so neither the flop's fan-out nor a
-    // source mux sits inside the pending mask loop.
+    // source mux sits inside the pending mask loop. The replay copy reads lane
+    // pair relations registered with the warp, so the loop holds no compare.
     logic          replay_active;
     logic          p_valid;
     kind_t         p_kind;
@@ -99,14 +100,61 @@ module rsu_bank_ctrl
     logic [31:0] replay_write_lanes;
     logic [63:0] replay_win_row;
 
+    // Lane pair relations of the D warp
+    logic [495:0] d_pair_bank;
+    logic [495:0] d_pair_row;
+    logic [495:0] d_pair_word;
+    logic [495:0] d_pair_load;
+    logic [495:0] d_pair_store;
+    logic [495:0] p_pair_bank;
+    logic [495:0] p_pair_row;
+    logic [495:0] p_pair_word;
+    logic [495:0] p_pair_load;
+    logic [495:0] p_pair_store;
+
+    for (genvar lane = 1; lane < 32; lane++) begin : g_pair_lane
+        for (genvar other = 0; other < lane; other++) begin : g_pair_other
+            localparam int PAIR = lane * (lane - 1) / 2 + other;
+            localparam int DIFF = lane ^ other;
+            localparam int LOW  = (DIFF % 2 == 1) ? 0 : (DIFF % 4 == 2) ? 1 : (DIFF % 8 == 4) ? 2 : (DIFF % 16 == 8) ? 3 : 4;
+            localparam int HIGH = (DIFF >= 16) ? 4 : (DIFF >= 8) ? 3 : (DIFF >= 4) ? 2 : (DIFF >= 2) ? 1 : 0;
+
+            logic [4:0] slot_lane;
+            logic [4:0] slot_other;
+
+            assign slot_lane  = {d_bank[3*lane +: 3], d_word[2*lane +: 2]};
+            assign slot_other = {d_bank[3*other +: 3], d_word[2*other +: 2]};
+
+            assign d_pair_bank[PAIR] = d_bank[3*lane +: 3] == d_bank[3*other +: 3];
+            assign d_pair_row[PAIR]  = d_pair_bank[PAIR] && d_row[8*lane +: 8] == d_row[8*other +: 8];
+            assign d_pair_word[PAIR] = d_pair_row[PAIR] && d_word[2*lane +: 2] == d_word[2*other +: 2];
+
+            if (LOW >= 1) begin : g_load_conflict
+                assign d_pair_load[PAIR] = slot_lane != slot_other && slot_lane[4:LOW] == slot_other[4:LOW];
+            end else begin : g_load_free
+                assign d_pair_load[PAIR] = 1'b0;
+            end
+
+            if (HIGH <= 3) begin : g_store_conflict
+                assign d_pair_store[PAIR] = slot_lane[HIGH:0] == slot_other[HIGH:0];
+            end else begin : g_store_free
+                assign d_pair_store[PAIR] = 1'b0;
+            end
+        end
+    end
+
     rsu_pass_select #(
         .SCAN_LANES (SCAN_LANES)
     ) u_pass_first (
         .kind        (d_kind),
         .pend        (d_pend),
         .bank        (d_bank),
-        .word        (d_word),
         .row         (d_row),
+        .pair_bank   (d_pair_bank),
+        .pair_row    (d_pair_row),
+        .pair_word   (d_pair_word),
+        .pair_load   (d_pair_load),
+        .pair_store  (d_pair_store),
         .served      (first_served),
         .write_lanes (first_write_lanes),
         .win_row     (first_win_row)
@@ -118,8 +166,12 @@ module rsu_bank_ctrl
         .kind        (p_kind),
         .pend        (p_remaining),
         .bank        (p_bank),
-        .word        (p_word),
         .row         (p_row),
+        .pair_bank   (p_pair_bank),
+        .pair_row    (p_pair_row),
+        .pair_word   (p_pair_word),
+        .pair_load   (p_pair_load),
+        .pair_store  (p_pair_store),
         .served      (replay_served),
         .write_lanes (replay_write_lanes),
         .win_row     (replay_win_row)
@@ -146,11 +198,14 @@ module rsu_bank_ctrl
     logic [1:0]             front_cost;
     logic [1:0]             front_cost_after;
     logic [7:0]             replay_room;
-    logic [7:0]             room_full_bank;
-    logic [7:0]             room_partial_bank;
+    logic [7:0]             room_bank;
 
-    assign front_cost       = 2'(skid_cost) + 2'(r_cost) + 2'(d_valid && d_cost);
-    assign front_cost_after = 2'(skid_cost) + 2'(r_cost) + 2'(d_valid && d_cost && !front_move);
+    // The request taken at this edge is charged whenever req_ready is high,
+    // because its partial flag is decoded only once it sits in R. The replay
+    // check charges every store in R or the skid, which keeps the R decode
+    // out of the pass loop.
+    assign front_cost       = 2'(skid_store) + 2'(r_store) + 2'(d_valid && d_cost);
+    assign front_cost_after = 2'(skid_store) + 2'(r_cost) + 2'(d_valid && d_cost && !front_move);
 
     // The room checks take the P pass's writes and the coming drains from the
     // warp's bank sets, not from its decoded write lanes. This never counts
@@ -173,15 +228,14 @@ module rsu_bank_ctrl
         assign after_issue = settled + (CREDIT_BITS+1)'(!freeze && (replay_active ? p_store_banks[b]
                                                                                 : d_valid && d_store_banks[b]));
 
-        assign replay_room[b]       = !p_store_banks[b]
-                                   || settled + 1 + (CREDIT_BITS+1)'(front_cost) + (CREDIT_BITS+1)'(req_ready)
-                                      <= (CREDIT_BITS+1)'(WQ_DEPTH);
-        assign room_full_bank[b]    = after_issue + (CREDIT_BITS+1)'(front_cost_after) <= (CREDIT_BITS+1)'(WQ_DEPTH);
-        assign room_partial_bank[b] = after_issue + (CREDIT_BITS+1)'(front_cost_after) < (CREDIT_BITS+1)'(WQ_DEPTH);
+        assign replay_room[b] = !p_store_banks[b]
+                             || settled + 1 + (CREDIT_BITS+1)'(front_cost) + (CREDIT_BITS+1)'(req_ready)
+                                <= (CREDIT_BITS+1)'(WQ_DEPTH);
+        assign room_bank[b] = after_issue + (CREDIT_BITS+1)'(front_cost_after) + (CREDIT_BITS+1)'(req_ready)
+                           <= (CREDIT_BITS+1)'(WQ_DEPTH);
     end
 
-    assign room_full    = &room_full_bank;
-    assign room_partial = &room_partial_bank;
+    assign room = &room_bank;
 
     logic credit_clk;
 
@@ -263,6 +317,11 @@ module rsu_bank_ctrl
         p_kind        <= d_kind;
         p_desc        <= d_desc;
         p_tag         <= d_tag;
+        p_pair_bank   <= d_pair_bank;
+        p_pair_row    <= d_pair_row;
+        p_pair_word   <= d_pair_word;
+        p_pair_load   <= d_pair_load;
+        p_pair_store  <= d_pair_store;
     end
 
     for (genvar slice = 0; slice < 8; slice++) begin : g_p_slice
@@ -376,21 +435,37 @@ module rsu_bank_ctrl
         end
     end
 
-    for (genvar b = 0; b < 8; b++) begin : g_bank_any
+    for (genvar b = 0; b < 8; b++) begin : g_port
+        assign p_write[b] = p_store && |slot_write[4*b +: 4];
+    end
+
+    // -------------------------------------------------------------------------
+    // Bank reads of the next pass
+    // -------------------------------------------------------------------------
+    // Each bank registers its own read flag beside the macro, so the A stage
+    // at a far bank sees a flop rather than the lane decode. The flag covers
+    // every bank with a pending lane of a load or a charged store, which can
+    // read a bank that the pass does not serve. The captured row is then left
+    // unused, and the room checks already count the warp's whole bank sets.
+    // The replay credit check reaches the bank through p_valid instead.
+    logic       p_reads;
+    logic [7:0] p_pend_banks;
+
+    assign p_reads = p_kind == KIND_LOAD || (p_kind == KIND_STORE && p_cost);
+
+    for (genvar b = 0; b < 8; b++) begin : g_read_next
         logic [31:0] in_bank;
 
         for (genvar lane = 0; lane < 32; lane++) begin : g_lane
             assign in_bank[lane] = p_bank[3*lane +: 3] == 3'(b);
         end
 
-        assign bank_any[b] = |(p_write_lanes & in_bank);
+        assign p_pend_banks[b]   = |(p_remaining & in_bank);
+        assign bank_read_next[b] = replay_active ? p_reads && p_pend_banks[b]
+                                                 : d_load_banks[b] || (d_cost && d_store_banks[b]);
     end
 
-    for (genvar b = 0; b < 8; b++) begin : g_port
-        assign p_write[b]   = p_store && |slot_write[4*b +: 4];
-        assign bank_read[b] = p_load ? bank_any[b]
-                                     : (p_write[b] && !(&slot_write[4*b +: 4]));
-    end
+    assign pass_valid = p_valid;
 
     assign bank_row = p_win_row;
 
@@ -475,7 +550,6 @@ module rsu_bank_ctrl
         a_first  <= p_first;
         a_last   <= !replay_active;
         a_tag    <= p_tag;
-        a_read   <= bank_read;
         a_row    <= p_win_row;
     end
 

@@ -11,8 +11,14 @@ module rsu_pass_select
     input  kind_t        kind,
     input  logic [31:0]  pend,
     input  logic [95:0]  bank,
-    input  logic [63:0]  word,
     input  logic [255:0] row,
+
+    // Lane pairs j < i at index i*(i-1)/2 + j
+    input  logic [495:0] pair_bank,
+    input  logic [495:0] pair_row,
+    input  logic [495:0] pair_word,
+    input  logic [495:0] pair_load,
+    input  logic [495:0] pair_store,
 
     output logic [31:0]  served,
     output logic [31:0]  write_lanes,
@@ -40,42 +46,31 @@ module rsu_pass_select
             localparam int LOW  = (DIFF % 2 == 1) ? 0 : (DIFF % 4 == 2) ? 1 : (DIFF % 8 == 4) ? 2 : (DIFF % 16 == 8) ? 3 : 4;
             localparam int HIGH = (DIFF >= 16) ? 4 : (DIFF >= 8) ? 3 : (DIFF >= 4) ? 2 : (DIFF >= 2) ? 1 : 0;
 
-            if (other != lane) begin : g_pair
-                logic       same_bank;
-                logic       same_row;
-                logic [4:0] slot_lane;
-                logic [4:0] slot_other;
-
-                assign same_bank  = bank[3*lane +: 3] == bank[3*other +: 3];
-                assign same_row   = row[8*lane +: 8] == row[8*other +: 8];
-                assign slot_lane  = {bank[3*lane +: 3], word[2*lane +: 2]};
-                assign slot_other = {bank[3*other +: 3], word[2*other +: 2]};
-            end
-
             if (other < lane) begin : g_lower
-                assign below_same_bank[other] = pend[other] && g_pair.same_bank;
-                assign winner_same_row[other] = lowest[other] && g_pair.same_bank && g_pair.same_row;
+                localparam int PAIR = lane * (lane - 1) / 2 + other;
+
+                assign below_same_bank[other] = pend[other] && pair_bank[PAIR];
+                assign winner_same_row[other] = lowest[other] && pair_row[PAIR];
                 assign above_same_word[other] = 1'b0;
 
                 // Source-tag routing collisions in the inverse butterfly
                 if (LOW >= 1) begin : g_load_conflict
-                    assign load_conflict[other] = cand[other] && g_pair.slot_lane != g_pair.slot_other
-                                               && g_pair.slot_lane[4:LOW] == g_pair.slot_other[4:LOW];
+                    assign load_conflict[other] = cand[other] && pair_load[PAIR];
                 end else begin : g_load_free
                     assign load_conflict[other] = 1'b0;
                 end
 
                 if (HIGH <= 3) begin : g_store_conflict
-                    assign store_conflict[other] = cand[other] && !shadow[other]
-                                                && g_pair.slot_lane[HIGH:0] == g_pair.slot_other[HIGH:0];
+                    assign store_conflict[other] = cand[other] && !shadow[other] && pair_store[PAIR];
                 end else begin : g_store_free
                     assign store_conflict[other] = 1'b0;
                 end
             end else if (other > lane) begin : g_higher
+                localparam int PAIR = other * (other - 1) / 2 + lane;
+
                 assign below_same_bank[other] = 1'b0;
                 assign winner_same_row[other] = 1'b0;
-                assign above_same_word[other] = pend[other] && g_pair.same_bank && g_pair.same_row
-                                             && word[2*lane +: 2] == word[2*other +: 2];
+                assign above_same_word[other] = pend[other] && pair_word[PAIR];
                 assign load_conflict[other]   = 1'b0;
                 assign store_conflict[other]  = 1'b0;
             end else begin : g_self

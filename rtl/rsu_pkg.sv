@@ -29,9 +29,10 @@ package rsu_pkg;
     // -------------------------------------------------------------------------
     // Write queue
     // -------------------------------------------------------------------------
-    // Six entries cover five full-row stores still in flight when a partial
-    // store follows them into a bank that loads keep busy.
-    localparam int WQ_DEPTH      = 6;
+    // Seven entries cover five full-row stores still in flight, a partial
+    // store behind them in a bank that loads keep busy, and the request taken
+    // at the port before its partial flag is known.
+    localparam int WQ_DEPTH      = 7;
     localparam int CREDIT_BITS   = 4;
     localparam int AGE_TICK_BITS = 5;
 

@@ -20,8 +20,7 @@ module rsu_request
     input  logic [7:0]    req_tag,
 
     input  logic          front_move,
-    input  logic          room_full,
-    input  logic          room_partial,
+    input  logic          room,
     input  logic          wait_over,
 
     output logic          r_valid,
@@ -31,37 +30,10 @@ module rsu_request
     output logic [14:0]   r_desc,
     output logic [7:0]    r_tag,
     output logic          r_cost,
-    output logic          skid_cost,
+    output logic          r_store,
+    output logic          skid_store,
     output logic          queue_block
 );
-
-    // -------------------------------------------------------------------------
-    // Partial store flag
-    // -------------------------------------------------------------------------
-    // A store whose every lane quad is either idle or writes the four words of
-    // one row in order is served in whole quads, so each of its passes writes
-    // full rows and leaves its bank port free. Any other store is charged one
-    // queue entry while it waits in front of P.
-    logic [7:0] quad_full;
-    logic       port_store;
-    logic       port_partial;
-
-    for (genvar quad = 0; quad < 8; quad++) begin : g_quad
-        logic [3:0] lane_ok;
-
-        for (genvar word = 0; word < 4; word++) begin : g_word
-            localparam int LANE = 4 * quad + word;
-
-            assign lane_ok[word] = req_addr[13*LANE +: 2] == 2'(word)
-                                && req_addr[13*LANE+2 +: 11] == req_addr[13*4*quad+2 +: 11];
-        end
-
-        assign quad_full[quad] = req_mask[4*quad +: 4] == 4'b0000
-                              || (req_mask[4*quad +: 4] == 4'b1111 && &lane_ok);
-    end
-
-    assign port_store   = !req_desc[14] && req_desc[3:0] == OP_STORE;
-    assign port_partial = port_store && !(&quad_full);
 
     // -------------------------------------------------------------------------
     // Transfer steering
@@ -73,8 +45,6 @@ module rsu_request
     logic skid_capture;
     logic skid_release;
     logic skid_valid_next;
-    logic r_partial;
-    logic skid_partial;
 
     assign r_free       = !r_valid || front_move;
     assign accept       = req_valid && req_ready;
@@ -134,13 +104,11 @@ module rsu_request
 
     always_ff @(posedge r_slice_clk[4]) begin
         if (skid_valid) begin
-            r_desc    <= skid_desc;
-            r_tag     <= skid_tag;
-            r_partial <= skid_partial;
+            r_desc <= skid_desc;
+            r_tag  <= skid_tag;
         end else begin
-            r_desc    <= req_desc;
-            r_tag     <= req_tag;
-            r_partial <= port_partial;
+            r_desc <= req_desc;
+            r_tag  <= req_tag;
         end
     end
 
@@ -181,23 +149,43 @@ module rsu_request
     end
 
     always_ff @(posedge skid_slice_clk[4]) begin
-        skid_desc    <= req_desc;
-        skid_tag     <= req_tag;
-        skid_partial <= port_partial;
+        skid_desc <= req_desc;
+        skid_tag  <= req_tag;
     end
 
-    assign r_cost    = r_valid && r_partial;
-    assign skid_cost = skid_valid && skid_partial;
+    // -------------------------------------------------------------------------
+    // Partial store flags
+    // -------------------------------------------------------------------------
+    // A store whose every lane quad is either idle or writes the four words of
+    // one row in order is served in whole quads, so each of its passes writes
+    // full rows and leaves its bank port free. Any other store is charged one
+    // queue entry while it waits in front of P. The flag is decoded from the R
+    // register. The skid holds a request only while the front is held, so a
+    // store there is charged without the decode.
+    logic [7:0] quad_full;
+
+    for (genvar quad = 0; quad < 8; quad++) begin : g_quad
+        logic [3:0] lane_ok;
+
+        for (genvar word = 0; word < 4; word++) begin : g_word
+            localparam int LANE = 4 * quad + word;
+
+            assign lane_ok[word] = r_addr[13*LANE +: 2] == 2'(word)
+                                && r_addr[13*LANE+2 +: 11] == r_addr[13*4*quad+2 +: 11];
+        end
+
+        assign quad_full[quad] = r_mask[4*quad +: 4] == 4'b0000
+                              || (r_mask[4*quad +: 4] == 4'b1111 && &lane_ok);
+    end
+
+    assign r_store    = r_valid && !r_desc[14] && r_desc[3:0] == OP_STORE;
+    assign skid_store = skid_valid && !skid_desc[14] && skid_desc[3:0] == OP_STORE;
+
+    assign r_cost = r_store && !(&quad_full);
 
     // -------------------------------------------------------------------------
     // Ready throttle
     // -------------------------------------------------------------------------
-    // room_partial implies room_full, so the port's partial flag, which
-    // arrives late from the request inputs, only enters the last gate.
-    logic room;
-
-    assign room = room_full && (!port_partial || !accept || room_partial);
-
     // The raw rst_n clears req_ready at the first edge that samples it low, a
     // cycle before rst_q reaches the rest of the request stage.
     always_ff @(posedge clk) begin

@@ -49,8 +49,7 @@ module skipper_rsu
     // -------------------------------------------------------------------------
     logic          freeze;
     logic          front_move;
-    logic          room_full;
-    logic          room_partial;
+    logic          room;
     logic [7:0]    bank_wait_over;
     logic          r_valid;
     logic [1023:0] r_data;
@@ -59,7 +58,8 @@ module skipper_rsu
     logic [14:0]   r_desc;
     logic [7:0]    r_tag;
     logic          r_cost;
-    logic          skid_cost;
+    logic          r_store;
+    logic          skid_store;
     logic          queue_block;
 
     rsu_request u_request (
@@ -75,8 +75,7 @@ module skipper_rsu
         .req_desc     (req_desc),
         .req_tag      (req_tag),
         .front_move   (front_move),
-        .room_full    (room_full),
-        .room_partial (room_partial),
+        .room         (room),
         .wait_over    (|bank_wait_over),
         .r_valid      (r_valid),
         .r_data       (r_data),
@@ -85,7 +84,8 @@ module skipper_rsu
         .r_desc       (r_desc),
         .r_tag        (r_tag),
         .r_cost       (r_cost),
-        .skid_cost    (skid_cost),
+        .r_store      (r_store),
+        .skid_store   (skid_store),
         .queue_block  (queue_block)
     );
 
@@ -139,7 +139,8 @@ module skipper_rsu
     logic [7:0]    drain;
     logic [7:0]    queue_used;
     logic          age_tick;
-    logic [7:0]    bank_read;
+    logic          pass_valid;
+    logic [7:0]    bank_read_next;
     logic [63:0]   bank_row;
     logic          p_scan_valid;
     logic [1023:0] p_data;
@@ -147,7 +148,6 @@ module skipper_rsu
     logic [31:0]   p_served;
     logic [14:0]   p_desc;
     logic          p_first;
-    logic [7:0]    a_read;
     logic [63:0]   a_row;
     logic          m_valid;
     kind_t         m_kind;
@@ -161,55 +161,55 @@ module skipper_rsu
     logic [63:0]   m_row;
 
     rsu_bank_ctrl #(
-        .SCAN_LANES (SCAN_LANES)
+        .SCAN_LANES     (SCAN_LANES)
     ) u_bank_ctrl (
-        .clk           (clk),
-        .rst_q         (rst_q),
-        .scan_en       (scan_en),
-        .freeze        (freeze),
-        .d_valid       (d_valid),
-        .d_kind        (d_kind),
-        .d_data        (d_data),
-        .d_mask        (d_mask),
-        .d_pend        (d_pend),
-        .d_desc        (d_desc),
-        .d_tag         (d_tag),
-        .d_bank        (d_bank),
-        .d_word        (d_word),
-        .d_row         (d_row),
-        .d_cost        (d_cost),
-        .d_store_banks (d_store_banks),
-        .d_load_banks  (d_load_banks),
-        .r_cost        (r_cost),
-        .skid_cost     (skid_cost),
-        .req_ready     (req_ready),
-        .queue_block   (queue_block),
-        .front_move    (front_move),
-        .room_full     (room_full),
-        .room_partial  (room_partial),
-        .drain         (drain),
-        .queue_used    (queue_used),
-        .age_tick      (age_tick),
-        .bank_read     (bank_read),
-        .bank_row      (bank_row),
-        .p_scan_valid  (p_scan_valid),
-        .p_data        (p_data),
-        .p_mask        (p_mask),
-        .p_served      (p_served),
-        .p_desc        (p_desc),
-        .p_first       (p_first),
-        .a_read        (a_read),
-        .a_row         (a_row),
-        .m_valid       (m_valid),
-        .m_kind        (m_kind),
-        .m_first       (m_first),
-        .m_last        (m_last),
-        .m_tag         (m_tag),
-        .m_data        (m_data),
-        .m_select      (m_select),
-        .m_bits        (m_bits),
-        .m_own         (m_own),
-        .m_row         (m_row)
+        .clk            (clk),
+        .rst_q          (rst_q),
+        .scan_en        (scan_en),
+        .freeze         (freeze),
+        .d_valid        (d_valid),
+        .d_kind         (d_kind),
+        .d_data         (d_data),
+        .d_mask         (d_mask),
+        .d_pend         (d_pend),
+        .d_desc         (d_desc),
+        .d_tag          (d_tag),
+        .d_bank         (d_bank),
+        .d_word         (d_word),
+        .d_row          (d_row),
+        .d_cost         (d_cost),
+        .d_store_banks  (d_store_banks),
+        .d_load_banks   (d_load_banks),
+        .r_cost         (r_cost),
+        .r_store        (r_store),
+        .skid_store     (skid_store),
+        .req_ready      (req_ready),
+        .queue_block    (queue_block),
+        .front_move     (front_move),
+        .room           (room),
+        .drain          (drain),
+        .queue_used     (queue_used),
+        .age_tick       (age_tick),
+        .pass_valid     (pass_valid),
+        .bank_read_next (bank_read_next),
+        .bank_row       (bank_row),
+        .p_scan_valid   (p_scan_valid),
+        .p_data         (p_data),
+        .p_mask         (p_mask),
+        .p_served       (p_served),
+        .p_desc         (p_desc),
+        .p_first        (p_first),
+        .a_row          (a_row),
+        .m_valid        (m_valid),
+        .m_kind         (m_kind),
+        .m_first        (m_first),
+        .m_last         (m_last),
+        .m_tag          (m_tag),
+        .m_data         (m_data),
+        .m_select       (m_select),
+        .m_bits         (m_bits),
+        .m_own          (m_own),
+        .m_row          (m_row)
     );
 
     // -------------------------------------------------------------------------
@@ -230,11 +230,11 @@ module skipper_rsu
             .scan_en        (scan_en),
             .freeze         (freeze),
             .age_tick       (age_tick),
-            .read           (bank_read[b]),
+            .pass_valid     (pass_valid),
+            .read_next      (bank_read_next[b]),
             .read_row       (bank_row[8*b +: 8]),
             .drain          (drain[b]),
             .occupied       (queue_used[b]),
-            .capture_enable (a_read[b]),
             .capture_row    (a_row[8*b +: 8]),
             .capture_data   (capture_data[128*b +: 128]),
             .enqueue        (enqueue[b]),
