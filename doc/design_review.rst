@@ -80,15 +80,17 @@ The findings of the first review are listed in the following table.
      - The raw ``rsp_ready`` gates O and its skid. The skid's full flag
        freezes the rest, each macro's clock gate included.
      - Bench runs ``backpressure`` and ``random``. ``rsu_pipeline.m`` with
-       every stall pattern. ``rsp_ready`` path in the placed timing report:
-       not yet run.
+       every stall pattern. Placed timing of the ``rsp_ready`` path: not
+       reported separately in ``flow_placement_r2``, which has no failing
+       output or ``rsp_ready`` endpoint.
    * - 6
      - "Highest lane wins" failed when writers of one word were served in
        different passes (lanes 0, 1 and 2, lanes 1 and 2 on one word).
      - high
      - Each slot routes only its highest candidate writer. Lower writers of
        that word retire in the same pass and leave the conflict check.
-     - Bench runs ``scatter`` and ``conflicts``.
+     - Bench runs ``scatter`` and ``conflicts`` (including the sweep of lane
+       pairs one address bit apart).
    * - 7
      - Words of one row read by several lanes do not route in one pass: lane i reading
        word i/16 takes 2 passes, i/8 takes 4, a float4 de-interleave 4.
@@ -110,16 +112,18 @@ The findings of the first review are listed in the following table.
      - The scan tree lies in lane order along the band, M6 carries no straps
        over the macros, and the cuts under banks 2 to 5 set the routing
        budget.
-     - Global route overflow and congestion map of the first placed run: not
-       yet run.
+     - Run record ``flow_placement_16`` (global route estimate, overflow 84,
+       M4 35% and M6 33% used, congestion beside banks 3 and 4). The
+       estimate was not rerun in ``flow_placement_r2``.
    * - 9
      - The central column could not hold scan tree, bank control and flops,
        and three min or max levels in one stage need 0.9 to 1.15 ns.
      - medium
      - Scan tree moved out of the column with its levels spread over four
        stages, and the column sized from synthesis.
-     - Placed density of the column and slack of the scan stages: not yet
-       run.
+     - Run records ``flow_placement_16`` and ``flow_placement_r2`` (scan
+       stage paths repaired, worst remaining endpoints outside the scan tree).
+       Placed density of the column: not reported.
    * - 10
      - The front hold left the pass loop late and reached about 5,200
        registers: 935 to 1,085 ps against 1,000.
@@ -127,21 +131,24 @@ The findings of the first review are listed in the following table.
      - The hold comes from the flop ``replay_active``, and the specification
        states the latency of a k-pass warp (n+7+k).
      - Bench runs ``conflicts`` (exact 7+k latency up to k = 32) and
-       ``scan`` (exact 9-cycle latency). Placed timing of the hold enables:
-       not yet run.
+       ``scan`` (exact 9-cycle latency). Run record ``flow_placement_r2``
+       (first-pass select into ``replay_active`` at -45.5 ps). The current
+       RTL's placement: not yet run.
    * - 11
      - The plan's 14,000 flops and 6,500 um2 of cells were low.
      - medium
      - Budgets restated at 20,000 to 25,000 flops and about 11,000 um2 of
        cells, set from the first synthesis.
-     - First synthesis record: not yet written.
+     - Run record ``flow_synthesis_16`` (26,920 flops, 159,818 cells) and
+       row L11 below.
    * - 12
      - Partial stores to different rows of one bank need the port twice and
        cannot run at one per cycle.
      - medium
      - None possible with a single-port macro without write mask. The
        Interface Specification states one store per two cycles in that bank.
-     - Bench run ``bankstall`` (measured 2.000 cycles per store).
+     - Bench runs ``bankstall`` (measured 2.000 cycles per store) and
+       ``throttle`` (partial stores at the rate the credits allow).
    * - 13
      - A store could wait in the queue indefinitely under a steady load
        stream, so a reset could lose a store accepted long before.
@@ -150,7 +157,8 @@ The findings of the first review are listed in the following table.
        and the specification states which stores survive a reset.
      - Bench run ``reset`` (stores queued under a load stream for 136
        cycles, then read back after reset). ``rsu_pipeline.m`` bounds the
-       wait in the model.
+       wait in the model with an exact count, not the 33 to 64 cycle bound
+       as built.
 
 3. Second review
 ================
@@ -182,20 +190,22 @@ following table.
      - The stall is taken at ``req_ready`` with credits, and a first pass
        never waits at P.
      - Bench run ``bankstall`` (load from bank 1 behind the stream, exactly
-       8 cycles). ``rsu_pipeline.m`` checks that no first pass waits.
+       8 cycles). ``rsu_pipeline.m`` checks that no first pass waits, with
+       the room rule that preceded the one built.
    * - S3
      - Choosing ``SCAN_LANES`` by cell count picked 8, which fails the rate
        of one scan every two cycles.
      - medium
-     - Only 16 or 32 are allowed, and 16 is chosen.
+     - Only 16 or 32 are allowed, and 16 is chosen (32 lanes gave 183,739
+       cells against 159,818).
      - Bench runs ``workload`` (cycles per scan, fails above 2) and
        ``scan``.
 
 4. Faults found in later work
 =============================
 
-Writing the specifications and the Murphi models found the faults in the
-following table.
+Writing the specifications and the Murphi models, the bench and the flow
+runs found the faults in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -222,22 +232,25 @@ following table.
      - high
      - A replay pass also keeps a credit for the request that ``req_ready``
        can accept at the same edge.
-     - ``rsu_pipeline.m`` (found the case, passes with the fix). Bench run
-       ``forward`` (2-pass store followed by single-pass stores and a load),
-       which is not shown to reach the last credit at a depth of 6.
+     - ``rsu_pipeline.m`` (found the case, passes with the fix). Bench runs
+       ``forward`` (2-pass store followed by single-pass stores and a load)
+       and ``throttle`` (two-row stores in bursts that fill the queue). No run
+       is shown to reach the last credit at a depth of 7.
    * - L3
-     - Credits count the five store passes in flight, so a write queue of 5
-       could not carry one full-row store per cycle. The throttle needs a
-       depth of 9 for a pure stream of such stores, against 6 in the RTL.
+     - Credits count the store passes in flight, so a write queue of 5
+       could not carry one full-row store per cycle, and the first throttle
+       needed a depth of 9 for a pure stream of such stores.
      - medium
-     - Credit rule and derivation written in the specification. Whether a
-       depth of 6 is enough is decided by the measured throughput.
-     - Bench run ``workload`` (mixed stream, fails below 128 bytes per
-       cycle). A pure full-row store stream is not measured.
+     - Full-row stores are not charged in R and D, and the depth is 7. The
+       derivation is in the specification, section 6.3.
+     - Bench runs ``workload`` (mixed stream, fails below 128 bytes per
+       cycle) and ``throttle`` (``req_ready`` checked at every edge of
+       streams of up to five stores to one bank in eight warps). A full-row
+       store stream to one bank at one per cycle is not measured.
    * - L4
      - The 100-cycle figure for stores that survive a reset holds only for
-       single-pass traffic. With 32-pass warps around a store it reaches
-       about 340 cycles.
+       single-pass traffic (about 87 cycles as built). With 32-pass warps
+       around a store a rough count gives about 1,500 cycles.
      - medium
      - Both bounds stated in the specification, section 8.
      - Bench run ``reset`` covers single-pass traffic only. The multi-pass
@@ -258,3 +271,49 @@ following table.
        select within one cycle. The counts are stated in the Interface
        Specification.
      - Bench run ``conflicts`` (pass counts of group broadcasts).
+   * - L7
+     - Compaction in groups of 4, 8 and 16 took data across the group
+       boundary once an earlier group had active lanes (group 4, mask
+       ``0x11``: lane 4 returned lane 5's data).
+     - high
+     - The prefix counts of the compaction routing restart at every group
+       boundary.
+     - Bench run ``permute`` (every compaction group with 19 masks each),
+       and ``workload``, ``backpressure``, ``scan`` and ``random``.
+   * - L8
+     - Writes through a variable index in combinational logic (slot, bank
+       and row decodes in bank control and the pass select) simulated
+       differently once the RTL had been read by Yosys, so loads and stores
+       failed in that form.
+     - high
+     - Every such write is decoded per position.
+     - Every bench run on the Yosys-read RTL (base run of the sign-off
+       mutants).
+   * - L9
+     - With the partial-store flag decoded from R, a depth of 6 either
+       dropped ``req_ready`` on the full-row stream (arriving request
+       charged) or overflowed a queue (arriving request not charged).
+     - high
+     - Depth 7 with the arriving request charged.
+     - Bench runs ``scatter`` (queue overflow assertion of bank 0) and
+       ``bankstall`` (2.094 cycles per store), both failing at depth 6
+       without the charge and passing at 7 with it, and ``throttle``.
+   * - L10
+     - The functional constraints left ``scan_en`` free, so setup repair
+       spent its passes on the scan enable pins of every flop and the
+       placement read -2,718 ps.
+     - high
+     - ``scan_en`` held at 0 by case analysis in ``func`` (and at 1 in
+       ``shift``).
+     - Run record ``flow_placement_r2`` (-48.1 ps after the fix, two
+       failing endpoints).
+   * - L11
+     - The synthesized size is above the plan: 159,818 cells and 26,920
+       flops in the first synthesis, 168,182 and 26,995 at commit 2d4c6ac,
+       against 50,000 cells planned, 100,000 as the ceiling and 20,000 to
+       25,000 flops. The current RTL has about 30,000 flops by a generic
+       count.
+     - high
+     - Open.
+     - Run records ``flow_synthesis_16`` and ``flow_placement_r2``. The
+       run of the current RTL: not yet written.

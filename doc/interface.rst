@@ -50,9 +50,11 @@ lost or duplicated, whatever the pattern of ``rsp_ready``. ``rsp_tag`` always
 equals the request's ``req_tag``, and lanes whose ``rsp_mask`` bit is 0 return
 0.
 
-``req_ready`` is low while the request skid is full, during reset, while the
-write queue credits could not take one more store, and while a queued store has
-waited 64 cycles.
+``req_ready`` is low while the request skid is full, during reset, while some
+bank's write queue could not take one more store (the room rule of the
+Skipper-RSU Specification, section 6.3), and while a queued store has waited
+too long. The wait bound drops ``req_ready`` once the oldest entry has waited
+more than 32 and at most 64 unfrozen cycles, not at exactly 64.
 
 4. Registers
 ============
@@ -173,12 +175,25 @@ reduction, scan                             32 / ``SCAN_LANES`` = 2  ``n + 9``
 store, configuration write                  1 to 32, 1               no response
 ==========================================  =======================  ===================
 
-The request port accepts one single-pass operation per cycle (128 bytes of
-loads or stores per cycle) and one scan or reduction every two cycles. A store
-never delays a younger load. Partial stores to one bank need its single port
-twice, once to read the row and once to write the merged row, so a stream of
-them runs at one store per two cycles whatever the rows, and ``req_ready``
-falls as needed.
+The request port accepts one warp per cycle for a stream of single-pass
+loads, permutes, configuration operations and full-row stores. A full-row
+store is one in which every group of four lanes is either inactive or writes
+one aligned row of four words in lane order. Such a stream moves 128 bytes per
+cycle. ``req_ready`` stays high for it while each bank's queue drains as fast
+as stores enter it, which a full-row store stream to one bank at one per cycle
+does when no other warp reads that bank. Loads that read a bank every cycle
+keep its entries from draining, and ``req_ready`` then falls by the room rule
+or the wait bound. Scans and reductions are accepted at one every two cycles.
+A store never delays a younger load.
+
+Every other store is partial and is charged one place in each bank it writes
+from the edge that accepts it. Each pass of a partial store reads every bank
+in which its warp still has a pending lane and later writes the merged row,
+so it uses that bank's single port twice. A stream of partial stores to one
+bank therefore runs at one store per two cycles, whether the stores name
+different rows or one row, and ``req_ready`` falls as needed. The request
+that may arrive at an edge is charged before its kind is known, so
+``req_ready`` can fall while a queue still has a free entry.
 
 8. Conflicts and pass counts
 ============================
@@ -246,8 +261,9 @@ can transfer at ``e0 + 2``, and ``rsp_valid`` stays low until a new response.
 Reset acts while ``rsp_ready`` is held low.
 
 After reset the swizzle is off and the counters are 0. The scratchpad keeps its
-contents, except stores still in the pipeline or queued. For traffic of
-single-pass warps, a store whose handshake came at least 100 unfrozen cycles
-(cycles with no response stall) before the first edge that samples ``rst_n``
-low survives. A younger store may be lost whole or per bank. The bound for
-multi-pass traffic is derived in the Skipper-RSU Specification, section 8.
+contents, except stores still in the pipeline or queued. When every load and
+store warp takes one pass, a store whose handshake came at least 100 unfrozen
+cycles (cycles with no response stall) before the first edge that samples
+``rst_n`` low survives. The design needs about 87 of them. A younger store may
+be lost whole or per bank. No such bound holds for multi-pass traffic, where a
+rough count gives about 1,500 cycles (Skipper-RSU Specification, section 8).

@@ -17,8 +17,8 @@ pipeline of eight stages, so a conflict-free load leaves the response register
 
 The sizing parameter is ``SCAN_LANES``, the width of the scan tree. Only 16
 and 32 are allowed, because 8 would take four cycles per scan and miss the
-rate of one scan every two cycles. The value is 16. The cell count that
-follows from it is set after the first synthesis.
+rate of one scan every two cycles. The value is 16, because it already meets
+that rate and 32 lanes cost about 24,000 more cells (section 11.1).
 
 The ports, the results of every operation and the ordering seen at the ports
 are specified in the Skipper-RSU Interface Specification. This document
@@ -119,13 +119,32 @@ beside bank conflicts.
 5. Scan tree
 ============
 
-The scan tree is a parallel prefix over ``SCAN_LANES`` lanes of 32 bits with a
-carry between passes for groups wider than the tree. Its levels lie in stages
-A, M, N1 and N2, after the pass split at P, along the band below the macros in
-lane order, where the operands already lie. A min or max level is a 32-bit
-compare and select of about 350 ps at SS, so no stage holds more than two
-levels. At 16 lanes a warp takes two passes, and the request port accepts one
-scan or reduction every two cycles.
+The scan tree is a Sklansky parallel prefix over ``SCAN_LANES`` lanes of 32
+bits with a carry between passes for groups wider than the tree. It lies along
+the band below the macros in lane order, where the operands already lie. At 16
+lanes a warp takes two passes (lanes 0 to 15, then 16 to 31), and the request
+port accepts one scan or reduction every two cycles.
+
+Each combine level is one 32-bit adder with its own carry tree, used by add
+and by min and max (the carry out of a subtraction is the compare), followed
+by a select. Such a level maps to about 700 to 800 ps at SS before placement,
+so every stage holds exactly one level, as the following table shows.
+
+=====  ==================================================================
+Stage  Logic in front of the stage's register
+=====  ==================================================================
+A      identity for inactive lanes, level 0 (span 1)
+M      level 1 (span 2)
+N1     level 2 (span 4)
+N2     level 3 (span 8), exclusive shift, reduction broadcast within 16
+       lanes, carry register loaded with the inclusive value of lane 15
+W      group-32 carry into lanes 16 to 31 (the pass-0 carry at 16 lanes,
+       level 4 at 32 lanes), group-32 reduction broadcast into lanes 0 to 15
+=====  ==================================================================
+
+Each stage registers the one-hot selects of the level after it, so only level
+0 decodes the scan function. The W logic feeds the response select directly
+and is the longest scan path into the W register.
 
 6. Bank control
 ===============
@@ -160,6 +179,15 @@ exactly the node collisions of source-tag routing. The test runs against every
 lower candidate or writer, served or not. This is conservative, and it keeps
 the loop from pending mask to served mask to pending mask within one cycle.
 
+The rule is built twice. The first-pass copy reads the D register and the
+replay copy reads the P register, and ``replay_active`` selects between their
+results, so no multiplexer sits in front of the compares inside the loop. The
+relations of every lane pair that do not depend on the pending mask (same bank,
+same bank and row, same word, load conflict, store conflict) are computed once
+from the D register. They feed the first-pass copy directly and are
+registered into P for the replay copy, which about 1,850 flops hold after
+synthesis.
+
 6.2 Replay and front hold
 -------------------------
 
@@ -181,55 +209,77 @@ has not stalled.
 ----------------
 
 Each bank has a write queue of ``WQ_DEPTH`` entries of one merged row each
-(row, 128 bits, valid). ``WQ_DEPTH`` is 6 in the RTL package (``rsu_pkg``). A
-store pass produces at W one complete merged row for every bank it writes, and
-that row enters the bank's queue at the W edge. Entries drain oldest first, one
-per cycle, in cycles where the bank's port is free, which is when the pass at A
-does not read that bank. An entry is eligible from the cycle after it enters.
+(row, 128 bits, valid). ``WQ_DEPTH`` is 7 (``rsu_pkg``). A store pass produces
+at W one complete merged row for every bank it writes, and that row enters the
+bank's queue at the W edge. Entries drain oldest first, one per cycle, in
+cycles where the bank's port is free, which is when the pass at A does not
+read that bank. An entry is eligible from the cycle after it enters.
 
-A load pass reads every bank in which it serves a lane. A store pass reads a
-bank row only when it writes some but not all four words of it (a partial row).
-A store pass that writes all four words does not read.
+A store is charged when some group of four lanes (``4q`` to ``4q+3``) is
+neither wholly inactive nor wholly active on one aligned row, with
+``a[1:0]`` equal to the lane's own ``[1:0]`` and equal ``a[12:2]`` across the
+four lanes. An uncharged store is served in whole quads in every pass, so
+every pass writes full rows. A pass of a load or of a charged store reads
+every bank in which its warp still has a pending lane, and a pass of an
+uncharged store reads no bank. For single-pass loads this is exactly the
+banks of the served lanes. For multi-pass loads and charged stores it holds
+ports that the pass does not need, which slows drains behind such warps.
 
-Credits protect the queues. The credit count of a bank is its queue entries
-plus the store passes writing it in P, A, M, N1 and N2. The rules are the
-following:
+The credit register of a bank counts its queue entries plus the store passes
+writing it in A, M, N1 and N2. The room checks bound the rest from the bank
+sets of the warps in P and D, never from decoded write lanes. For bank ``b``
+they use the terms below.
 
-* ``req_ready`` is a flop. It falls when, for some bank, the credit count plus
-  the store warps in the request skid, R and D plus one would exceed
-  ``WQ_DEPTH``, counted on the registers after the edge. The one extra place is
-  for a request accepted on the stale value of the flop.
-* A first pass never waits at P for a credit.
-* A replay pass of a store issues only while, for each bank it writes, the
-  credit count plus the store warps in the skid, R and D, plus one when
-  ``req_ready`` is high, plus one, is within ``WQ_DEPTH``. This leaves room
-  for every store already accepted behind the replaying store. Without the
-  ``req_ready`` term the pipeline model finds a first pass that waits
-  (section 12).
-* ``WQ_DEPTH`` must be at least 4, so that a waiting replay pass can issue once
-  its queue has drained.
+* ``settled`` is the credit register, plus one when P holds a store with a
+  lane in ``b``, minus one when ``b`` has an entry, is not read by the warp in
+  P and the pipeline is not frozen.
+* ``after_issue`` is ``settled`` plus one when the pass issuing at the edge
+  (the replay from P, or the first pass from D) belongs to a store with a lane
+  in ``b``.
+* ``front_after`` counts the request skid when it holds any store, R when it
+  holds a charged store, and D when it holds a charged store that does not
+  move at the edge.
 
-A store issued at edge e stays in flight until e+5, and its entry drains at
-e+6 at the earliest. A stream of full-row stores at one per cycle therefore
-holds six credits per bank on the registers after the edge, and with the two
-stores in R and D the throttle above needs ``WQ_DEPTH`` of at least 9 to keep
-``req_ready`` high for such a stream. ``rsu_bank_ctrl`` has ``WQ_DEPTH`` 6.
-Whether ``req_ready`` stays high for a mixed stream of loads, full-row
-unit-stride stores and permutes is measured by the bench workload run, which
-fails below 128 bytes per cycle.
+``req_ready`` is a flop, loaded with ``rst_n``, ``rst_q``, an empty request
+skid after the edge, no expired wait and, for every bank,
+``after_issue + front_after + req_ready <= WQ_DEPTH``. The last term charges
+the request that may arrive at the edge whatever its kind, because its charge
+is decoded only once it is in R. These counts are never below the exact
+ones, so the checks are conservative. They are exact for single-pass loads,
+uncharged stores and permutes.
 
-``req_ready`` also falls while the oldest entry of any bank has waited 64 or
-more cycles, until that entry drains. Partial stores to one bank use its port
-twice, once to read and once to drain, so a stream of them runs at one store
-per two cycles in that bank, whatever the rows.
+A first pass never waits at P for a credit. A replay pass of a store issues
+only while, for every bank its warp writes, ``settled + 1`` plus the store
+warps in the skid and R, the charged store in D and ``req_ready`` is within
+``WQ_DEPTH``. This leaves room for every store already accepted behind the
+replaying one and for the one that may arrive at the same edge. A waiting
+replay pass can always issue once its queue has drained, because this sum is
+at most 4 with an empty queue.
+
+The depth follows from a full-row store stream to one bank at one warp per
+cycle. After the edge it holds four passes in A to N2, one entry that drains
+at the coming edge, the pass in P and the pass issuing from D, which gives 6.
+The charge of the arriving request adds one, so 7 keeps ``req_ready`` high for
+the stream. With a depth of 6, charging the arriving request drops
+``req_ready`` on that stream, and charging it only when known to be partial
+overflowed a queue in the bench (Skipper-RSU Design Review, section 4).
+
+``req_ready`` also falls while some entry has waited too long. A 5-bit tick
+counter of unfrozen cycles pulses every 32 cycles, and each entry counts two
+ticks, so ``req_ready`` falls once the oldest entry has waited more than 32
+and at most 64 unfrozen cycles, until it drains. An exact count of 64 would
+take a 7-bit age per entry. Partial stores to one bank use its port twice,
+once to read and once to drain, so a stream of them runs at one store per two
+cycles in that bank, whatever the rows.
 
 6.4 Read capture and forwarding
 -------------------------------
 
 Every read sees every older store and no younger one. No load waits for a
-store. A read captures, at the M edge beside the macro, the youngest queue
-entry of its bank and row present in the capture cycle, else the macro's read
-data. The input select at N1 then assembles each slot of a load pass, and of
+store. Whether a pass reads a bank is decided at P, and a flag beside each
+bank registers it at the A edge. The same flag enables that bank's capture
+register, which loads at the M edge the youngest queue entry of its bank and
+row present in the capture cycle, else the macro's read data. The input select at N1 then assembles each slot of a load pass, and of
 the old row of a partial store pass, from the sources below, in priority order.
 
 ========  ========================================  ===================================
@@ -268,7 +318,7 @@ Stage  Ends at edge  Work
 =====  ============  ========================================================
 R      0             request register at the south pins, request skid
 D      1             decode, bank, row and slot per lane, permute selects
-P      2             pass select, credits, routing tags (bank control, centre)
+P      2             pass select, credits, bank reads, routing tags (centre)
 A      3             macro address, enable and write data, latched at this edge
 M      4             macro access (218 ps), capture beside the macro pins
 N1     5             input select with forwards, network stages 1, 2 and 4
@@ -308,22 +358,32 @@ counters                               0
 scratchpad macros                      kept
 =====================================  ===========================================
 
-A store reaches W at most 8 cycles after its handshake when the warps around it
-take one pass. Its entry then waits at most 64 cycles, plus one for the
-``req_ready`` flop, plus the passes of the warps already accepted (at most
-five, in the request skid, R, D, P and A), plus ``WQ_DEPTH`` drains. With ``WQ_DEPTH`` 6 that is 84 cycles, so for
-single-pass traffic a store whose handshake came at least 100 unfrozen cycles
-(cycles with the response skid empty) before the first edge that samples
-``rst_n`` low has reached the scratchpad. Every extra pass of the store, of the
-three warps ahead of it and of the four warps accepted behind it adds one
-cycle, which gives about 340 cycles in the worst case of 32-pass warps. A
-younger store may be lost whole or per bank.
+For single-pass traffic (every load and store warp takes one pass, scans and
+permutes allowed) and no freeze, a store accepted at edge ``a`` enters its
+queue by ``a+11``, allowing one cycle for each scan ahead of it. Its entry
+waits at most 64 cycles before ``req_ready`` falls, the warps already
+accepted then pass A within four more cycles, and from then on every port
+slot of the bank is free for the at most six older entries ahead of it. The
+entry has therefore drained by about ``a+87``. A store whose handshake came at
+least 100 unfrozen cycles (cycles with the response skid empty) before the
+first edge that samples ``rst_n`` low has reached the scratchpad, with about
+13 cycles of margin.
+
+Multi-pass traffic has no such bound. Every extra pass of the store, of the
+warps ahead of it and of the warps accepted before ``req_ready`` falls adds a
+cycle, and a replay pass of a store can wait up to about 11 cycles for a
+credit. A rough count with 32-pass warps everywhere gives about 1,500 cycles.
+This figure was neither simulated nor model-checked. A younger store may be
+lost whole or per bank.
 
 9. Clocks, scan and clock gating
 ================================
 
 ``clk`` is the only clock. Mode ``func`` runs it at 1.0 ns and mode ``shift``
-at 10 ns with ``scan_en`` high. Setup uncertainty is 30 ps and hold uncertainty
+at 10 ns. The functional constraints hold ``scan_en`` at 0 by case analysis
+and the shift constraints hold it at 1. Left free in ``func``, ``scan_en``
+reached the scan enable pins of every flop as a timed path, and setup repair
+spent its effort on that static net (runs record ``flow_placement_r2``). Setup uncertainty is 30 ps and hold uncertainty
 8 ps in both modes. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF,
 with 5% OCV and 10% on the macros, whose Liberty view is typical only, so
 macro figures are estimates.
@@ -364,14 +424,37 @@ cells.
 11. Derived sizes and margins
 =============================
 
-11.1 Die
---------
+11.1 Die and size
+-----------------
 
-The macros take 8 x 16.72 x 84 = 11,236 um2. With the first estimate of
-11,000 um2 of cells, 22,236 um2 at 46% gives a core of 48,340 um2, which at 2:1
-is 311 by 155 um. The macro row takes 84 um of that height and leaves 71 um for
-the logic below. The final die is computed by ``flow/floorplan.tcl`` from the
-synthesized area and is set after the first synthesis.
+The macros take 8 x 16.72 x 84 = 11,236 um2. The floorplan stage
+(``flow/floorplan.tcl``) sizes a 2:1 core at 46% utilization from the
+synthesized cell area (flops counted as their scan twins) plus the macros.
+The runs so far gave the outlines and counts in the following table.
+
+=================================  =========  ==========  ================  ======================
+RTL                                Cells      Flops       Die (um)          Run record
+=================================  =========  ==========  ================  ======================
+first synthesis, 16 lanes          159,818    26,920      382.32 x 192.24   ``flow_synthesis_16``,
+                                                                            ``flow_placement_16``
+first synthesis, 32 lanes          183,739    28,419      not placed        ``flow_synthesis_16``
+two pass-select copies (2d4c6ac)   168,182    26,995      388.8 x 196.6     ``flow_placement_r2``
+current (``WQ_DEPTH`` 7,           set by     about       set by the run    not yet written
+registered pair relations)         the run    30,000
+=================================  =========  ==========  ================  ======================
+
+The first synthesis had 21,568 um2 of cells, which with the macros at 46%
+gave a core of 378.00 x 187.92 um. The flop count of the current RTL is a
+generic count before mapping. Its cell count and die are set by the run of
+the current RTL. Cell counts include the ABC buffers, which the floorplan
+stage removes (13,460 in the first synthesis, 14,266 in 2d4c6ac).
+
+Every synthesis so far is above the 50,000 cells planned and the 100,000
+ceiling, and the flops are above the 20,000 to 25,000 budgeted. The write
+queues hold about 7,800 flops and the registered pair relations about 1,850.
+Every register that feeds another register or a port also costs an inverter,
+because the only ASAP7 flop with a scan twin has an inverted output. The excess
+is open.
 
 11.2 Pins
 ---------
@@ -417,11 +500,10 @@ macro read (M)                       240 ps derated access, then the capture flo
 store forward (source 1)             store N2 output to load N1 register in one cycle,
                                      about 700 ps
 pass loop (P)                        pending mask to served mask to pending mask, one cycle
-scan levels                          two min or max levels per stage, about 700 ps
+scan levels                          one combine level per stage, about 750 ps
 ===================================  =====================================================
 
-The flop count was budgeted at 20,000 to 25,000 and the cell count at 50,000
-planned with 100,000 as the ceiling. Both are set after the first synthesis.
+The flop and cell counts against their budgets are given in section 11.1.
 
 12. Murphi models
 =================
@@ -472,13 +554,23 @@ on two threads.
 12.3 Results
 ------------
 
-Both models pass with the rules as written here. The pipeline model found one
+Both models pass with the rules as they stood when the models were written:
+a replay rule of credit count plus front stores plus ``req_ready`` plus one, a
+throttle of credit count plus front stores plus one on the registers after the
+edge, exact credits, and an exact wait bound. The pipeline model found one
 fault. With the replay rule first written (credit count plus front stores plus
 one), a two-pass store, a store that took two passes by a routing conflict and
 a full-row store, all to bank 0 and back to back, let the second store's replay
 pass take the last credit at the edge where ``req_ready``, computed a cycle
 earlier, accepted the third store. That store then waited at P, which would
-also delay the loads behind it. The ``req_ready`` term of section 6.3 fixes it.
+also delay the loads behind it. The ``req_ready`` term of the replay rule fixes it.
+
+The rules of section 6.3 as built were not model-checked. The charge decoded
+from R, the charge of the arriving request, the room bounds from bank sets,
+the reads of every pending bank, ``WQ_DEPTH`` 7 and the 33 to 64 cycle wait
+bound rest on the bench (runs ``throttle``, ``scatter``, ``bankstall``,
+``forward`` and ``workload``) and on the RTL's assertions, which fail when a
+queue or the request skid overflows or a credit counter wraps.
 
 To show that the checks can fail, four altered models were run and each
 produced a counterexample: without source 1 a load one cycle behind a full
@@ -504,8 +596,9 @@ The following choices were made to build the models.
 
 The models leave out the following, which the bench covers instead: 30 of the
 32 lanes, six of the eight banks, all but two rows, data width (values 0 to 7),
-the real queue depth and wait bound, the network itself (slots only),
+the real queue depth and wait bound, the rules of section 6.3 as built, the
+network itself (slots only),
 permutes, scans and configuration operations, the swizzle, warps with no
 active lane, reset, and traffic longer than three requests apart from the
-review's sequences. The 100-cycle reset figure of section 8 rests on reasoning
-and the bench reset run, not on a model.
+review's sequences. The reset figures of section 8 rest on reasoning and on
+the bench run ``reset``, not on a model.
