@@ -649,6 +649,20 @@ def case_scan():
         case.random_scan(gap=0)
         if rng.random() < 0.3:
             case.random_permute(gap=0)
+
+    # The upper result slices must hold through pass 0 of the next warp, so
+    # each pair has contrasting data and some pairs freeze between passes.
+    for n in range(36):
+        if n % 3 == 1:
+            case.random_permute(gap=0)
+        elif n % 3 == 2:
+            case.config_read(gap=0)
+        stall = (rng.randrange(4, 12), rng.choice([1, 2, 3, 6])) if n % 2 else None
+        case.scan(rng.choice([OP_REDUCE, OP_SCAN_INCL, OP_SCAN_EXCL]), rng.randrange(8),
+                  rng.choice([3, 3, 2, 1]), data=case.edge_words(), gap=0, expect_passes=2)
+        case.scan(OP_REDUCE, rng.randrange(8), 3, data=case.edge_words(),
+                  mask=rng.choice([FULL, 0xFFFF0000, 0x0000FFFF, case.random_mask()]),
+                  gap=0, stall=stall, expect_passes=2)
     case.reserved(rng.randrange(10, 16), gap=0)
     case.config_read(gap=0)
     return case
@@ -883,40 +897,60 @@ def case_random():
 #  throttle: write queue credits at the stream rate, one bank
 # ============================================================================
 
-# A single-pass store counts against its bank after eight edges, from the
-# one that loads it into R until its queue entry drains, when the bank's
-# port is free. req_ready stays high while no bank counts more than
-# WQ_DEPTH - 1 stores, so five stores to one bank in every eight warps run
-# at full rate when no other warp reads that bank, and four when one does.
-# Streams are checked against this count before they are written. The
-# testbench fails at the first edge that leaves a full-rate request waiting.
+# The streams below are offered at one warp per cycle, and the testbench
+# fails at the first edge that leaves such a request waiting. Each stream is
+# checked before it is written against the room rule of the write queues
+# (Skipper-RSU Specification, section 6.3), and most of them reach the
+# rule's limit of WQ_DEPTH at some edge, so a throttle that counts one store
+# too many drops req_ready inside the stream.
 
 PHASE_FULL_RATE = 5
-WQ_DEPTH        = 6
+WQ_DEPTH        = 7
 TARGET_BANK     = 3
 TARGET_LANES    = 0xF << (4 * TARGET_BANK)
+WAIT_LIMIT      = 32
 
 
-def credit_peak(kinds):
-    """Highest count of one bank's stores over a stream offered every cycle.
+def room_counts(kinds):
+    """Room sum of the target bank at every edge of a stream offered every cycle.
 
-    S writes the bank, Q writes and reads it, R reads it, N leaves it alone.
-    Warp k is in R after edge k; a store enters the queue at edge k + 7, and
-    an entry drains at the first edge m after it entered whose pass at A
-    (warp m - 3) does not read the bank.
+    S is an uncharged store to the bank, Q a charged store to it (it also
+    reads the bank), R a load that reads it and N a warp that leaves it
+    alone. Every warp takes one pass and the pipeline never freezes. Warp k
+    is in R during cycle k, in D during k + 1, in P during k + 2 and in A to
+    N2 during k + 3 to k + 6, and its queue entry enters at edge k + 7.
+    Returns the sum that decides req_ready at the end of each cycle and the
+    longest wait of any entry.
     """
+    def kind(k):
+        return kinds[k] if 0 <= k < len(kinds) else "-"
+
+    def stores(k):
+        return kind(k) in "SQ"
+
+    def reads(k):
+        return kind(k) in "RQ"
+
     queue = []
-    peak = 0
-    for edge in range(len(kinds) + 8):
-        def kind(k):
-            return kinds[k] if 0 <= k < len(kinds) else "-"
-        if queue and queue[0] < edge and kind(edge - 3) not in "RQ":
+    counts = []
+    longest_wait = 0
+    for cycle in range(len(kinds) + 12):
+        if stores(cycle - 7):
+            queue.append(cycle)
+
+        # credit register, P, issue from D, front and the arriving request
+        credit = len(queue) + sum(stores(k) for k in range(cycle - 6, cycle - 2))
+        settled = credit + stores(cycle - 2) - (bool(queue) and not reads(cycle - 2))
+        after_issue = settled + stores(cycle - 1)
+        front_after = int(kind(cycle) == "Q")
+        counts.append(after_issue + front_after + 1)
+
+        # drain while the pass at A leaves the port free
+        if queue and queue[0] <= cycle and not reads(cycle - 3):
             queue.pop(0)
-        if kind(edge - 7) in "SQ":
-            queue.append(edge)
-        flight = sum(kind(k) in "SQ" for k in range(edge - 6, edge + 1))
-        peak = max(peak, flight + len(queue))
-    return peak
+        if queue:
+            longest_wait = max(longest_wait, cycle - queue[0])
+    return counts, longest_wait
 
 
 def case_throttle():
@@ -967,7 +1001,9 @@ def case_throttle():
 
     def stream(patterns, repeats):
         sequence = "".join(patterns) * repeats
-        assert credit_peak(sequence) <= WQ_DEPTH - 1, "%s: credits exceed the stream rate" % sequence
+        counts, wait = room_counts(sequence)
+        assert max(counts) <= WQ_DEPTH, "%s: room rule drops req_ready" % sequence
+        assert wait < WAIT_LIMIT, "%s: queue entry waits %d cycles" % (sequence, wait)
         first = True
         for _ in range(repeats):
             for pattern in patterns:
@@ -975,18 +1011,22 @@ def case_throttle():
                     kinds[kind](gap=16 if first else 0, phase=PHASE_FULL_RATE)
                     first = False
 
-    # five stores in eight, none of the others reading the bank
-    stream(["SSSSSNNN"], 16)
-    stream(["SSNSSNSN"], 6)
-    stream(["SNSSNSSN"], 6)
+    # a store every cycle, and seven in eight
+    stream(["S"], 40)
+    stream(["SSSSSSSN"], 6)
 
-    # four stores in eight with one load of the bank, and one store per load
-    stream(["SSSSRNNN", "SSSSNRNN", "SSSSNNRN"], 4)
-    stream(["SRSR", "SSRR", "RSSR"], 8)
+    # a charged store in R while a warp that writes nothing issues from D
+    stream(["SSNQ"], 10)
+    stream(["SSSNQ"], 8)
+    stream(["QSSSN"], 8)
+    stream(["SQNQNS"], 6)
+    stream(["SSQNQN"], 6)
 
-    # partial stores, each using the port twice
-    stream(["QN", "QNN", "QQNN", "QNSN"], 6)
-    stream(["QQQNNN"], 6)
+    # loads of the bank hold its port, so entries wait
+    stream(["SSSRNQ"], 6)
+    stream(["SNQRSS"], 6)
+    stream(["QRSSSN"], 6)
+    stream(["RRQNRQ"], 4)
 
     # every load reads seven banks, so each bank drains in one cycle of eight
     case.store(row_of_all_banks(40), gap=16, expect_passes=1, phase=PHASE_FULL_RATE)
@@ -996,7 +1036,7 @@ def case_throttle():
     case.load(row_of_all_banks(40), gap=0)
 
     # denser than the credits allow, so req_ready may fall; only the data is checked
-    for _ in range(240):
+    for _ in range(160):
         kinds[rng.choice("SSSQRRN")](gap=0)
 
     # store bursts that fill the queue behind loads of the bank
