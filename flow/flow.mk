@@ -110,10 +110,11 @@ floorplan: $(FLOW_BUILD)/2_6_scan_swap.odb
 # ------------------------------------------------------------------------------
 $(eval $(call flow_step,global_place,$(FLOW_BUILD)/2_6_scan_swap.odb,$(FLOW_BUILD)/3_1_global_place.odb,))
 $(eval $(call flow_step,place_checks,$(FLOW_BUILD)/3_1_global_place.odb,$(FLOW_BUILD)/3_1_place_checks.ok,))
+$(eval $(call flow_step,legalize,$(FLOW_BUILD)/3_1_global_place.odb,$(FLOW_BUILD)/3_1_legal.odb,$(FLOW_ROOT)/flow/detail_place.tcl))
 $(eval $(call flow_step,repair,$(FLOW_BUILD)/3_1_global_place.odb,$(FLOW_BUILD)/3_2_repair.odb,))
 $(eval $(call flow_step,detail_place,$(FLOW_BUILD)/3_2_repair.odb,$(FLOW_BUILD)/3_3_detail_place.odb,))
 
-place-ci: $(FLOW_BUILD)/3_1_place_checks.ok
+place-ci: $(FLOW_BUILD)/3_1_place_checks.ok $(FLOW_BUILD)/3_1_legal.odb
 place: $(FLOW_BUILD)/3_3_detail_place.odb
 
 # ------------------------------------------------------------------------------
