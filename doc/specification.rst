@@ -439,14 +439,12 @@ first synthesis, 16 lanes          159,818    26,920      382.32 x 192.24   ``fl
                                                                             ``flow_placement_16``
 first synthesis, 32 lanes          183,739    28,419      not placed        ``flow_synthesis_16``
 two pass-select copies (2d4c6ac)   168,182    26,995      388.8 x 196.6     ``flow_placement_r2``
-current (``WQ_DEPTH`` 7,           set by     about       set by the run    not yet written
-registered pair relations)         the run    30,000
+current (``WQ_DEPTH`` 7,           167,390    30,081      390.96 x 198.72   ``flow_placement_r3``
+registered pair relations)
 =================================  =========  ==========  ================  ======================
 
 The first synthesis had 21,568 um2 of cells, which with the macros at 46%
-gave a core of 378.00 x 187.92 um. The flop count of the current RTL is a
-generic count before mapping. Its cell count and die are set by the run of
-the current RTL. Cell counts include the ABC buffers, which the floorplan
+gave a core of 378.00 x 187.92 um. Cell counts include the ABC buffers, which the floorplan
 stage removes (13,460 in the first synthesis, 14,266 in 2d4c6ac).
 
 Every synthesis so far is above the 50,000 cells planned and the 100,000

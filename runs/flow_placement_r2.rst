@@ -41,7 +41,7 @@ SDC holds it at 1), and setup repair works on every violating endpoint
 placement were rerun on the global placement of this run, which was made
 before the SDC change. A clean rerun from the floorplan was not made.
 
-3. Results
+4. Results
 ----------
 
 The table compares the placed database before and after the fix.
@@ -66,7 +66,7 @@ request port into the queue rule) and ``u_decode.d_row[39] ->
 u_bank_ctrl.replay_active`` (-45.5 ps, the first-pass select). Repair took
 19 minutes.
 
-4. Not done
+5. Not done
 -----------
 
 Hold was not timed (ideal clock), the global route estimate was not rerun,

@@ -11,8 +11,8 @@ to the response register.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed block of run `flow_placement_r2` (commit
-2d4c6ac), with the flops coloured by unit: scan tree green, network and
+The picture shows the placed block of run `flow_placement_r3` (commit
+f2040fa), with the flops coloured by unit: scan tree green, network and
 forwarding blue, bank control red, banks and write queues orange, request
 stage purple, response stage brown, decode pink, logic grey. The eight macros
 (dark) stand along the north edge in MY/R0 pairs above their lanes, and the
@@ -27,24 +27,24 @@ off**: the open items are listed in `signoff/pending` and `tb/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS -48.1 ps, TNS -0.094 ns at SS, ideal clock | `flow_placement_r2`, 2d4c6ac |
+| Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS -479 ps, TNS -428 ns at SS, ideal clock (best so far -48.1 ps at 2d4c6ac, `flow_placement_r2`) | `flow_placement_r3`, f2040fa |
 | Hold at SS and FF | no negative slack | not timed yet (no clock tree) | none |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, f2040fa |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, f2040fa |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, f2040fa |
-| Size | about 50,000 cells; 100,000 planned in the limits | 168,182 synthesized (154,000 without ABC buffers), 26,995 flops; about 30,000 flops at f2040fa | `flow_synthesis`, 2d4c6ac |
-| Outline | about 2:1 at 46% | 388.8 x 196.6 um (1.98:1), 46.2% at the floorplan, 49.6% placed | `flow_placement_r2`, 2d4c6ac |
-| Pins | wide pins south on M5/M7 in lane order | 2,563 south pins, 37% of double-pitch slots; `check-floorplan` passes | `flow_placement_16`, 6b7d98e |
-| SLVT share | at most 28% of cells | 7.5% | `flow_placement_r2`, 2d4c6ac |
+| Size | about 50,000 cells; 100,000 planned in the limits | 167,390 synthesized (154,029 without ABC buffers), 30,081 flops | `flow_placement_r3`, f2040fa |
+| Outline | about 2:1 at 46% | 390.96 x 198.72 um (1.97:1), 46.2% at the floorplan, 50.1% placed | `flow_placement_r3`, f2040fa |
+| Pins | wide pins south on M5/M7 in lane order | 2,563 south pins, 37% of double-pitch slots; `check-floorplan` passes | `flow_placement_r3`, f2040fa |
+| SLVT share | at most 28% of cells | 7.6% | `flow_placement_r3`, f2040fa |
 | IR drop | 3% per rail | not measured (no routed database) | none |
 | Bench coverage | 90% lines and branches | 100% of lines and branches | `signoff run --only coverage`, f2040fa |
-| Mutants | 26 of 30, 14 of 20 control | passes with 3 survivors | `.ci/run`, f2040fa |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 18 of 20 caught, 2 survivors | `signoff run --only mutants`, 2e3e390 |
 | Sign-off | SIGNOFF PASS | not run in full: no routed database | none |
 
 ## Status
 
 The RTL is complete at full size and passes its 12-run bench, the mutant
-draw (three survivors, listed below) and the coverage bar. The Murphi models
+draw (two survivors, listed below) and the coverage bar. The Murphi models
 of the ordering rules pass at two lanes, two banks and two rows; they model the
 queue rules as they stood before the last throttle change (section 12 of the
 specification). The flow runs from synthesis through detailed placement on the
@@ -58,15 +58,15 @@ Open items:
   limits plan and over the 150,000 that the size check allows. Most of it is
   flops (about 30,000, each with an inverter, because the only ASAP7 scan flop
   has an inverted output) and the scan tree.
-- Timing at placement: two endpoints miss at commit 2d4c6ac (the request port
-  into the queue rule, fixed since by registering the port, and the
-  first-pass select into `replay_active`). The placed figures of the current
-  RTL are in `runs/runs.csv` once its run is recorded.
-- Surviving mutants: a stuck bit in the queue-room bank set
-  (`rsu_bank_ctrl.sv`, `d_store_banks[3]`), which only a check tied to the RTL's
-  looser throttle could see; bit 21 of the stall counter, which a short run
-  cannot reach; and a stuck load enable of one scan-tree result slice
-  (`g_result_slice[4].load`), which has no test yet.
+- Timing at placement: the current RTL misses 1 ns at SS by 479 ps after
+  placement (`runs/flow_placement_r3.rst`). The worst path is the first-pass
+  select from the D register into `replay_active`; the record names the next
+  RTL changes. Commit 2d4c6ac placed at -48.1 ps, before the request port was
+  registered.
+- Surviving mutants: bit 21 of the stall counter, which a short run cannot
+  reach, and a stuck load enable of one scan-tree result slice
+  (`g_result_slice[4].load`), whose extra loads happen while no response is
+  presented; no test from the specification catches it yet.
 - Not built yet: scan chain stitching and the shift simulation, the four-state
   reset simulation, clock skew and insertion delay, hold at FF, IR drop.
 
