@@ -23,7 +23,7 @@ draws it again from a placed database.
 
 The table gives each target of the specification against the latest
 measured figure, with the run that produced it. The block is **not signed
-off**: the open items are listed in `signoff/pending` and `tb/pending`.
+off**: the open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -54,7 +54,7 @@ freeze is not declared.
 
 Open items:
 
-- Size: the synthesized netlist is about 1.7 times the 100,000 cells that the
+- Size: the synthesized netlist is about 1.67 times the 100,000 cells that the
   limits plan and over the 150,000 that the size check allows. Most of it is
   flops (about 30,000, each with an inverter, because the only ASAP7 scan flop
   has an inverted output) and the scan tree.
@@ -69,6 +69,15 @@ Open items:
   presented; no test from the specification catches it yet.
 - Not built yet: scan chain stitching and the shift simulation, the four-state
   reset simulation, clock skew and insertion delay, hold at FF, IR drop.
+
+## Integration
+
+The pin order for the compute-unit top is `flow/skipper_rsu.pins`, generated
+by `flow/pin_order.tcl` from the lane order: every wide pin on the south edge
+in lane slices, lane 0 at the west corner, alternating M5 and M7 at double
+pitch, and the 35 shared control pins between lanes 15 and 16. It is offered
+for acceptance at RTL freeze, which is not declared yet. The hand-off views
+(GDS, LEF, Liberty at SS and FF, final netlist, SPEF) are not built yet.
 
 ## Layout of the repository
 
