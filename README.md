@@ -117,7 +117,8 @@ only `SIGNOFF PASS` counts as signed off. It also uses OpenROAD-flow-scripts
 
 `.ci/run` is the landing check. It runs `signoff run --only
 lock,design,bench,mutants`, the flow through global placement, `signoff run
---early` on the placed database and the floorplan rule check.
+--early` on the placed database and the floorplan rule check. On a clean clone
+of commit 8fa97d1 it took 34 minutes, 24 of them in the flow.
 
 The block has one level, so there is no flat timing across a hierarchy to
 check.
