@@ -71,4 +71,6 @@ partial-store flag one stage earlier, into the request skid and R.
 -----------
 
 Hold was not timed (ideal clock), and the shift mode was not timed on this
-database.
+database. The global route estimate of ``make report`` ran for 54 minutes
+beside a CI rehearsal without finishing and was stopped, so this placement has
+no overflow figure. The latest one is that of ``flow_placement_16``.
