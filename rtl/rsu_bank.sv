@@ -97,23 +97,48 @@ module rsu_bank
     // -------------------------------------------------------------------------
     // Read capture
     // -------------------------------------------------------------------------
-    // The youngest queue entry of the row replaces the macro data, which the
-    // capture mux passes straight into the flop beside the macro pins.
-    logic         hit;
-    logic [127:0] hit_data;
+    // Rows are compared in the A cycle against read_row, which bank control
+    // copies into capture_row at the same edge. A row that enters the queue at
+    // that edge is matched by fresh_hit and taken from entry 0.
+    logic         queue_hit_next;
+    logic [127:0] queue_data_next;
+    logic         fresh_hit_next;
 
     always_comb begin
-        hit      = 1'b0;
-        hit_data = 128'd0;
+        queue_hit_next  = 1'b0;
+        queue_data_next = 128'd0;
         for (int index = WQ_DEPTH - 1; index >= 0; index--) begin
-            if (entry_valid[index] && entry_row[index] == capture_row) begin
-                hit      = 1'b1;
-                hit_data = entry_data[index];
+            if (entry_valid[index] && entry_row[index] == read_row) begin
+                queue_hit_next  = 1'b1;
+                queue_data_next = entry_data[index];
             end
         end
     end
 
-    logic capture_clk;
+    assign fresh_hit_next = enqueue && enqueue_row == read_row;
+
+    logic         lookup_clk;
+    logic         fresh_hit;
+    logic         any_hit;
+    logic [127:0] queue_data;
+
+    rsu_clock_gate u_gate_lookup (
+        .clk         (clk),
+        .enable      ((read && !freeze) || !rst_q),
+        .test_enable (scan_en),
+        .gated_clk   (lookup_clk)
+    );
+
+    always_ff @(posedge lookup_clk) begin
+        fresh_hit  <= fresh_hit_next;
+        any_hit    <= queue_hit_next || fresh_hit_next;
+        queue_data <= queue_data_next;
+    end
+
+    logic         capture_clk;
+    logic [127:0] hit_data;
+
+    assign hit_data = fresh_hit ? entry_data[0] : queue_data;
 
     rsu_clock_gate u_gate_capture (
         .clk         (clk),
@@ -123,7 +148,7 @@ module rsu_bank
     );
 
     always_ff @(posedge capture_clk) begin
-        capture_data <= hit ? hit_data : read_data;
+        capture_data <= any_hit ? hit_data : read_data;
     end
 
     // -------------------------------------------------------------------------
@@ -207,5 +232,8 @@ module rsu_bank
 
     a_no_macro_access_frozen: assert property (@(posedge clk)
         !(freeze && rst_q && drain));
+
+    a_capture_row_known: assert property (@(posedge clk) disable iff (!rst_q)
+        !(capture_read && $past(read && !freeze && rst_q)) || capture_row == $past(read_row));
 
 endmodule

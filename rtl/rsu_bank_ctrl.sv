@@ -27,6 +27,11 @@ module rsu_bank_ctrl
     input  logic          d_cost,
     input  logic [7:0]    d_store_banks,
     input  logic [7:0]    d_load_banks,
+    input  logic [495:0]  d_pair_bank,
+    input  logic [495:0]  d_pair_row,
+    input  logic [495:0]  d_pair_word,
+    input  logic [495:0]  d_pair_load,
+    input  logic [495:0]  d_pair_store,
 
     // Request side
     input  logic          r_cost,
@@ -49,7 +54,7 @@ module rsu_bank_ctrl
     output logic          p_scan_valid,
     output logic [1023:0] p_data,
     output logic [31:0]   p_mask,
-    output logic [31:0]   p_served,
+    output logic [32/SCAN_LANES-1:0] p_scan_chunk,
     output logic [14:0]   p_desc,
     output logic          p_first,
 
@@ -75,8 +80,8 @@ module rsu_bank_ctrl
     // The first pass of a warp is selected from the D register and passes 2..k
     // from the P register, each by its own copy of the select logic. Only the
     // final result mux sees replay_active, so neither the flop's fan-out nor a
-    // source mux sits inside the pending mask loop. The replay copy reads lane
-    // pair relations registered with the warp, so the loop holds no compare.
+    // source mux sits inside the pending mask loop. Both copies read lane pair
+    // relations registered with the warp, so neither path holds a compare.
     logic          replay_active;
     logic          p_valid;
     kind_t         p_kind;
@@ -100,48 +105,11 @@ module rsu_bank_ctrl
     logic [31:0] replay_write_lanes;
     logic [63:0] replay_win_row;
 
-    // Lane pair relations of the D warp
-    logic [495:0] d_pair_bank;
-    logic [495:0] d_pair_row;
-    logic [495:0] d_pair_word;
-    logic [495:0] d_pair_load;
-    logic [495:0] d_pair_store;
     logic [495:0] p_pair_bank;
     logic [495:0] p_pair_row;
     logic [495:0] p_pair_word;
     logic [495:0] p_pair_load;
     logic [495:0] p_pair_store;
-
-    for (genvar lane = 1; lane < 32; lane++) begin : g_pair_lane
-        for (genvar other = 0; other < lane; other++) begin : g_pair_other
-            localparam int PAIR = lane * (lane - 1) / 2 + other;
-            localparam int DIFF = lane ^ other;
-            localparam int LOW  = (DIFF % 2 == 1) ? 0 : (DIFF % 4 == 2) ? 1 : (DIFF % 8 == 4) ? 2 : (DIFF % 16 == 8) ? 3 : 4;
-            localparam int HIGH = (DIFF >= 16) ? 4 : (DIFF >= 8) ? 3 : (DIFF >= 4) ? 2 : (DIFF >= 2) ? 1 : 0;
-
-            logic [4:0] slot_lane;
-            logic [4:0] slot_other;
-
-            assign slot_lane  = {d_bank[3*lane +: 3], d_word[2*lane +: 2]};
-            assign slot_other = {d_bank[3*other +: 3], d_word[2*other +: 2]};
-
-            assign d_pair_bank[PAIR] = d_bank[3*lane +: 3] == d_bank[3*other +: 3];
-            assign d_pair_row[PAIR]  = d_pair_bank[PAIR] && d_row[8*lane +: 8] == d_row[8*other +: 8];
-            assign d_pair_word[PAIR] = d_pair_row[PAIR] && d_word[2*lane +: 2] == d_word[2*other +: 2];
-
-            if (LOW >= 1) begin : g_load_conflict
-                assign d_pair_load[PAIR] = slot_lane != slot_other && slot_lane[4:LOW] == slot_other[4:LOW];
-            end else begin : g_load_free
-                assign d_pair_load[PAIR] = 1'b0;
-            end
-
-            if (HIGH <= 3) begin : g_store_conflict
-                assign d_pair_store[PAIR] = slot_lane[HIGH:0] == slot_other[HIGH:0];
-            end else begin : g_store_free
-                assign d_pair_store[PAIR] = 1'b0;
-            end
-        end
-    end
 
     rsu_pass_select #(
         .SCAN_LANES (SCAN_LANES)
@@ -201,8 +169,8 @@ module rsu_bank_ctrl
     logic [7:0]             room_bank;
 
     // The request taken at this edge is charged whenever req_ready is high,
-    // because its partial flag is decoded only once it sits in R. The replay
-    // check charges every store in R or the skid, which keeps the R decode
+    // because its partial flag is known only once it sits in R. The replay
+    // check charges every store in R or the skid, which keeps the partial flag
     // out of the pass loop.
     assign front_cost       = 2'(skid_store) + 2'(r_store) + 2'(d_valid && d_cost);
     assign front_cost_after = 2'(skid_store) + 2'(r_cost) + 2'(d_valid && d_cost && !front_move);
@@ -275,6 +243,28 @@ module rsu_bank_ctrl
     assign replay_next = replay_active ? (!credit_ok || |replay_left) : (d_valid && |first_left);
 
     // -------------------------------------------------------------------------
+    // Scan chunk select
+    // -------------------------------------------------------------------------
+    // A scan pass serves the lowest chunk whose first lane is pending. The scan
+    // tree takes this select from its own register, decoded from the pending
+    // mask alone, so its wide input mux is not behind the pass select. For a
+    // scan pass, the only pass that the tree loads, it equals the served lanes
+    // at the first lane of each chunk.
+    localparam int CHUNKS = 32 / SCAN_LANES;
+
+    logic [31:0]       scan_pend;
+    logic [CHUNKS-1:0] chunk_pending;
+    logic [CHUNKS-1:0] scan_chunk;
+
+    assign scan_pend = replay_active ? p_remaining : d_pend;
+
+    for (genvar chunk = 0; chunk < CHUNKS; chunk++) begin : g_scan_chunk
+        assign chunk_pending[chunk] = scan_pend[chunk*SCAN_LANES];
+    end
+
+    assign scan_chunk = chunk_pending & ~(chunk_pending - CHUNKS'(1));
+
+    // -------------------------------------------------------------------------
     // P register
     // -------------------------------------------------------------------------
     logic          p_ctrl_clk;
@@ -296,7 +286,7 @@ module rsu_bank_ctrl
             p_valid       <= issue;
             replay_active <= replay_next;
         end
-        p_served      <= served;
+        p_scan_chunk  <= scan_chunk;
         p_write_lanes <= write_lanes;
         p_win_row     <= win_row;
         p_first       <= !replay_active;

@@ -31,7 +31,14 @@ module rsu_decode
     output logic [255:0]  d_row,
     output logic          d_cost,
     output logic [7:0]    d_store_banks,
-    output logic [7:0]    d_load_banks
+    output logic [7:0]    d_load_banks,
+
+    // Lane pairs j < i at index i*(i-1)/2 + j
+    output logic [495:0]  d_pair_bank,
+    output logic [495:0]  d_pair_row,
+    output logic [495:0]  d_pair_word,
+    output logic [495:0]  d_pair_load,
+    output logic [495:0]  d_pair_store
 );
 
     // -------------------------------------------------------------------------
@@ -121,6 +128,54 @@ module rsu_decode
         assign load_banks[b]  = kind == KIND_LOAD && |(r_mask & in_bank);
     end
 
+    // -------------------------------------------------------------------------
+    // Lane pair relations
+    // -------------------------------------------------------------------------
+    // The pairs are compared here and registered with the warp, so the first
+    // pass select at P reads flops and its path to replay_active holds no
+    // compare. They load under the same gates as the lane fields in D.
+    logic [495:0] pair_bank;
+    logic [495:0] pair_row;
+    logic [495:0] pair_word;
+    logic [495:0] pair_load;
+    logic [495:0] pair_store;
+
+    for (genvar lane = 1; lane < 32; lane++) begin : g_pair_lane
+        for (genvar other = 0; other < lane; other++) begin : g_pair_other
+            localparam int PAIR = lane * (lane - 1) / 2 + other;
+            localparam int DIFF = lane ^ other;
+            localparam int LOW  = (DIFF % 2 == 1) ? 0 : (DIFF % 4 == 2) ? 1 : (DIFF % 8 == 4) ? 2 : (DIFF % 16 == 8) ? 3 : 4;
+            localparam int HIGH = (DIFF >= 16) ? 4 : (DIFF >= 8) ? 3 : (DIFF >= 4) ? 2 : (DIFF >= 2) ? 1 : 0;
+
+            logic [1:0] word_lane;
+            logic [1:0] word_other;
+            logic [4:0] slot_lane;
+            logic [4:0] slot_other;
+
+            assign word_lane  = r_addr[13*lane +: 2];
+            assign word_other = r_addr[13*other +: 2];
+            assign slot_lane  = {bank[3*lane +: 3], word_lane};
+            assign slot_other = {bank[3*other +: 3], word_other};
+
+            assign pair_bank[PAIR] = bank[3*lane +: 3] == bank[3*other +: 3];
+            assign pair_row[PAIR]  = pair_bank[PAIR] && row[8*lane +: 8] == row[8*other +: 8];
+            assign pair_word[PAIR] = pair_row[PAIR] && word_lane == word_other;
+
+            // Source-tag routing collisions in the inverse butterfly
+            if (LOW >= 1) begin : g_load_conflict
+                assign pair_load[PAIR] = slot_lane != slot_other && slot_lane[4:LOW] == slot_other[4:LOW];
+            end else begin : g_load_free
+                assign pair_load[PAIR] = 1'b0;
+            end
+
+            if (HIGH <= 3) begin : g_store_conflict
+                assign pair_store[PAIR] = slot_lane[HIGH:0] == slot_other[HIGH:0];
+            end else begin : g_store_free
+                assign pair_store[PAIR] = 1'b0;
+            end
+        end
+    end
+
     // Configuration read takes the setting here, ahead of any younger write
     logic [1023:0] data;
 
@@ -151,6 +206,11 @@ module rsu_decode
         d_cost        <= r_cost;
         d_store_banks <= store_banks;
         d_load_banks  <= load_banks;
+        d_pair_bank   <= pair_bank;
+        d_pair_row    <= pair_row;
+        d_pair_word   <= pair_word;
+        d_pair_load   <= pair_load;
+        d_pair_store  <= pair_store;
     end
 
     for (genvar slice = 0; slice < 8; slice++) begin : g_d_slice

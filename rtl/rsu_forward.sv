@@ -53,6 +53,8 @@ module rsu_forward
     logic [31:0]   n1_bits;
     logic [31:0]   n1_own;
     logic [63:0]   n1_row;
+    logic [7:0]    n1_store;
+    logic [7:0]    n2_store;
     logic [1023:0] crossing;
 
     // -------------------------------------------------------------------------
@@ -60,7 +62,8 @@ module rsu_forward
     // -------------------------------------------------------------------------
     // Priority per slot: the store one ahead (its N2 network output in this
     // cycle), the store two ahead (its N2 register), the queue entry of the
-    // store three ahead, then the captured row.
+    // store three ahead, then the captured row. Each bank keeps its own copy
+    // of the store flags, so no single kind register drives the whole row.
     logic [1023:0] assembled;
 
     for (genvar b = 0; b < 8; b++) begin : g_bank
@@ -68,8 +71,8 @@ module rsu_forward
         logic two_ahead_row;
         logic queue_hit;
 
-        assign one_ahead_row = n1_valid && n1_kind == KIND_STORE && n1_row[8*b +: 8] == m_row[8*b +: 8];
-        assign two_ahead_row = n2_valid && n2_kind == KIND_STORE && n2_row[8*b +: 8] == m_row[8*b +: 8];
+        assign one_ahead_row = n1_store[b] && n1_row[8*b +: 8] == m_row[8*b +: 8];
+        assign two_ahead_row = n2_store[b] && n2_row[8*b +: 8] == m_row[8*b +: 8];
         assign queue_hit     = newest_fresh[b] && newest_row[8*b +: 8] == m_row[8*b +: 8];
 
         for (genvar word = 0; word < 4; word++) begin : g_word
@@ -158,6 +161,7 @@ module rsu_forward
             n1_own[4*slice +: 4]     <= m_own[4*slice +: 4];
             n1_select[4*slice +: 4]      <= m_select[96+4*slice +: 4];
             n1_select[32+4*slice +: 4]   <= m_select[128+4*slice +: 4];
+            n1_store[slice]              <= rst_q && m_valid && m_kind == KIND_STORE;
         end
     end
 
@@ -217,6 +221,7 @@ module rsu_forward
             n2_old[128*slice +: 128] <= n1_old[128*slice +: 128];
             n2_bits[4*slice +: 4]    <= n1_bits[4*slice +: 4];
             n2_own[4*slice +: 4]     <= n1_own[4*slice +: 4];
+            n2_store[slice]          <= n1_store[slice];
         end
     end
 

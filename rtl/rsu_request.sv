@@ -55,6 +55,40 @@ module rsu_request
     assign skid_valid_next = skid_valid ? !r_free : (!r_free && accept);
 
     // -------------------------------------------------------------------------
+    // Partial store flags
+    // -------------------------------------------------------------------------
+    // A store whose every lane quad is either idle or writes the four words of
+    // one row in order is served in whole quads, so each of its passes writes
+    // full rows and leaves its bank port free. Any other store is charged one
+    // queue entry while it waits in front of P. Each quad is checked at the
+    // pins and registered in its own slice of the skid and R, which keeps the
+    // address compare out of the req_ready path. A store in the skid is
+    // charged whatever its quads, because the skid holds a request only while
+    // the front is held.
+    logic [7:0] quad_full;
+    logic       arriving_store;
+    logic [7:0] r_quad_full;
+    logic       r_store_flag;
+    logic [7:0] skid_quad_full;
+    logic       skid_store_flag;
+
+    for (genvar quad = 0; quad < 8; quad++) begin : g_quad
+        logic [3:0] lane_ok;
+
+        for (genvar word = 0; word < 4; word++) begin : g_word
+            localparam int LANE = 4 * quad + word;
+
+            assign lane_ok[word] = req_addr[13*LANE +: 2] == 2'(word)
+                                && req_addr[13*LANE+2 +: 11] == req_addr[13*4*quad+2 +: 11];
+        end
+
+        assign quad_full[quad] = req_mask[4*quad +: 4] == 4'b0000
+                              || (req_mask[4*quad +: 4] == 4'b1111 && &lane_ok);
+    end
+
+    assign arriving_store = !req_desc[14] && req_desc[3:0] == OP_STORE;
+
+    // -------------------------------------------------------------------------
     // Request register
     // -------------------------------------------------------------------------
     logic       r_ctrl_clk;
@@ -94,21 +128,25 @@ module rsu_request
                 r_data[128*slice +: 128] <= skid_data[128*slice +: 128];
                 r_addr[52*slice +: 52]   <= skid_addr[52*slice +: 52];
                 r_mask[4*slice +: 4]     <= skid_mask[4*slice +: 4];
+                r_quad_full[slice]       <= skid_quad_full[slice];
             end else begin
                 r_data[128*slice +: 128] <= req_data[128*slice +: 128];
                 r_addr[52*slice +: 52]   <= req_addr[52*slice +: 52];
                 r_mask[4*slice +: 4]     <= req_mask[4*slice +: 4];
+                r_quad_full[slice]       <= quad_full[slice];
             end
         end
     end
 
     always_ff @(posedge r_slice_clk[4]) begin
         if (skid_valid) begin
-            r_desc <= skid_desc;
-            r_tag  <= skid_tag;
+            r_desc       <= skid_desc;
+            r_tag        <= skid_tag;
+            r_store_flag <= skid_store_flag;
         end else begin
-            r_desc <= req_desc;
-            r_tag  <= req_tag;
+            r_desc       <= req_desc;
+            r_tag        <= req_tag;
+            r_store_flag <= arriving_store;
         end
     end
 
@@ -145,43 +183,20 @@ module rsu_request
             skid_data[128*slice +: 128] <= req_data[128*slice +: 128];
             skid_addr[52*slice +: 52]   <= req_addr[52*slice +: 52];
             skid_mask[4*slice +: 4]     <= req_mask[4*slice +: 4];
+            skid_quad_full[slice]       <= quad_full[slice];
         end
     end
 
     always_ff @(posedge skid_slice_clk[4]) begin
-        skid_desc <= req_desc;
-        skid_tag  <= req_tag;
+        skid_desc       <= req_desc;
+        skid_tag        <= req_tag;
+        skid_store_flag <= arriving_store;
     end
 
-    // -------------------------------------------------------------------------
-    // Partial store flags
-    // -------------------------------------------------------------------------
-    // A store whose every lane quad is either idle or writes the four words of
-    // one row in order is served in whole quads, so each of its passes writes
-    // full rows and leaves its bank port free. Any other store is charged one
-    // queue entry while it waits in front of P. The flag is decoded from the R
-    // register. The skid holds a request only while the front is held, so a
-    // store there is charged without the decode.
-    logic [7:0] quad_full;
-
-    for (genvar quad = 0; quad < 8; quad++) begin : g_quad
-        logic [3:0] lane_ok;
-
-        for (genvar word = 0; word < 4; word++) begin : g_word
-            localparam int LANE = 4 * quad + word;
-
-            assign lane_ok[word] = r_addr[13*LANE +: 2] == 2'(word)
-                                && r_addr[13*LANE+2 +: 11] == r_addr[13*4*quad+2 +: 11];
-        end
-
-        assign quad_full[quad] = r_mask[4*quad +: 4] == 4'b0000
-                              || (r_mask[4*quad +: 4] == 4'b1111 && &lane_ok);
-    end
-
-    assign r_store    = r_valid && !r_desc[14] && r_desc[3:0] == OP_STORE;
-    assign skid_store = skid_valid && !skid_desc[14] && skid_desc[3:0] == OP_STORE;
-
-    assign r_cost = r_store && !(&quad_full);
+    // Flags seen by bank control
+    assign r_store    = r_valid && r_store_flag;
+    assign r_cost     = r_store && !(&r_quad_full);
+    assign skid_store = skid_valid && skid_store_flag;
 
     // -------------------------------------------------------------------------
     // Ready throttle

@@ -82,7 +82,6 @@ module rsu_scan_tree #(
     logic       m_exclusive;
     logic [8:0] m_select;
     logic       n1_valid;
-    logic [2:0] n1_function;
     logic       n1_whole;
     logic [8:0] n1_select;
     logic       n1_keep;
@@ -94,12 +93,9 @@ module rsu_scan_tree #(
     logic       n1_last16;
     logic       n1_identity_high;
     logic       n1_identity_low;
-    logic [8:0] n2_select;
-    logic       n2_broadcast;
     logic       a_control_clk;
     logic       m_control_clk;
     logic       n1_control_clk;
-    logic       n2_control_clk;
 
     // Control gates stay on in reset so that the valid bits clear while frozen.
     rsu_clock_gate u_a_control_gate (
@@ -123,13 +119,6 @@ module rsu_scan_tree #(
         .gated_clk   (n1_control_clk)
     );
 
-    rsu_clock_gate u_n2_control_gate (
-        .clk         (clk),
-        .enable      (advance_n2 && n1_valid),
-        .test_enable (scan_en),
-        .gated_clk   (n2_control_clk)
-    );
-
     always_ff @(posedge a_control_clk) begin
         a_valid     <= rst_n && in_valid;
         a_function  <= in_function;
@@ -150,7 +139,6 @@ module rsu_scan_tree #(
 
     always_ff @(posedge n1_control_clk) begin
         n1_valid         <= rst_n && m_valid;
-        n1_function      <= m_function;
         n1_whole         <= m_group == 2'd3;
         n1_select        <= decode(m_function, m_group >= 2'd2);
         n1_keep          <= !m_reduce && !m_exclusive;
@@ -164,68 +152,71 @@ module rsu_scan_tree #(
         n1_identity_low  <= identity_low(m_function);
     end
 
-    always_ff @(posedge n2_control_clk) begin
-        n2_select    <= decode(n1_function, n1_whole);
-        n2_broadcast <= n1_last16 && n1_whole;
-    end
-
-    // First-pass flag of the two-pass tree
-    logic n1_first;
-
-    if (TWO_PASSES) begin : g_first
-        logic a_first;
-        logic m_first;
-
-        always_ff @(posedge a_control_clk) begin
-            a_first <= in_first;
-        end
-
-        always_ff @(posedge m_control_clk) begin
-            m_first <= a_first;
-        end
-
-        always_ff @(posedge n1_control_clk) begin
-            n1_first <= m_first;
-        end
-    end else begin : g_no_first
-        // Every pass of a 32-lane tree is a whole warp.
-        /* verilator lint_off UNUSEDSIGNAL */
-        logic unused_first;
-        /* verilator lint_on UNUSEDSIGNAL */
-
-        assign unused_first = in_first;
-        assign n1_first     = 1'b1;
-    end
-
     // -------------------------------------------------------------------------
-    // Prefix levels 0 to 3
+    // Prefix level 0
     // -------------------------------------------------------------------------
     // Sklansky prefix, one level per stage: at level k every lane with bit k
     // set combines with the last lane of the lower half of its 2^(k+1) block.
-    // A level at or above the group size passes, so groups never mix.
-    logic [WIDTH-1:0] operand;
+    // A level at or above the group size passes, so groups never mix. Level 0
+    // combines the raw lanes and swaps in an operand for an inactive lane
+    // afterwards, to keep the active mask out of the adder path.
+    logic [WIDTH-1:0] level_0;
+    logic [8:0]       in_select;
+    logic [31:0]      in_identity;
+
+    assign in_select   = decode(in_function, 1'b1);
+    assign in_identity = {identity_high(in_function), {31{identity_low(in_function)}}};
+
+    for (genvar lane = 0; lane < SCAN_LANES; lane += 2) begin : g_level_0
+        logic [31:0] both;
+        logic [31:0] upper;
+
+        rsu_scan_combine u_combine (
+            .pass           (in_select[SELECT_PASS]),
+            .add            (in_select[SELECT_ADD]),
+            .minimum        (in_select[SELECT_MINIMUM]),
+            .maximum        (in_select[SELECT_MAXIMUM]),
+            .signed_compare (in_select[SELECT_SIGNED]),
+            .subtract       (in_select[SELECT_SUBTRACT]),
+            .bit_and        (in_select[SELECT_AND]),
+            .bit_or         (in_select[SELECT_OR]),
+            .bit_xor        (in_select[SELECT_XOR]),
+            .left           (in_data[32*lane +: 32]),
+            .right          (in_data[32*(lane+1) +: 32]),
+            .result         (both)
+        );
+
+        always_comb begin
+            case (in_active[lane +: 2])
+                2'b11:   upper = both;
+                2'b01:   upper = in_data[32*lane +: 32];
+                2'b10:   upper = in_data[32*(lane+1) +: 32];
+                default: upper = in_identity;
+            endcase
+        end
+
+        assign level_0[32*lane +: 32]     = in_active[lane] ? in_data[32*lane +: 32] : in_identity;
+        assign level_0[32*(lane+1) +: 32] = upper;
+    end
+
+    // -------------------------------------------------------------------------
+    // Prefix levels 1 to 3
+    // -------------------------------------------------------------------------
+    // The 16-lane tree folds level 3 into the carry stage below.
+    localparam int LEVELS = TWO_PASSES ? 3 : 4;
+
     logic [WIDTH-1:0] a_data;
     logic [WIDTH-1:0] m_data;
     logic [WIDTH-1:0] n1_data;
-    logic [31:0]      in_identity;
 
-    assign in_identity = {identity_high(in_function), {31{identity_low(in_function)}}};
-
-    for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_operand
-        assign operand[32*lane +: 32] = in_active[lane] ? in_data[32*lane +: 32] : in_identity;
-    end
-
-    for (genvar level = 0; level < 4; level++) begin : g_level
+    for (genvar level = 1; level < LEVELS; level++) begin : g_level
         localparam int HALF = 1 << level;
 
         logic [WIDTH-1:0] value_in;
         logic [WIDTH-1:0] value_out;
         logic [8:0]       select;
 
-        if (level == 0) begin : g_source_input
-            assign value_in = operand;
-            assign select   = decode(in_function, 1'b1);
-        end else if (level == 1) begin : g_source_a
+        if (level == 1) begin : g_source_a
             assign value_in = a_data;
             assign select   = a_select;
         end else if (level == 2) begin : g_source_m
@@ -261,42 +252,6 @@ module rsu_scan_tree #(
     end
 
     // -------------------------------------------------------------------------
-    // Exclusive shift and reduction broadcast within 16 lanes
-    // -------------------------------------------------------------------------
-    logic [WIDTH-1:0] prefix;
-    logic [WIDTH-1:0] n2_next;
-    logic [31:0]      n1_identity;
-
-    assign prefix      = g_level[3].value_out;
-    assign n1_identity = {n1_identity_high, {31{n1_identity_low}}};
-
-    for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_shift
-        logic        start;
-        logic [31:0] previous;
-
-        if (lane % 16 == 0) begin : g_start16
-            assign start    = n1_shift;
-            assign previous = '0;
-        end else if (lane % 8 == 0) begin : g_start8
-            assign start    = n1_start8;
-            assign previous = n1_shift && !start ? prefix[32*(lane-1) +: 32] : '0;
-        end else if (lane % 4 == 0) begin : g_start4
-            assign start    = n1_start4;
-            assign previous = n1_shift && !start ? prefix[32*(lane-1) +: 32] : '0;
-        end else begin : g_inner
-            assign start    = 1'b0;
-            assign previous = n1_shift ? prefix[32*(lane-1) +: 32] : '0;
-        end
-
-        assign n2_next[32*lane +: 32] = ({32{n1_keep}} & prefix[32*lane +: 32])
-                                      | previous
-                                      | ({32{start}} & n1_identity)
-                                      | ({32{n1_last4}} & prefix[32*(lane | 3) +: 32])
-                                      | ({32{n1_last8}} & prefix[32*(lane | 7) +: 32])
-                                      | ({32{n1_last16}} & prefix[32*(lane | 15) +: 32]);
-    end
-
-    // -------------------------------------------------------------------------
     // Data registers A, M and N1
     // -------------------------------------------------------------------------
     for (genvar slice = 0; slice < SLICES; slice++) begin : g_slice
@@ -329,7 +284,7 @@ module rsu_scan_tree #(
         );
 
         always_ff @(posedge a_clk) begin
-            a_stored <= g_level[0].value_out[128*slice +: 128];
+            a_stored <= level_0[128*slice +: 128];
         end
 
         always_ff @(posedge m_clk) begin
@@ -346,13 +301,17 @@ module rsu_scan_tree #(
     end
 
     // -------------------------------------------------------------------------
-    // Result register N2 and carry
+    // Carry and level 3
     // -------------------------------------------------------------------------
-    // The 16-lane tree keeps pass 0 in the low half until pass 1 arrives. The
-    // carry holds the inclusive value of warp lane 15 for a group of 32.
-    logic [1023:0] n2_data;
-    logic [31:0]   carry;
-    logic          carry_clk;
+    // The carry holds the inclusive value of warp lane 15 for a group of 32.
+    logic [WIDTH-1:0] prefix;
+    logic [31:0]      n1_identity;
+    logic [31:0]      first_start;
+    logic             n1_first;
+    logic [31:0]      carry;
+    logic             carry_clk;
+
+    assign n1_identity = {n1_identity_high, {31{n1_identity_low}}};
 
     rsu_clock_gate u_carry_gate (
         .clk         (clk),
@@ -365,6 +324,151 @@ module rsu_scan_tree #(
         carry <= prefix[32*15 +: 32];
     end
 
+    if (TWO_PASSES) begin : g_two_passes
+        logic       a_first;
+        logic       m_first;
+        logic [8:0] n1_carry_select;
+
+        always_ff @(posedge a_control_clk) begin
+            a_first <= in_first;
+        end
+
+        always_ff @(posedge m_control_clk) begin
+            m_first <= a_first;
+        end
+
+        always_ff @(posedge n1_control_clk) begin
+            n1_first        <= m_first;
+            n1_carry_select <= decode(m_function, m_group == 2'd3 && !m_first);
+        end
+
+        // Pass 1 of a group of 32 takes the carry of pass 0 here rather than
+        // in W, so the result leaves this stage complete. Lanes 8 to 15 fold
+        // three operands at once with parallel compares and a three-input add.
+        logic [31:0] carry_value;
+
+        assign carry_value = n1_carry_select[SELECT_PASS] ? n1_identity : carry;
+        assign first_start = carry_value;
+
+        for (genvar lane = 0; lane < 8; lane++) begin : g_lower
+            rsu_scan_combine u_combine (
+                .pass           (n1_carry_select[SELECT_PASS]),
+                .add            (n1_carry_select[SELECT_ADD]),
+                .minimum        (n1_carry_select[SELECT_MINIMUM]),
+                .maximum        (n1_carry_select[SELECT_MAXIMUM]),
+                .signed_compare (n1_carry_select[SELECT_SIGNED]),
+                .subtract       (n1_carry_select[SELECT_SUBTRACT]),
+                .bit_and        (n1_carry_select[SELECT_AND]),
+                .bit_or         (n1_carry_select[SELECT_OR]),
+                .bit_xor        (n1_carry_select[SELECT_XOR]),
+                .left           (carry),
+                .right          (n1_data[32*lane +: 32]),
+                .result         (prefix[32*lane +: 32])
+            );
+        end
+
+        for (genvar lane = 8; lane < 16; lane++) begin : g_upper
+            logic [31:0] low;
+            logic [31:0] middle;
+            logic [31:0] own;
+            logic [31:0] low_key;
+            logic [31:0] middle_key;
+            logic [31:0] own_key;
+            logic        low_below_middle;
+            logic        low_below_own;
+            logic        middle_below_own;
+            logic [31:0] total;
+            logic [31:0] smallest;
+            logic [31:0] largest;
+
+            assign low    = carry_value;
+            assign middle = n1_data[32*7 +: 32];
+            assign own    = n1_data[32*lane +: 32];
+
+            // Signed compare
+            assign low_key    = {low[31] ^ n1_select[SELECT_SIGNED], low[30:0]};
+            assign middle_key = {middle[31] ^ n1_select[SELECT_SIGNED], middle[30:0]};
+            assign own_key    = {own[31] ^ n1_select[SELECT_SIGNED], own[30:0]};
+
+            assign low_below_middle = low_key < middle_key;
+            assign low_below_own    = low_key < own_key;
+            assign middle_below_own = middle_key < own_key;
+
+            assign total    = low + middle + own;
+            assign smallest = (low_below_middle && low_below_own) ? low
+                            : (!low_below_middle && middle_below_own) ? middle
+                            : own;
+            assign largest  = (!low_below_middle && !low_below_own) ? low
+                            : (low_below_middle && !middle_below_own) ? middle
+                            : own;
+
+            assign prefix[32*lane +: 32] = ({32{n1_select[SELECT_PASS]}} & own)
+                                         | ({32{n1_select[SELECT_ADD]}} & total)
+                                         | ({32{n1_select[SELECT_MINIMUM]}} & smallest)
+                                         | ({32{n1_select[SELECT_MAXIMUM]}} & largest)
+                                         | ({32{n1_select[SELECT_AND]}} & low & middle & own)
+                                         | ({32{n1_select[SELECT_OR]}} & (low | middle | own))
+                                         | ({32{n1_select[SELECT_XOR]}} & (low ^ middle ^ own));
+        end
+    end else begin : g_one_pass
+        // Every pass of a 32-lane tree is a whole warp.
+        /* verilator lint_off UNUSEDSIGNAL */
+        logic unused_first;
+        /* verilator lint_on UNUSEDSIGNAL */
+
+        assign unused_first = in_first;
+        assign n1_first     = 1'b1;
+        assign first_start  = n1_identity;
+        assign prefix       = g_level[3].value_out;
+    end
+
+    // -------------------------------------------------------------------------
+    // Exclusive shift and reduction broadcast within 16 lanes
+    // -------------------------------------------------------------------------
+    logic [WIDTH-1:0] n2_next;
+
+    for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_shift
+        logic        start;
+        logic [31:0] start_value;
+        logic [31:0] previous;
+
+        if (lane == 0) begin : g_start0
+            assign start       = n1_shift;
+            assign start_value = first_start;
+            assign previous    = '0;
+        end else if (lane % 16 == 0) begin : g_start16
+            assign start       = n1_shift;
+            assign start_value = n1_identity;
+            assign previous    = '0;
+        end else if (lane % 8 == 0) begin : g_start8
+            assign start       = n1_start8;
+            assign start_value = n1_identity;
+            assign previous    = n1_shift && !start ? prefix[32*(lane-1) +: 32] : '0;
+        end else if (lane % 4 == 0) begin : g_start4
+            assign start       = n1_start4;
+            assign start_value = n1_identity;
+            assign previous    = n1_shift && !start ? prefix[32*(lane-1) +: 32] : '0;
+        end else begin : g_inner
+            assign start       = 1'b0;
+            assign start_value = n1_identity;
+            assign previous    = n1_shift ? prefix[32*(lane-1) +: 32] : '0;
+        end
+
+        assign n2_next[32*lane +: 32] = ({32{n1_keep}} & prefix[32*lane +: 32])
+                                      | previous
+                                      | ({32{start}} & start_value)
+                                      | ({32{n1_last4}} & prefix[32*(lane | 3) +: 32])
+                                      | ({32{n1_last8}} & prefix[32*(lane | 7) +: 32])
+                                      | ({32{n1_last16}} & prefix[32*(lane | 15) +: 32]);
+    end
+
+    // -------------------------------------------------------------------------
+    // Result register N2
+    // -------------------------------------------------------------------------
+    // The 16-lane tree keeps pass 0 in the low half until pass 1 arrives. A
+    // reduction over 32 lanes loads the total of pass 1 into both halves.
+    logic [1023:0] n2_data;
+
     for (genvar slice = 0; slice < 8; slice++) begin : g_result_slice
         localparam bit LOW = slice < 4;
 
@@ -375,7 +479,7 @@ module rsu_scan_tree #(
         if (!TWO_PASSES) begin : g_every_pass
             assign load = 1'b1;
         end else if (LOW) begin : g_first_pass
-            assign load = n1_first;
+            assign load = n1_first || (n1_last16 && n1_whole);
         end else begin : g_second_pass
             assign load = !n1_first;
         end
@@ -395,29 +499,54 @@ module rsu_scan_tree #(
     end
 
     // -------------------------------------------------------------------------
-    // Top level in W
+    // Result in W
     // -------------------------------------------------------------------------
-    // Lanes 16 to 31 fold in the carry for a group of 32 and pass otherwise.
-    // This level is combinational into result_data, ahead of the response
-    // register. A reduction over 32 lanes copies the total to lanes 0 to 15.
-    for (genvar lane = 16; lane < 32; lane++) begin : g_top
-        rsu_scan_combine u_combine (
-            .pass           (n2_select[SELECT_PASS]),
-            .add            (n2_select[SELECT_ADD]),
-            .minimum        (n2_select[SELECT_MINIMUM]),
-            .maximum        (n2_select[SELECT_MAXIMUM]),
-            .signed_compare (n2_select[SELECT_SIGNED]),
-            .subtract       (n2_select[SELECT_SUBTRACT]),
-            .bit_and        (n2_select[SELECT_AND]),
-            .bit_or         (n2_select[SELECT_OR]),
-            .bit_xor        (n2_select[SELECT_XOR]),
-            .left           (carry),
-            .right          (n2_data[32*lane +: 32]),
-            .result         (result_data[32*lane +: 32])
+    if (TWO_PASSES) begin : g_result_direct
+        assign result_data = n2_data;
+    end else begin : g_result_top
+        // Lanes 16 to 31 fold in the carry for a group of 32 and pass
+        // otherwise, combinationally ahead of the response register. A
+        // reduction over 32 lanes copies the total to lanes 0 to 15.
+        logic [2:0] n1_function;
+        logic       n2_control_clk;
+        logic [8:0] n2_select;
+        logic       n2_broadcast;
+
+        rsu_clock_gate u_n2_control_gate (
+            .clk         (clk),
+            .enable      (advance_n2 && n1_valid),
+            .test_enable (scan_en),
+            .gated_clk   (n2_control_clk)
         );
 
-        assign result_data[32*(lane-16) +: 32] = n2_broadcast ? result_data[32*lane +: 32]
-                                                               : n2_data[32*(lane-16) +: 32];
+        always_ff @(posedge n1_control_clk) begin
+            n1_function <= m_function;
+        end
+
+        always_ff @(posedge n2_control_clk) begin
+            n2_select    <= decode(n1_function, n1_whole);
+            n2_broadcast <= n1_last16 && n1_whole;
+        end
+
+        for (genvar lane = 16; lane < 32; lane++) begin : g_top
+            rsu_scan_combine u_combine (
+                .pass           (n2_select[SELECT_PASS]),
+                .add            (n2_select[SELECT_ADD]),
+                .minimum        (n2_select[SELECT_MINIMUM]),
+                .maximum        (n2_select[SELECT_MAXIMUM]),
+                .signed_compare (n2_select[SELECT_SIGNED]),
+                .subtract       (n2_select[SELECT_SUBTRACT]),
+                .bit_and        (n2_select[SELECT_AND]),
+                .bit_or         (n2_select[SELECT_OR]),
+                .bit_xor        (n2_select[SELECT_XOR]),
+                .left           (carry),
+                .right          (n2_data[32*lane +: 32]),
+                .result         (result_data[32*lane +: 32])
+            );
+
+            assign result_data[32*(lane-16) +: 32] = n2_broadcast ? result_data[32*lane +: 32]
+                                                                   : n2_data[32*(lane-16) +: 32];
+        end
     end
 
 endmodule

@@ -105,6 +105,11 @@ module skipper_rsu
     logic          d_cost;
     logic [7:0]    d_store_banks;
     logic [7:0]    d_load_banks;
+    logic [495:0]  d_pair_bank;
+    logic [495:0]  d_pair_row;
+    logic [495:0]  d_pair_word;
+    logic [495:0]  d_pair_load;
+    logic [495:0]  d_pair_store;
 
     rsu_decode u_decode (
         .clk           (clk),
@@ -130,12 +135,19 @@ module skipper_rsu
         .d_row         (d_row),
         .d_cost        (d_cost),
         .d_store_banks (d_store_banks),
-        .d_load_banks  (d_load_banks)
+        .d_load_banks  (d_load_banks),
+        .d_pair_bank   (d_pair_bank),
+        .d_pair_row    (d_pair_row),
+        .d_pair_word   (d_pair_word),
+        .d_pair_load   (d_pair_load),
+        .d_pair_store  (d_pair_store)
     );
 
     // -------------------------------------------------------------------------
     // Bank control
     // -------------------------------------------------------------------------
+    localparam int CHUNKS = 32 / SCAN_LANES;
+
     logic [7:0]    drain;
     logic [7:0]    queue_used;
     logic          age_tick;
@@ -145,7 +157,7 @@ module skipper_rsu
     logic          p_scan_valid;
     logic [1023:0] p_data;
     logic [31:0]   p_mask;
-    logic [31:0]   p_served;
+    logic [CHUNKS-1:0] p_scan_chunk;
     logic [14:0]   p_desc;
     logic          p_first;
     logic [63:0]   a_row;
@@ -180,6 +192,11 @@ module skipper_rsu
         .d_cost         (d_cost),
         .d_store_banks  (d_store_banks),
         .d_load_banks   (d_load_banks),
+        .d_pair_bank    (d_pair_bank),
+        .d_pair_row     (d_pair_row),
+        .d_pair_word    (d_pair_word),
+        .d_pair_load    (d_pair_load),
+        .d_pair_store   (d_pair_store),
         .r_cost         (r_cost),
         .r_store        (r_store),
         .skid_store     (skid_store),
@@ -196,7 +213,7 @@ module skipper_rsu
         .p_scan_valid   (p_scan_valid),
         .p_data         (p_data),
         .p_mask         (p_mask),
-        .p_served       (p_served),
+        .p_scan_chunk   (p_scan_chunk),
         .p_desc         (p_desc),
         .p_first        (p_first),
         .a_row          (a_row),
@@ -294,8 +311,6 @@ module skipper_rsu
     // -------------------------------------------------------------------------
     // Scan tree
     // -------------------------------------------------------------------------
-    localparam int CHUNKS = 32 / SCAN_LANES;
-
     logic [32*SCAN_LANES-1:0] scan_data;
     logic [SCAN_LANES-1:0]    scan_active;
     logic [1023:0]            scan_result;
@@ -304,7 +319,7 @@ module skipper_rsu
         scan_data   = '0;
         scan_active = '0;
         for (int chunk = 0; chunk < CHUNKS; chunk++) begin
-            if (p_served[chunk*SCAN_LANES]) begin
+            if (p_scan_chunk[chunk]) begin
                 scan_data   = scan_data   | p_data[32*SCAN_LANES*chunk +: 32*SCAN_LANES];
                 scan_active = scan_active | p_mask[SCAN_LANES*chunk +: SCAN_LANES];
             end
