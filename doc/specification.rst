@@ -133,18 +133,21 @@ so every stage holds exactly one level, as the following table shows.
 =====  ==================================================================
 Stage  Logic in front of the stage's register
 =====  ==================================================================
-A      identity for inactive lanes, level 0 (span 1)
+A      level 0 (span 1), identity for inactive lanes after the combine
 M      level 1 (span 2)
 N1     level 2 (span 4)
-N2     level 3 (span 8), exclusive shift, reduction broadcast within 16
-       lanes, carry register loaded with the inclusive value of lane 15
-W      group-32 carry into lanes 16 to 31 (the pass-0 carry at 16 lanes,
-       level 4 at 32 lanes), group-32 reduction broadcast into lanes 0 to 15
+N2     level 3 (span 8) and, in the second pass of a group of 32, the
+       carry of the first pass (lanes 8 to 15 take three operands in one
+       combine), exclusive shift, reduction broadcast within 16 lanes,
+       carry register loaded with the inclusive value of lane 15
+W      none at 16 lanes (level 4 and the group-32 broadcast at 32 lanes)
 =====  ==================================================================
 
 Each stage registers the one-hot selects of the level after it, so only level
-0 decodes the scan function. The W logic feeds the response select directly
-and is the longest scan path into the W register.
+0 decodes the scan function. At 16 lanes the N2 register holds the first pass
+in its low half until the second pass arrives, and a reduction over 32 lanes
+loads its total into both halves, so the response select takes the scan
+result straight from flops.
 
 6. Bank control
 ===============
@@ -183,10 +186,11 @@ The rule is built twice. The first-pass copy reads the D register and the
 replay copy reads the P register, and ``replay_active`` selects between their
 results, so no multiplexer sits in front of the compares inside the loop. The
 relations of every lane pair that do not depend on the pending mask (same bank,
-same bank and row, same word, load conflict, store conflict) are computed once
-from the D register. They feed the first-pass copy directly and are
-registered into P for the replay copy, which about 1,850 flops hold after
-synthesis.
+same bank and row, same word, load conflict, store conflict) are computed once,
+from the lane fields being loaded into D, and registered in D beside them. The
+first-pass copy reads them from D and the replay copy from P, so both copies
+are AND-OR logic over flops. The relations take 2,480 flops in each of D and
+P.
 
 6.2 Replay and front hold
 -------------------------
@@ -218,7 +222,9 @@ read that bank. An entry is eligible from the cycle after it enters.
 A store is charged when some group of four lanes (``4q`` to ``4q+3``) is
 neither wholly inactive nor wholly active on one aligned row, with
 ``a[1:0]`` equal to the lane's own ``[1:0]`` and equal ``a[12:2]`` across the
-four lanes. An uncharged store is served in whole quads in every pass, so
+four lanes. The quad test is made on the request pins and registered with the
+request in the skid and R, so ``req_ready`` is computed from flops. An
+uncharged store is served in whole quads in every pass, so
 every pass writes full rows. A pass of a load or of a charged store reads
 every bank in which its warp still has a pending lane, and a pass of an
 uncharged store reads no bank. For single-pass loads this is exactly the
@@ -279,7 +285,11 @@ Every read sees every older store and no younger one. No load waits for a
 store. Whether a pass reads a bank is decided at P, and a flag beside each
 bank registers it at the A edge. The same flag enables that bank's capture
 register, which loads at the M edge the youngest queue entry of its bank and
-row present in the capture cycle, else the macro's read data. The input select at N1 then assembles each slot of a load pass, and of
+row present in the capture cycle, else the macro's read data. The queue's row
+compare runs a cycle earlier, at the A edge, against the row being read, and
+registers the youngest matching entry with its hit flags, so the capture
+select in M is driven by flops. A row entering the queue at the M edge is
+taken from its input. The input select at N1 then assembles each slot of a load pass, and of
 the old row of a partial store pass, from the sources below, in priority order.
 
 ========  ========================================  ===================================
