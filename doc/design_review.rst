@@ -234,8 +234,11 @@ runs found the faults in the following table.
        can accept at the same edge.
      - ``rsu_pipeline.m`` (found the case, passes with the fix). Bench runs
        ``forward`` (2-pass store followed by single-pass stores and a load)
-       and ``throttle`` (two-row stores in bursts that fill the queue). No run
-       is shown to reach the last credit at a depth of 7.
+       and ``throttle`` (two-row stores in bursts that fill the queue, and
+       timed streams in which every handshake must come at the edge that a
+       cycle model of the throttle and credit rule predicts, with loads,
+       full-row stores and scans waiting in the skid). No run is shown to
+       reach the last credit at a depth of 7.
    * - L3
      - Credits count the store passes in flight, so a write queue of 5
        could not carry one full-row store per cycle, and the first throttle
@@ -245,7 +248,8 @@ runs found the faults in the following table.
        derivation is in the specification, section 6.3.
      - Bench runs ``workload`` (mixed stream, fails below 128 bytes per
        cycle) and ``throttle`` (``req_ready`` checked at every edge of
-       streams of up to five stores to one bank in eight warps). A full-row
+       streams of up to five stores to one bank in eight warps, and every
+       handshake of its timed streams checked against the cycle model). A full-row
        store stream to one bank at one per cycle is not measured.
    * - L4
      - The 100-cycle figure for stores that survive a reset holds only for

@@ -76,8 +76,9 @@ stall counter          32      +1 for every cycle with ``req_ready`` low because
 
 The counters wrap. A configuration read returns every pass of every older warp
 and no pass of a younger one. The stall count is exact but depends on timing,
-so it is checked only as 0 in traffic without stores and as nonzero after a
-stream of partial stores to one bank.
+so it is checked as 0 in traffic without stores, as nonzero after a stream of
+partial stores to one bank, and as never above the number of cycles with
+``req_ready`` low since reset, nor falling between two reads without a reset.
 
 5. Operation results
 ====================

@@ -11,13 +11,15 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rsu_model import (LANES, MASK32, RsuModel, encode_desc, responds, bit,
+from rsu_model import (LANES, MASK32, RsuModel, PortTiming, encode_desc, responds, bit, warp_use,
+                       highest_bit,
                        OP_LOAD, OP_STORE, OP_XOR, OP_ROTATE, OP_SHIFT_UP,
                        OP_SHIFT_DOWN, OP_COMPACT, OP_REDUCE, OP_SCAN_INCL,
                        OP_SCAN_EXCL, CFG_WRITE, CFG_READ)
 
 FULL       = MASK32
 GAP_RANDOM = 0xFFF
+TIMED_IDLE = 40         # idle cycles ahead of a timed stream
 NO_DATA    = 0xFFFF
 
 RSP_KEEP   = 0
@@ -64,6 +66,7 @@ class Case:
         self.last_passes = 1
         self.repeat = 1
         self.young_window = False
+        self.timed = None
 
     def random_words(self):
         return [self.rng.getrandbits(32) for _ in range(LANES)]
@@ -84,6 +87,9 @@ class Case:
                 reset_before=False, young_start=False, lane3=None,
                 response_flags=0, expect_passes=None):
         addresses = addresses if addresses is not None else [0] * LANES
+        if self.timed is not None:
+            assert gap == (0 if self.timed else TIMED_IDLE) and not (isolated or stall or reset_before)
+            self.timed.append((len(self.requests), warp_use(self.model, desc, mask, addresses)))
         tag = self.tag
         self.tag = (self.tag + 1) & 0xFF
 
@@ -166,6 +172,22 @@ class Case:
         self.young_window = on
 
     # ------------------------------------------------------------------------
+    #  Streams with an exact handshake edge for every request
+    # ------------------------------------------------------------------------
+
+    def begin_timed(self):
+        self.timed = []
+
+    def end_timed(self):
+        timing = PortTiming()
+        waits = timing.run([use for _, use in self.timed])
+        for (index, _), wait in zip(self.timed, waits):
+            assert wait < 32, "%s: handshake wait %d does not fit its field" % (self.name, wait)
+            self.requests[index] |= (wait << 66) | (1 << 71)
+        self.timed = None
+        return waits
+
+    # ------------------------------------------------------------------------
     #  Operations
     # ------------------------------------------------------------------------
 
@@ -238,14 +260,13 @@ class Case:
             "data": self.data or [0],
             "rsp":  self.responses or [0],
         }
-        digits = {"req": 140, "data": 256, "rsp": 270}
         sizes = 0
         for kind, records in files.items():
             path = os.path.join(directory, "%s.%s.hex" % (self.name, kind))
             with open(path, "w") as handle:
                 handle.write(HEADER)
                 for record in records:
-                    handle.write("%0*x\n" % (digits[kind], record))
+                    handle.write("%x\n" % record)
             sizes += os.path.getsize(path)
         return sizes
 
@@ -600,6 +621,39 @@ def case_scatter():
         case.store(addresses, mask=case.random_mask(0.8), gap=GAP_RANDOM)
         for row in range(3):
             case.load(row_of_all_banks(row), gap=GAP_RANDOM)
+
+    # Store routing conflict of every lane pair within a half warp, as
+    # two-lane stores: the compared slot bits all 0 or all 1 (two passes), and
+    # one of them apart (one pass). The stores carry no data, so the pass
+    # counts show only in the handshake edges and the pass counter.
+    case.begin_timed()
+    probes = 0
+    for lane in range(1, LANES):
+        for other in range(lane):
+            top = highest_bit(lane ^ other)
+            if top > 3:
+                continue
+            low = (2 << top) - 1
+            for kind in ("zeros", "ones", "one bit apart"):
+                if kind == "one bit apart":
+                    other_slot = rng.randrange(32)
+                    flip = 1 << rng.randrange(top + 1)
+                    lane_slot = (rng.randrange(32) & ~low) | ((other_slot & low) ^ flip)
+                else:
+                    fill = 0 if kind == "zeros" else low
+                    other_slot, lane_slot = rng.sample([x for x in range(32) if x & low == fill], 2)
+                row = rng.randrange(8, 64)
+                addresses = [0] * LANES
+                addresses[other] = address(row, other_slot >> 2, other_slot & 3)
+                addresses[lane] = address(row, lane_slot >> 2, lane_slot & 3)
+                case.request(encode_desc(OP_STORE), (1 << lane) | (1 << other), addresses, None,
+                             gap=TIMED_IDLE if probes == 0 else 0,
+                             expect_passes=1 if kind == "one bit apart" else 2)
+                probes += 1
+                if probes % 48 == 0:
+                    case.config_read(gap=0)
+    case.config_read(gap=0)
+    case.end_timed()
     return case
 
 
@@ -894,63 +948,18 @@ def case_random():
 
 
 # ============================================================================
-#  throttle: write queue credits at the stream rate, one bank
+#  throttle: write queue credits and req_ready, one bank
 # ============================================================================
 
-# The streams below are offered at one warp per cycle, and the testbench
-# fails at the first edge that leaves such a request waiting. Each stream is
-# checked before it is written against the room rule of the write queues
-# (Skipper-RSU Specification, section 6.3), and most of them reach the
-# rule's limit of WQ_DEPTH at some edge, so a throttle that counts one store
-# too many drops req_ready inside the stream.
+# Every stream below is timed: the request port timing model gives the edge
+# of each handshake, and the testbench fails on any other edge. The full-rate
+# streams must also keep req_ready high throughout. Four of them reach the
+# room limit of WQ_DEPTH at some edge, so a throttle that counts one store
+# too many drops req_ready inside them.
 
 PHASE_FULL_RATE = 5
-WQ_DEPTH        = 7
 TARGET_BANK     = 3
 TARGET_LANES    = 0xF << (4 * TARGET_BANK)
-WAIT_LIMIT      = 32
-
-
-def room_counts(kinds):
-    """Room sum of the target bank at every edge of a stream offered every cycle.
-
-    S is an uncharged store to the bank, Q a charged store to it (it also
-    reads the bank), R a load that reads it and N a warp that leaves it
-    alone. Every warp takes one pass and the pipeline never freezes. Warp k
-    is in R during cycle k, in D during k + 1, in P during k + 2 and in A to
-    N2 during k + 3 to k + 6, and its queue entry enters at edge k + 7.
-    Returns the sum that decides req_ready at the end of each cycle and the
-    longest wait of any entry.
-    """
-    def kind(k):
-        return kinds[k] if 0 <= k < len(kinds) else "-"
-
-    def stores(k):
-        return kind(k) in "SQ"
-
-    def reads(k):
-        return kind(k) in "RQ"
-
-    queue = []
-    counts = []
-    longest_wait = 0
-    for cycle in range(len(kinds) + 12):
-        if stores(cycle - 7):
-            queue.append(cycle)
-
-        # credit register, P, issue from D, front and the arriving request
-        credit = len(queue) + sum(stores(k) for k in range(cycle - 6, cycle - 2))
-        settled = credit + stores(cycle - 2) - (bool(queue) and not reads(cycle - 2))
-        after_issue = settled + stores(cycle - 1)
-        front_after = int(kind(cycle) == "Q")
-        counts.append(after_issue + front_after + 1)
-
-        # drain while the pass at A leaves the port free
-        if queue and queue[0] <= cycle and not reads(cycle - 3):
-            queue.pop(0)
-        if queue:
-            longest_wait = max(longest_wait, cycle - queue[0])
-    return counts, longest_wait
 
 
 def case_throttle():
@@ -996,54 +1005,73 @@ def case_throttle():
             [address(second, TARGET_BANK, w) for w in range(4)]
         return case.store(words * 4, mask=0xFF, expect_passes=2, **kw)
 
-    kinds = {"S": full_store, "Q": partial_store, "R": target_load, "N": other,
-             "M": two_row_store}
+    def scan(**kw):
+        return case.scan(rng.choice([OP_REDUCE, OP_SCAN_INCL, OP_SCAN_EXCL]), rng.randrange(8),
+                         rng.randrange(4), mask=case.random_mask(0.8), expect_passes=2, **kw)
 
-    def stream(patterns, repeats):
-        sequence = "".join(patterns) * repeats
-        counts, wait = room_counts(sequence)
-        assert max(counts) <= WQ_DEPTH, "%s: room rule drops req_ready" % sequence
-        assert wait < WAIT_LIMIT, "%s: queue entry waits %d cycles" % (sequence, wait)
-        first = True
-        for _ in range(repeats):
-            for pattern in patterns:
-                for kind in pattern:
-                    kinds[kind](gap=16 if first else 0, phase=PHASE_FULL_RATE)
-                    first = False
+    def two_row_load(**kw):
+        row = rng.randrange(31)
+        words = [address(row + i // 16, 5, i % 4) for i in range(LANES)]
+        return case.load(words, expect_passes=2, **kw)
+
+    def two_row_partial(**kw):
+        first = target_row()
+        second = target_row()
+        words = [address(first, TARGET_BANK, w) for w in range(4)] + \
+            [address(second, TARGET_BANK, w) for w in range(4)]
+        return case.store(words * 4, mask=rng.choice([0x77, 0x3C, 0xE1]), expect_passes=2, **kw)
+
+    kinds = {"S": full_store, "Q": partial_store, "R": target_load, "N": other,
+             "M": two_row_store, "X": two_row_partial, "C": scan, "L": two_row_load}
+
+    def timed(sequence, phase=0):
+        case.begin_timed()
+        for n, kind in enumerate(sequence):
+            kinds[kind](gap=TIMED_IDLE if n == 0 else 0, phase=phase)
+        return case.end_timed()
+
+    def full_rate(pattern, repeats):
+        waits = timed(pattern * repeats, PHASE_FULL_RATE)
+        assert not any(waits), "%s: the room rule drops req_ready" % pattern
 
     # a store every cycle, and seven in eight
-    stream(["S"], 40)
-    stream(["SSSSSSSN"], 6)
+    full_rate("S", 40)
+    full_rate("SSSSSSSN", 6)
 
     # a charged store in R while a warp that writes nothing issues from D
-    stream(["SSNQ"], 10)
-    stream(["SSSNQ"], 8)
-    stream(["QSSSN"], 8)
-    stream(["SQNQNS"], 6)
-    stream(["SSQNQN"], 6)
+    full_rate("SSNQ", 10)
+    full_rate("SSSNQ", 8)
+    full_rate("QSSSN", 8)
+    full_rate("SQNQNS", 6)
+    full_rate("SSQNQN", 6)
 
     # loads of the bank hold its port, so entries wait
-    stream(["SSSRNQ"], 6)
-    stream(["SNQRSS"], 6)
-    stream(["QRSSSN"], 6)
-    stream(["RRQNRQ"], 4)
+    full_rate("SSSRNQ", 6)
+    full_rate("SNQRSS", 6)
+    full_rate("QRSSSN", 6)
+    full_rate("RRQNRQ", 4)
 
     # every load reads seven banks, so each bank drains in one cycle of eight
-    case.store(row_of_all_banks(40), gap=16, expect_passes=1, phase=PHASE_FULL_RATE)
+    case.begin_timed()
+    case.store(row_of_all_banks(40), gap=TIMED_IDLE, expect_passes=1, phase=PHASE_FULL_RATE)
     for n in range(120):
         case.load(row_of_all_banks(rng.randrange(32)), mask=FULL & ~(0xF << (4 * (n % 8))),
                   gap=0, expect_passes=1, phase=PHASE_FULL_RATE)
+    assert not any(case.end_timed())
     case.load(row_of_all_banks(40), gap=0)
 
-    # denser than the credits allow, so req_ready may fall; only the data is checked
-    for _ in range(160):
-        kinds[rng.choice("SSSQRRN")](gap=0)
+    # denser than the credits allow, so req_ready falls
+    timed("".join(rng.choice("SSSQRRN") for _ in range(160)))
 
     # store bursts that fill the queue behind loads of the bank
-    for pattern in ["SSSSSSSSRRRRRRRR", "QQQQQQRRRRRR", "SSSSQQQQRRRRRRRR",
-                    "MMMMMRRRRRRRR", "SMSMSMRRRRRRRR"] * 3:
-        for kind in pattern:
-            kinds[kind](gap=0)
+    timed("".join(["SSSSSSSSRRRRRRRR", "QQQQQQRRRRRR", "SSSSQQQQRRRRRRRR",
+                   "MMMMMRRRRRRRR", "SMSMSMRRRRRRRR"] * 3))
+
+    # Replay passes of stores wait for room while loads, full-row stores and
+    # scans sit in the request skid and R, which the replay rule charges only
+    # when they are stores.
+    for _ in range(8):
+        timed("".join(rng.choice("QQSMXRNCL") for _ in range(16)))
     for row in range(32):
         case.load(row_of_all_banks(row), gap=0)
     case.config_read(gap=0)

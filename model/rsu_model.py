@@ -374,6 +374,206 @@ class RsuModel:
 
 
 # ----------------------------------------------------------------------------
+#  Request port timing
+# ----------------------------------------------------------------------------
+
+WQ_DEPTH   = 7
+BANKS      = 8
+
+# The wait bound is not modelled. An entry that waits at most 31 cycles sees
+# at most one tick of the 32-cycle age counter, so the bound never drops
+# req_ready in a stream that this model accepts.
+WAIT_LIMIT = 31
+
+
+class PassUse:
+    def __init__(self, reads, writes):
+        self.reads = reads
+        self.writes = writes
+
+
+class WarpUse:
+    """Bank use of one warp as bank control sees it (sets of bank numbers)."""
+
+    def __init__(self, kind, passes, lane_banks=frozenset(), charged=False):
+        self.kind = kind
+        self.passes = passes
+        self.store = kind == "store"
+        self.load_banks = lane_banks if kind == "load" else frozenset()
+        self.store_banks = lane_banks if kind == "store" else frozenset()
+        self.charged = self.store and charged
+
+
+def quad_full(mask, addresses, quad):
+    lanes = mask >> (4 * quad) & 0xF
+    if lanes == 0:
+        return True
+    if lanes != 0xF:
+        return False
+    upper = addresses[4 * quad] >> 2
+    return all(addresses[4 * quad + w] & 3 == w and addresses[4 * quad + w] >> 2 == upper
+               for w in range(4))
+
+
+def warp_use(model, desc, mask, addresses):
+    """Bank use of a request, with the swizzle that the model holds now."""
+    d = decode_desc(desc)
+    if d["config"] or d["opcode"] not in (OP_LOAD, OP_STORE, OP_REDUCE, OP_SCAN_INCL,
+                                         OP_SCAN_EXCL):
+        return WarpUse("other", [PassUse(frozenset(), frozenset())])
+    if d["opcode"] in (OP_REDUCE, OP_SCAN_INCL, OP_SCAN_EXCL):
+        return WarpUse("scan", [PassUse(frozenset(), frozenset())] * (LANES // SCAN_LANES))
+
+    is_store = d["opcode"] == OP_STORE
+    banks, rows, slots = model.fields(addresses)
+    lane_banks = frozenset(banks[i] for i in range(LANES) if bit(mask, i))
+    charged = is_store and not all(quad_full(mask, addresses, q) for q in range(LANES // 4))
+    reads_every_pending = not is_store or charged
+    passes = []
+    pending = mask
+    for served in pass_masks(is_store, banks, rows, slots, mask):
+        reads = frozenset(banks[i] for i in range(LANES) if bit(pending, i)) \
+            if reads_every_pending else frozenset()
+        writes = frozenset(banks[i] for i in range(LANES) if bit(served, i)) \
+            if is_store else frozenset()
+        passes.append(PassUse(reads, writes))
+        pending &= ~served
+    return WarpUse("store" if is_store else "load", passes, lane_banks, charged)
+
+
+class PortTiming:
+    """Cycle model of the request skid, front hold, credits and req_ready.
+
+    Follows the room and replay rules of the write queues for a stream that
+    is offered back to back to an idle block, with rsp_ready held high.
+    Returns, for every warp, the edges between its first offer and its
+    handshake.
+    """
+
+    def __init__(self):
+        self.queue = [[] for _ in range(BANKS)]
+        self.credit = [0] * BANKS
+        self.stages = [None] * 4
+        self.skid = None
+        self.r = None
+        self.d = None
+        self.p_warp = None
+        self.p_pass = None
+        self.p_next = 0
+        self.replay_active = False
+        self.req_ready = True
+        self.longest_wait = 0
+
+    def front_cost(self, front_move):
+        after = int(self.skid is not None and self.skid.store) \
+            + int(self.r is not None and self.r.charged) \
+            + int(self.d is not None and self.d.charged and not front_move)
+        replay = int(self.skid is not None and self.skid.store) \
+            + int(self.r is not None and self.r.store) \
+            + int(self.d is not None and self.d.charged)
+        return after, replay
+
+    def settled(self, bank):
+        warp = self.p_warp if self.p_pass is not None else None
+        write = warp is not None and bank in warp.store_banks
+        read = warp is not None and (bank in warp.load_banks
+                                     or (warp.charged and bank in warp.store_banks))
+        return self.credit[bank] + int(write) - int(bool(self.queue[bank]) and not read)
+
+    def run(self, warps):
+        waits = []
+        offered = 0
+        offer_edge = 1
+        edge = 0
+        while offered < len(warps) or self.busy():
+            assert edge < 4000, "port timing: stream does not finish"
+            front_move = not self.replay_active
+            after_cost, replay_cost = self.front_cost(front_move)
+
+            # pass issue
+            if self.replay_active:
+                warp = self.p_warp
+                issue = not warp.store or all(
+                    self.settled(b) + 1 + replay_cost + int(self.req_ready) <= WQ_DEPTH
+                    for b in warp.store_banks)
+                index = self.p_next
+                more = index + 1 < len(warp.passes)
+                replay_next = not issue or more
+            else:
+                warp = self.d
+                issue = warp is not None
+                index = 0
+                replay_next = issue and len(warp.passes) > 1
+
+            # room of every bank
+            room = True
+            for b in range(BANKS):
+                if self.replay_active:
+                    issuing = b in self.p_warp.store_banks
+                else:
+                    issuing = self.d is not None and b in self.d.store_banks
+                total = self.settled(b) + int(issuing) + after_cost + int(self.req_ready)
+                room = room and total <= WQ_DEPTH
+
+            # drains, credits and queue entries at the edge
+            at_a = self.p_warp.passes[self.p_pass] if self.p_pass is not None else None
+            leaving = self.stages[3]
+            self.stages = [at_a] + self.stages[:3]
+            for b in range(BANKS):
+                if self.queue[b] and (at_a is None or b not in at_a.reads):
+                    entered = self.queue[b].pop(0)
+                    self.longest_wait = max(self.longest_wait, edge + 1 - entered)
+                    self.credit[b] -= 1
+                if at_a is not None and b in at_a.writes:
+                    self.credit[b] += 1
+                if leaving is not None and b in leaving.writes:
+                    self.queue[b].append(edge + 1)
+                    assert len(self.queue[b]) <= WQ_DEPTH, "port timing: queue overflow"
+                if self.queue[b]:
+                    self.longest_wait = max(self.longest_wait, edge + 1 - self.queue[b][0])
+                assert self.credit[b] == len(self.queue[b]) + sum(
+                    1 for stage in self.stages if stage is not None and b in stage.writes)
+
+            # P register
+            if issue:
+                self.p_warp = warp
+                self.p_pass = index
+                self.p_next = index + 1
+            else:
+                self.p_pass = None
+            self.replay_active = replay_next
+
+            # front and handshake
+            arriving = warps[offered] if offered < len(warps) else None
+            accept = arriving is not None and self.req_ready
+            r_free = self.r is None or front_move
+            if front_move:
+                self.d = self.r
+            if r_free:
+                if self.skid is not None:
+                    self.r = self.skid
+                    self.skid = None
+                else:
+                    self.r = arriving if accept else None
+            elif accept:
+                assert self.skid is None
+                self.skid = arriving
+            if accept:
+                waits.append(edge + 1 - offer_edge)
+                offered += 1
+                offer_edge = edge + 2
+            self.req_ready = self.skid is None and room
+            edge += 1
+        assert self.longest_wait <= WAIT_LIMIT, "port timing: a queue entry waits too long"
+        return waits
+
+    def busy(self):
+        return (self.skid is not None or self.r is not None or self.d is not None
+                or self.replay_active or self.p_pass is not None
+                or any(self.stages) or any(self.queue))
+
+
+# ----------------------------------------------------------------------------
 #  Spot checks
 # ----------------------------------------------------------------------------
 
@@ -398,6 +598,11 @@ def self_test():
     assert load_passes(model, [4 * (i % 8) + i // 8 for i in range(LANES)]) == 4
     assert load_passes(model, [32 * i for i in range(LANES)]) == 32
     assert store_passes(model, [32 * i for i in range(LANES)]) == 32
+
+    # the fourth warp behind a scan fills the request skid, so the fifth waits
+    scan = warp_use(model, encode_desc(OP_REDUCE), MASK32, [0] * LANES)
+    permute = warp_use(model, encode_desc(OP_XOR), MASK32, [0] * LANES)
+    assert PortTiming().run([scan] + [permute] * 5) == [0, 0, 0, 0, 1, 0]
     print("rsu_model self test passed")
 
 

@@ -147,6 +147,10 @@ module skipper_rsu_tb;
   int    old_store_margin = 0;
   int    resets_done = 0;
 
+  int    first_offer_edge = 0;
+  int    low_ready_cycles = 0;
+  logic [31:0] last_stall_count = '0;
+
   int    phase_now = 0;
   int    phase_first = 0;
   int    phase_last = 0;
@@ -182,6 +186,8 @@ module skipper_rsu_tb;
   function automatic int          field_passes(input logic [559:0] v);      return int'(v[49:44]); endfunction
   function automatic int          field_rsp_index(input logic [559:0] v);   return int'(v[63:50]); endfunction
   function automatic int          field_rsp_mode(input logic [559:0] v);    return int'(v[65:64]); endfunction
+  function automatic int          field_wait(input logic [559:0] v);        return int'(v[70:66]); endfunction
+  function automatic bit          field_timed(input logic [559:0] v);       return v[71];      endfunction
   function automatic logic [14:0] field_desc(input logic [559:0] v);        return v[86:72];   endfunction
   function automatic logic [7:0]  field_tag(input logic [559:0] v);         return v[95:88];   endfunction
   function automatic logic [31:0] field_mask(input logic [559:0] v);        return v[127:96];  endfunction
@@ -190,6 +196,10 @@ module skipper_rsu_tb;
 
   function automatic bit is_store(input logic [14:0] desc);
     return desc[14] == 1'b0 && desc[3:0] == 4'd1;
+  endfunction
+
+  function automatic bit is_config_read(input logic [14:0] desc);
+    return desc[14] == 1'b1 && desc[3:0] == 4'd1;
   endfunction
 
   // ==========================================================================
@@ -243,6 +253,11 @@ module skipper_rsu_tb;
     warp_t        warp;
     int           phase;
     v = request_vectors[offered_vector];
+
+    // handshake edge of a timed stream
+    if (field_timed(v) && handshake_edge != first_offer_edge + field_wait(v))
+      fail($sformatf("handshake %0d edges after the first offer, the room and replay rules give %0d",
+                     handshake_edge - first_offer_edge, field_wait(v)));
 
     warp.edge_number    = handshake_edge;
     warp.passes         = field_passes(v);
@@ -329,6 +344,8 @@ module skipper_rsu_tb;
         if (reset_seen)
           resets_done++;
         flush_pipeline();
+        low_ready_cycles = 0;
+        last_stall_count = '0;
       end else if (reset_seen && req_valid && req_ready) begin
         fail("request accepted while rst_n is low");
       end
@@ -388,6 +405,8 @@ module skipper_rsu_tb;
 
     if (req_ready !== 1'b0 && req_ready !== 1'b1)
       fail("req_ready unknown");
+    if (req_ready === 1'b0)
+      low_ready_cycles++;
     if (response_shown) begin
       if (rsp_valid !== 1'b1)
         fail("rsp_valid fell before the response was taken");
@@ -456,6 +475,20 @@ module skipper_rsu_tb;
         fail($sformatf("vector %0d lane %0d: %08h, expected %08h", warp.vector, lane, got, want));
       end
     end
+
+    // The stall counter counts only cycles with req_ready low, so it cannot
+    // exceed the bench's count of such cycles since the last reset.
+    if (is_config_read(field_desc(request_vectors[warp.vector]))) begin
+      got = rsp_data[32*3 +: 32];
+      if (got > low_ready_cycles)
+        fail($sformatf("vector %0d: write queue stall counter %0d, but req_ready was low in only %0d cycles since reset",
+                       warp.vector, got, low_ready_cycles));
+      if (got < last_stall_count)
+        fail($sformatf("vector %0d: write queue stall counter fell from %0d to %0d without a reset",
+                       warp.vector, last_stall_count, got));
+      last_stall_count = got;
+    end
+
     if ((flags & REPEAT) != 0) begin
       if (!recorded_valid)
         fail("repeat check without a recorded response");
@@ -551,6 +584,7 @@ module skipper_rsu_tb;
     end
 
     drive_vector(index);
+    first_offer_edge = edge_count + 1;
     full_rate_offer = field_gap(v) == 12'd0 && !field_reset(v)
                       && (field_phase(v) == PHASE_STREAM || field_phase(v) == PHASE_FULL_RATE);
     if (field_reset(v)) begin
