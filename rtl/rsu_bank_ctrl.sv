@@ -54,7 +54,7 @@ module rsu_bank_ctrl
     output logic          p_scan_valid,
     output logic [1023:0] p_data,
     output logic [31:0]   p_mask,
-    output logic [32/SCAN_LANES-1:0] p_scan_chunk,
+    output logic [SCAN_LANES/2*(32/SCAN_LANES)-1:0] p_scan_chunk,
     output logic [14:0]   p_desc,
     output logic          p_first,
 
@@ -286,11 +286,23 @@ module rsu_bank_ctrl
             p_valid       <= issue;
             replay_active <= replay_next;
         end
-        p_scan_chunk  <= scan_chunk;
         p_write_lanes <= write_lanes;
         p_win_row     <= win_row;
         p_first       <= !replay_active;
         p_remaining   <= replay_active ? (credit_ok ? replay_left : p_remaining) : first_left;
+    end
+
+    // One chunk select copy per scan lane pair, so that each copy drives only
+    // that pair's input mux. The keep attribute stops synthesis from merging
+    // the copies.
+    for (genvar pair = 0; pair < SCAN_LANES / 2; pair++) begin : g_scan_chunk_copy
+        logic [CHUNKS-1:0] chunk_select;
+
+        (* keep *) always_ff @(posedge p_ctrl_clk) begin
+            chunk_select <= scan_chunk;
+        end
+
+        assign p_scan_chunk[CHUNKS*pair +: CHUNKS] = chunk_select;
     end
 
     rsu_clock_gate u_gate_p_warp (

@@ -28,6 +28,9 @@ module rsu_response
     output logic [1023:0] merged,
 
     output logic          freeze,
+    output logic [7:0]    freeze_bank,
+    output logic          freeze_forward,
+    output logic          freeze_scan,
 
     output logic          rsp_valid,
     input  logic          rsp_ready,
@@ -53,6 +56,7 @@ module rsu_response
     // Passes of a load arrive back to back, so the W register gathers the
     // lanes of every pass and holds the warp until its last pass.
     logic          skid_full;
+    logic          freeze_w;
     logic          w_done;
     logic [1023:0] w_data;
     logic [31:0]   w_mask;
@@ -60,7 +64,6 @@ module rsu_response
     logic          responds;
     logic          load;
 
-    assign freeze   = skid_full;
     assign load     = n2_kind == KIND_LOAD;
     assign responds = n2_kind == KIND_LOAD || n2_kind == KIND_PERMUTE
                    || n2_kind == KIND_SCAN || n2_kind == KIND_CFG_READ;
@@ -70,7 +73,7 @@ module rsu_response
 
     rsu_clock_gate u_gate_w_ctrl (
         .clk         (clk),
-        .enable      (!freeze || !rst_q),
+        .enable      (!freeze_w || !rst_q),
         .test_enable (scan_en),
         .gated_clk   (w_ctrl_clk)
     );
@@ -87,7 +90,7 @@ module rsu_response
     for (genvar slice = 0; slice < 8; slice++) begin : g_w_slice
         rsu_clock_gate u_gate (
             .clk         (clk),
-            .enable      (!freeze || !rst_q),
+            .enable      (!freeze_w || !rst_q),
             .test_enable (scan_en),
             .gated_clk   (w_slice_clk[slice])
         );
@@ -126,9 +129,11 @@ module rsu_response
     logic [7:0]    skid_tag;
     logic          o_enable;
     logic          skid_capture;
+    logic          skid_next;
 
     assign o_enable     = !rsp_valid || rsp_ready || !rst_n;
     assign skid_capture = !skid_full && rsp_valid && !rsp_ready;
+    assign skid_next    = rst_n && !skid_full && w_done;
 
     rsu_clock_gate u_gate_o_ctrl (
         .clk         (clk),
@@ -150,8 +155,33 @@ module rsu_response
     );
 
     always_ff @(posedge skid_ctrl_clk) begin
-        skid_full <= rst_n && !skid_full && w_done;
+        skid_full <= skid_next;
         skid_tag  <= w_tag;
+    end
+
+    // The skid's full flag is copied once per large consumer to keep its
+    // fan-out off the paths behind it. The keep attributes stop synthesis
+    // from merging the copies.
+    (* keep *) always_ff @(posedge skid_ctrl_clk) begin
+        freeze <= skid_next;
+    end
+
+    (* keep *) always_ff @(posedge skid_ctrl_clk) begin
+        freeze_forward <= skid_next;
+    end
+
+    (* keep *) always_ff @(posedge skid_ctrl_clk) begin
+        freeze_scan <= skid_next;
+    end
+
+    (* keep *) always_ff @(posedge skid_ctrl_clk) begin
+        freeze_w <= skid_next;
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_freeze_bank
+        (* keep *) always_ff @(posedge skid_ctrl_clk) begin
+            freeze_bank[b] <= skid_next;
+        end
     end
 
     for (genvar slice = 0; slice < 8; slice++) begin : g_o_slice
@@ -169,9 +199,16 @@ module rsu_response
             .gated_clk   (skid_slice_clk[slice])
         );
 
+        // Skid flag copy for this slice's output mux
+        logic skid_select;
+
+        (* keep *) always_ff @(posedge skid_ctrl_clk) begin
+            skid_select <= skid_next;
+        end
+
         always_ff @(posedge o_slice_clk[slice]) begin
-            rsp_data[128*slice +: 128] <= skid_full ? skid_data[128*slice +: 128] : w_data[128*slice +: 128];
-            rsp_mask[4*slice +: 4]     <= skid_full ? skid_mask[4*slice +: 4] : w_mask[4*slice +: 4];
+            rsp_data[128*slice +: 128] <= skid_select ? skid_data[128*slice +: 128] : w_data[128*slice +: 128];
+            rsp_mask[4*slice +: 4]     <= skid_select ? skid_mask[4*slice +: 4] : w_mask[4*slice +: 4];
         end
 
         always_ff @(posedge skid_slice_clk[slice]) begin

@@ -9,7 +9,6 @@ module rsu_scan_combine (
     input  logic        minimum,
     input  logic        maximum,
     input  logic        signed_compare,
-    input  logic        subtract,
     input  logic        bit_and,
     input  logic        bit_or,
     input  logic        bit_xor,
@@ -19,26 +18,19 @@ module rsu_scan_combine (
 );
 
     // -------------------------------------------------------------------------
-    // Shared adder
+    // Adder
     // -------------------------------------------------------------------------
-    // Min and max compute left - right, and the carry out is the compare.
-    // Signed compares flip both sign bits first.
-    logic [31:0] augend;
-    logic [31:0] addend;
     logic [31:0] propagate;
     logic [31:0] generate_bit;
     logic [31:0] carry [6];
     logic [31:0] span [5];
     logic [31:0] sum;
-    logic        left_smaller;
 
-    assign augend       = {left[31] ^ signed_compare, left[30:0]};
-    assign addend       = {right[31] ^ signed_compare, right[30:0]} ^ {32{subtract}};
-    assign propagate    = augend ^ addend;
-    assign generate_bit = augend & addend;
+    assign propagate    = left ^ right;
+    assign generate_bit = left & right;
 
-    // Sklansky carry tree, carry in folded into bit 0
-    assign carry[0] = {generate_bit[31:1], generate_bit[0] || (propagate[0] && subtract)};
+    // Sklansky carry tree
+    assign carry[0] = generate_bit;
     assign span[0]  = propagate;
 
     for (genvar level = 0; level < 5; level++) begin : g_carry_level
@@ -60,8 +52,20 @@ module rsu_scan_combine (
         end
     end
 
-    assign sum          = propagate ^ {carry[5][30:0], subtract};
-    assign left_smaller = !carry[5][31];
+    assign sum = propagate ^ {carry[5][30:0], 1'b0};
+
+    // -------------------------------------------------------------------------
+    // Magnitude compare
+    // -------------------------------------------------------------------------
+    // Min and max use their own compare beside the adder, so the result select
+    // waits only for the compare. Signed compares flip both sign bits.
+    logic [31:0] left_key;
+    logic [31:0] right_key;
+    logic        left_smaller;
+
+    assign left_key     = {left[31] ^ signed_compare, left[30:0]};
+    assign right_key    = {right[31] ^ signed_compare, right[30:0]};
+    assign left_smaller = left_key < right_key;
 
     // -------------------------------------------------------------------------
     // Result select

@@ -13,6 +13,8 @@ module rsu_scan_tree #(
     input  logic                     advance_m,
     input  logic                     advance_n1,
     input  logic                     advance_n2,
+    input  logic                     advance_p,
+    input  logic [2:0]               next_function,
     input  logic                     in_valid,
     input  logic [32*SCAN_LANES-1:0] in_data,
     input  logic [SCAN_LANES-1:0]    in_active,
@@ -28,30 +30,28 @@ module rsu_scan_tree #(
     localparam int SLICES     = SCAN_LANES / 4;
     localparam bit TWO_PASSES = SCAN_LANES == 16;
 
-    // Combiner select bits, one-hot except signed and subtract
-    localparam int SELECT_PASS     = 0;
-    localparam int SELECT_ADD      = 1;
-    localparam int SELECT_MINIMUM  = 2;
-    localparam int SELECT_MAXIMUM  = 3;
-    localparam int SELECT_SIGNED   = 4;
-    localparam int SELECT_SUBTRACT = 5;
-    localparam int SELECT_AND      = 6;
-    localparam int SELECT_OR       = 7;
-    localparam int SELECT_XOR      = 8;
+    // Combiner select bits, one-hot except signed
+    localparam int SELECT_PASS    = 0;
+    localparam int SELECT_ADD     = 1;
+    localparam int SELECT_MINIMUM = 2;
+    localparam int SELECT_MAXIMUM = 3;
+    localparam int SELECT_SIGNED  = 4;
+    localparam int SELECT_AND     = 5;
+    localparam int SELECT_OR      = 6;
+    localparam int SELECT_XOR     = 7;
 
-    function automatic logic [8:0] decode(logic [2:0] scan_function, logic enable);
-        logic [8:0] select;
+    function automatic logic [7:0] decode(logic [2:0] scan_function, logic enable);
+        logic [7:0] select;
 
-        select                  = '0;
-        select[SELECT_PASS]     = !enable;
-        select[SELECT_ADD]      = enable && scan_function == 3'd0;
-        select[SELECT_MINIMUM]  = enable && (scan_function == 3'd1 || scan_function == 3'd2);
-        select[SELECT_MAXIMUM]  = enable && (scan_function == 3'd3 || scan_function == 3'd4);
-        select[SELECT_SIGNED]   = enable && (scan_function == 3'd1 || scan_function == 3'd3);
-        select[SELECT_SUBTRACT] = enable && scan_function >= 3'd1 && scan_function <= 3'd4;
-        select[SELECT_AND]      = enable && scan_function == 3'd5;
-        select[SELECT_OR]       = enable && scan_function == 3'd6;
-        select[SELECT_XOR]      = enable && scan_function == 3'd7;
+        select                 = '0;
+        select[SELECT_PASS]    = !enable;
+        select[SELECT_ADD]     = enable && scan_function == 3'd0;
+        select[SELECT_MINIMUM] = enable && (scan_function == 3'd1 || scan_function == 3'd2);
+        select[SELECT_MAXIMUM] = enable && (scan_function == 3'd3 || scan_function == 3'd4);
+        select[SELECT_SIGNED]  = enable && (scan_function == 3'd1 || scan_function == 3'd3);
+        select[SELECT_AND]     = enable && scan_function == 3'd5;
+        select[SELECT_OR]      = enable && scan_function == 3'd6;
+        select[SELECT_XOR]     = enable && scan_function == 3'd7;
         return select;
     endfunction
 
@@ -74,16 +74,13 @@ module rsu_scan_tree #(
     logic [1:0] a_group;
     logic       a_reduce;
     logic       a_exclusive;
-    logic [8:0] a_select;
     logic       m_valid;
     logic [2:0] m_function;
     logic [1:0] m_group;
     logic       m_reduce;
     logic       m_exclusive;
-    logic [8:0] m_select;
     logic       n1_valid;
     logic       n1_whole;
-    logic [8:0] n1_select;
     logic       n1_keep;
     logic       n1_shift;
     logic       n1_start4;
@@ -125,7 +122,6 @@ module rsu_scan_tree #(
         a_group     <= in_group;
         a_reduce    <= in_reduce;
         a_exclusive <= in_exclusive;
-        a_select    <= decode(in_function, 1'b1);
     end
 
     always_ff @(posedge m_control_clk) begin
@@ -134,13 +130,11 @@ module rsu_scan_tree #(
         m_group     <= a_group;
         m_reduce    <= a_reduce;
         m_exclusive <= a_exclusive;
-        m_select    <= decode(a_function, a_group != 2'd0);
     end
 
     always_ff @(posedge n1_control_clk) begin
         n1_valid         <= rst_n && m_valid;
         n1_whole         <= m_group == 2'd3;
-        n1_select        <= decode(m_function, m_group >= 2'd2);
         n1_keep          <= !m_reduce && !m_exclusive;
         n1_shift         <= m_exclusive;
         n1_start4        <= m_exclusive && m_group == 2'd0;
@@ -161,15 +155,35 @@ module rsu_scan_tree #(
     // combines the raw lanes and swaps in an operand for an inactive lane
     // afterwards, to keep the active mask out of the adder path.
     logic [WIDTH-1:0] level_0;
-    logic [8:0]       in_select;
-    logic [31:0]      in_identity;
+    logic             p_control_clk;
 
-    assign in_select   = decode(in_function, 1'b1);
-    assign in_identity = {identity_high(in_function), {31{identity_low(in_function)}}};
+    // The level 0 selects are decoded from the function entering P and load
+    // with the P register, so the P to A cycle holds no decode.
+    rsu_clock_gate u_p_control_gate (
+        .clk         (clk),
+        .enable      (advance_p || !rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (p_control_clk)
+    );
 
     for (genvar lane = 0; lane < SCAN_LANES; lane += 2) begin : g_level_0
         logic [31:0] both;
         logic [31:0] upper;
+        logic [31:0] in_identity;
+
+        // One select copy per lane pair to keep the fan-out off the combine
+        // path. The keep attribute stops synthesis from merging the copies.
+        logic [7:0] in_select;
+        logic       in_identity_high;
+        logic       in_identity_low;
+
+        (* keep *) always_ff @(posedge p_control_clk) begin
+            in_select        <= decode(next_function, 1'b1);
+            in_identity_high <= identity_high(next_function);
+            in_identity_low  <= identity_low(next_function);
+        end
+
+        assign in_identity = {in_identity_high, {31{in_identity_low}}};
 
         rsu_scan_combine u_combine (
             .pass           (in_select[SELECT_PASS]),
@@ -177,7 +191,6 @@ module rsu_scan_tree #(
             .minimum        (in_select[SELECT_MINIMUM]),
             .maximum        (in_select[SELECT_MAXIMUM]),
             .signed_compare (in_select[SELECT_SIGNED]),
-            .subtract       (in_select[SELECT_SUBTRACT]),
             .bit_and        (in_select[SELECT_AND]),
             .bit_or         (in_select[SELECT_OR]),
             .bit_xor        (in_select[SELECT_XOR]),
@@ -214,39 +227,52 @@ module rsu_scan_tree #(
 
         logic [WIDTH-1:0] value_in;
         logic [WIDTH-1:0] value_out;
-        logic [8:0]       select;
+        logic             select_clk;
+        logic [7:0]       select_next;
 
         if (level == 1) begin : g_source_a
-            assign value_in = a_data;
-            assign select   = a_select;
+            assign value_in    = a_data;
+            assign select_clk  = a_control_clk;
+            assign select_next = decode(in_function, 1'b1);
         end else if (level == 2) begin : g_source_m
-            assign value_in = m_data;
-            assign select   = m_select;
+            assign value_in    = m_data;
+            assign select_clk  = m_control_clk;
+            assign select_next = decode(a_function, a_group != 2'd0);
         end else begin : g_source_n1
-            assign value_in = n1_data;
-            assign select   = n1_select;
+            assign value_in    = n1_data;
+            assign select_clk  = n1_control_clk;
+            assign select_next = decode(m_function, m_group >= 2'd2);
         end
 
-        for (genvar lane = 0; lane < SCAN_LANES; lane++) begin : g_lane
-            localparam int PARTNER = (lane & ~(2 * HALF - 1)) + HALF - 1;
+        // Both lanes of a pair combine or pass together from level 1 on.
+        for (genvar pair = 0; pair < SCAN_LANES / 2; pair++) begin : g_pair
+            if (((2 * pair) & HALF) != 0) begin : g_combine
+                // Select copy per lane pair, kept apart for fan-out
+                logic [7:0] select;
 
-            if ((lane & HALF) != 0) begin : g_combine
-                rsu_scan_combine u_combine (
-                    .pass           (select[SELECT_PASS]),
-                    .add            (select[SELECT_ADD]),
-                    .minimum        (select[SELECT_MINIMUM]),
-                    .maximum        (select[SELECT_MAXIMUM]),
-                    .signed_compare (select[SELECT_SIGNED]),
-                    .subtract       (select[SELECT_SUBTRACT]),
-                    .bit_and        (select[SELECT_AND]),
-                    .bit_or         (select[SELECT_OR]),
-                    .bit_xor        (select[SELECT_XOR]),
-                    .left           (value_in[32*PARTNER +: 32]),
-                    .right          (value_in[32*lane +: 32]),
-                    .result         (value_out[32*lane +: 32])
-                );
+                (* keep *) always_ff @(posedge select_clk) begin
+                    select <= select_next;
+                end
+
+                for (genvar lane = 2 * pair; lane < 2 * pair + 2; lane++) begin : g_lane
+                    localparam int PARTNER = (lane & ~(2 * HALF - 1)) + HALF - 1;
+
+                    rsu_scan_combine u_combine (
+                        .pass           (select[SELECT_PASS]),
+                        .add            (select[SELECT_ADD]),
+                        .minimum        (select[SELECT_MINIMUM]),
+                        .maximum        (select[SELECT_MAXIMUM]),
+                        .signed_compare (select[SELECT_SIGNED]),
+                        .bit_and        (select[SELECT_AND]),
+                        .bit_or         (select[SELECT_OR]),
+                        .bit_xor        (select[SELECT_XOR]),
+                        .left           (value_in[32*PARTNER +: 32]),
+                        .right          (value_in[32*lane +: 32]),
+                        .result         (value_out[32*lane +: 32])
+                    );
+                end
             end else begin : g_pass
-                assign value_out[32*lane +: 32] = value_in[32*lane +: 32];
+                assign value_out[64*pair +: 64] = value_in[64*pair +: 64];
             end
         end
     end
@@ -325,9 +351,9 @@ module rsu_scan_tree #(
     end
 
     if (TWO_PASSES) begin : g_two_passes
-        logic       a_first;
-        logic       m_first;
-        logic [8:0] n1_carry_select;
+        logic a_first;
+        logic m_first;
+        logic n1_carry_pass;
 
         always_ff @(posedge a_control_clk) begin
             a_first <= in_first;
@@ -338,8 +364,12 @@ module rsu_scan_tree #(
         end
 
         always_ff @(posedge n1_control_clk) begin
-            n1_first        <= m_first;
-            n1_carry_select <= decode(m_function, m_group == 2'd3 && !m_first);
+            n1_first <= m_first;
+        end
+
+        // Own flop for the carry mux, kept apart from the lane pair copies
+        (* keep *) always_ff @(posedge n1_control_clk) begin
+            n1_carry_pass <= m_group != 2'd3 || m_first;
         end
 
         // Pass 1 of a group of 32 takes the carry of pass 0 here rather than
@@ -347,68 +377,84 @@ module rsu_scan_tree #(
         // three operands at once with parallel compares and a three-input add.
         logic [31:0] carry_value;
 
-        assign carry_value = n1_carry_select[SELECT_PASS] ? n1_identity : carry;
+        assign carry_value = n1_carry_pass ? n1_identity : carry;
         assign first_start = carry_value;
 
-        for (genvar lane = 0; lane < 8; lane++) begin : g_lower
-            rsu_scan_combine u_combine (
-                .pass           (n1_carry_select[SELECT_PASS]),
-                .add            (n1_carry_select[SELECT_ADD]),
-                .minimum        (n1_carry_select[SELECT_MINIMUM]),
-                .maximum        (n1_carry_select[SELECT_MAXIMUM]),
-                .signed_compare (n1_carry_select[SELECT_SIGNED]),
-                .subtract       (n1_carry_select[SELECT_SUBTRACT]),
-                .bit_and        (n1_carry_select[SELECT_AND]),
-                .bit_or         (n1_carry_select[SELECT_OR]),
-                .bit_xor        (n1_carry_select[SELECT_XOR]),
-                .left           (carry),
-                .right          (n1_data[32*lane +: 32]),
-                .result         (prefix[32*lane +: 32])
-            );
+        // Select copies per lane pair, kept distinct for fan-out
+        for (genvar pair = 0; pair < 4; pair++) begin : g_lower
+            logic [7:0] carry_select;
+
+            (* keep *) always_ff @(posedge n1_control_clk) begin
+                carry_select <= decode(m_function, m_group == 2'd3 && !m_first);
+            end
+
+            for (genvar lane = 2 * pair; lane < 2 * pair + 2; lane++) begin : g_lane
+                rsu_scan_combine u_combine (
+                    .pass           (carry_select[SELECT_PASS]),
+                    .add            (carry_select[SELECT_ADD]),
+                    .minimum        (carry_select[SELECT_MINIMUM]),
+                    .maximum        (carry_select[SELECT_MAXIMUM]),
+                    .signed_compare (carry_select[SELECT_SIGNED]),
+                    .bit_and        (carry_select[SELECT_AND]),
+                    .bit_or         (carry_select[SELECT_OR]),
+                    .bit_xor        (carry_select[SELECT_XOR]),
+                    .left           (carry),
+                    .right          (n1_data[32*lane +: 32]),
+                    .result         (prefix[32*lane +: 32])
+                );
+            end
         end
 
-        for (genvar lane = 8; lane < 16; lane++) begin : g_upper
-            logic [31:0] low;
-            logic [31:0] middle;
-            logic [31:0] own;
-            logic [31:0] low_key;
-            logic [31:0] middle_key;
-            logic [31:0] own_key;
-            logic        low_below_middle;
-            logic        low_below_own;
-            logic        middle_below_own;
-            logic [31:0] total;
-            logic [31:0] smallest;
-            logic [31:0] largest;
+        for (genvar pair = 4; pair < 8; pair++) begin : g_upper
+            logic [7:0] select;
 
-            assign low    = carry_value;
-            assign middle = n1_data[32*7 +: 32];
-            assign own    = n1_data[32*lane +: 32];
+            (* keep *) always_ff @(posedge n1_control_clk) begin
+                select <= decode(m_function, m_group >= 2'd2);
+            end
 
-            // Signed compare
-            assign low_key    = {low[31] ^ n1_select[SELECT_SIGNED], low[30:0]};
-            assign middle_key = {middle[31] ^ n1_select[SELECT_SIGNED], middle[30:0]};
-            assign own_key    = {own[31] ^ n1_select[SELECT_SIGNED], own[30:0]};
+            for (genvar lane = 2 * pair; lane < 2 * pair + 2; lane++) begin : g_lane
+                logic [31:0] low;
+                logic [31:0] middle;
+                logic [31:0] own;
+                logic [31:0] low_key;
+                logic [31:0] middle_key;
+                logic [31:0] own_key;
+                logic        low_below_middle;
+                logic        low_below_own;
+                logic        middle_below_own;
+                logic [31:0] total;
+                logic [31:0] smallest;
+                logic [31:0] largest;
 
-            assign low_below_middle = low_key < middle_key;
-            assign low_below_own    = low_key < own_key;
-            assign middle_below_own = middle_key < own_key;
+                assign low    = carry_value;
+                assign middle = n1_data[32*7 +: 32];
+                assign own    = n1_data[32*lane +: 32];
 
-            assign total    = low + middle + own;
-            assign smallest = (low_below_middle && low_below_own) ? low
-                            : (!low_below_middle && middle_below_own) ? middle
-                            : own;
-            assign largest  = (!low_below_middle && !low_below_own) ? low
-                            : (low_below_middle && !middle_below_own) ? middle
-                            : own;
+                // Signed compare
+                assign low_key    = {low[31] ^ select[SELECT_SIGNED], low[30:0]};
+                assign middle_key = {middle[31] ^ select[SELECT_SIGNED], middle[30:0]};
+                assign own_key    = {own[31] ^ select[SELECT_SIGNED], own[30:0]};
 
-            assign prefix[32*lane +: 32] = ({32{n1_select[SELECT_PASS]}} & own)
-                                         | ({32{n1_select[SELECT_ADD]}} & total)
-                                         | ({32{n1_select[SELECT_MINIMUM]}} & smallest)
-                                         | ({32{n1_select[SELECT_MAXIMUM]}} & largest)
-                                         | ({32{n1_select[SELECT_AND]}} & low & middle & own)
-                                         | ({32{n1_select[SELECT_OR]}} & (low | middle | own))
-                                         | ({32{n1_select[SELECT_XOR]}} & (low ^ middle ^ own));
+                assign low_below_middle = low_key < middle_key;
+                assign low_below_own    = low_key < own_key;
+                assign middle_below_own = middle_key < own_key;
+
+                assign total    = low + middle + own;
+                assign smallest = (low_below_middle && low_below_own) ? low
+                                : (!low_below_middle && middle_below_own) ? middle
+                                : own;
+                assign largest  = (!low_below_middle && !low_below_own) ? low
+                                : (low_below_middle && !middle_below_own) ? middle
+                                : own;
+
+                assign prefix[32*lane +: 32] = ({32{select[SELECT_PASS]}} & own)
+                                             | ({32{select[SELECT_ADD]}} & total)
+                                             | ({32{select[SELECT_MINIMUM]}} & smallest)
+                                             | ({32{select[SELECT_MAXIMUM]}} & largest)
+                                             | ({32{select[SELECT_AND]}} & low & middle & own)
+                                             | ({32{select[SELECT_OR]}} & (low | middle | own))
+                                             | ({32{select[SELECT_XOR]}} & (low ^ middle ^ own));
+            end
         end
     end else begin : g_one_pass
         // Every pass of a 32-lane tree is a whole warp.
@@ -509,7 +555,7 @@ module rsu_scan_tree #(
         // reduction over 32 lanes copies the total to lanes 0 to 15.
         logic [2:0] n1_function;
         logic       n2_control_clk;
-        logic [8:0] n2_select;
+        logic [7:0] n2_select;
         logic       n2_broadcast;
 
         rsu_clock_gate u_n2_control_gate (
@@ -535,7 +581,6 @@ module rsu_scan_tree #(
                 .minimum        (n2_select[SELECT_MINIMUM]),
                 .maximum        (n2_select[SELECT_MAXIMUM]),
                 .signed_compare (n2_select[SELECT_SIGNED]),
-                .subtract       (n2_select[SELECT_SUBTRACT]),
                 .bit_and        (n2_select[SELECT_AND]),
                 .bit_or         (n2_select[SELECT_OR]),
                 .bit_xor        (n2_select[SELECT_XOR]),

@@ -48,6 +48,9 @@ module skipper_rsu
     // Request stage
     // -------------------------------------------------------------------------
     logic          freeze;
+    logic [7:0]    freeze_bank;
+    logic          freeze_forward;
+    logic          freeze_scan;
     logic          front_move;
     logic          room;
     logic [7:0]    bank_wait_over;
@@ -157,7 +160,7 @@ module skipper_rsu
     logic          p_scan_valid;
     logic [1023:0] p_data;
     logic [31:0]   p_mask;
-    logic [CHUNKS-1:0] p_scan_chunk;
+    logic [SCAN_LANES/2*CHUNKS-1:0] p_scan_chunk;
     logic [14:0]   p_desc;
     logic          p_first;
     logic [63:0]   a_row;
@@ -245,7 +248,7 @@ module skipper_rsu
             .clk            (clk),
             .rst_q          (rst_q),
             .scan_en        (scan_en),
-            .freeze         (freeze),
+            .freeze         (freeze_bank[b]),
             .age_tick       (age_tick),
             .pass_valid     (pass_valid),
             .read_next      (bank_read_next[b]),
@@ -281,7 +284,7 @@ module skipper_rsu
         .clk          (clk),
         .rst_q        (rst_q),
         .scan_en      (scan_en),
-        .freeze       (freeze),
+        .freeze       (freeze_forward),
         .m_valid      (m_valid),
         .m_kind       (m_kind),
         .m_first      (m_first),
@@ -315,64 +318,78 @@ module skipper_rsu
     logic [SCAN_LANES-1:0]    scan_active;
     logic [1023:0]            scan_result;
 
-    always_comb begin
-        scan_data   = '0;
-        scan_active = '0;
-        for (int chunk = 0; chunk < CHUNKS; chunk++) begin
-            if (p_scan_chunk[chunk]) begin
-                scan_data   = scan_data   | p_data[32*SCAN_LANES*chunk +: 32*SCAN_LANES];
-                scan_active = scan_active | p_mask[SCAN_LANES*chunk +: SCAN_LANES];
+    // Each lane pair takes its input through its own copy of the chunk select.
+    for (genvar pair = 0; pair < SCAN_LANES / 2; pair++) begin : g_scan_input
+        logic [63:0] data;
+        logic [1:0]  active;
+
+        always_comb begin
+            data   = '0;
+            active = '0;
+            for (int chunk = 0; chunk < CHUNKS; chunk++) begin
+                if (p_scan_chunk[CHUNKS*pair+chunk]) begin
+                    data   = data   | p_data[32*SCAN_LANES*chunk+64*pair +: 64];
+                    active = active | p_mask[SCAN_LANES*chunk+2*pair +: 2];
+                end
             end
         end
+
+        assign scan_data[64*pair +: 64] = data;
+        assign scan_active[2*pair +: 2] = active;
     end
 
     rsu_scan_tree #(
         .SCAN_LANES (SCAN_LANES)
     ) u_scan_tree (
-        .clk          (clk),
-        .rst_n        (rst_q),
-        .scan_en      (scan_en),
-        .advance_a    (!freeze),
-        .advance_m    (!freeze),
-        .advance_n1   (!freeze),
-        .advance_n2   (!freeze),
-        .in_valid     (p_scan_valid),
-        .in_data      (scan_data),
-        .in_active    (scan_active),
-        .in_function  (p_desc[6:4]),
-        .in_group     (p_desc[8:7]),
-        .in_reduce    (p_desc[3:0] == OP_REDUCE),
-        .in_exclusive (p_desc[3:0] == OP_SCAN_EXCL),
-        .in_first     (p_first),
-        .result_data  (scan_result)
+        .clk           (clk),
+        .rst_n         (rst_q),
+        .scan_en       (scan_en),
+        .advance_a     (!freeze_scan),
+        .advance_m     (!freeze_scan),
+        .advance_n1    (!freeze_scan),
+        .advance_n2    (!freeze_scan),
+        .advance_p     (front_move),
+        .next_function (d_desc[6:4]),
+        .in_valid      (p_scan_valid),
+        .in_data       (scan_data),
+        .in_active     (scan_active),
+        .in_function   (p_desc[6:4]),
+        .in_group      (p_desc[8:7]),
+        .in_reduce     (p_desc[3:0] == OP_REDUCE),
+        .in_exclusive  (p_desc[3:0] == OP_SCAN_EXCL),
+        .in_first      (p_first),
+        .result_data   (scan_result)
     );
 
     // -------------------------------------------------------------------------
     // Response
     // -------------------------------------------------------------------------
     rsu_response u_response (
-        .clk         (clk),
-        .rst_n       (rst_n),
-        .rst_q       (rst_q),
-        .scan_en     (scan_en),
-        .n2_valid    (n2_valid),
-        .n2_kind     (n2_kind),
-        .n2_first    (n2_first),
-        .n2_last     (n2_last),
-        .n2_tag      (n2_tag),
-        .n2_net      (n2_net),
-        .n2_old      (n2_old),
-        .n2_bits     (n2_bits),
-        .n2_own      (n2_own),
-        .scan_result (scan_result),
-        .enqueue     (enqueue),
-        .merged      (merged),
-        .freeze      (freeze),
-        .rsp_valid   (rsp_valid),
-        .rsp_ready   (rsp_ready),
-        .rsp_data    (rsp_data),
-        .rsp_mask    (rsp_mask),
-        .rsp_tag     (rsp_tag)
+        .clk            (clk),
+        .rst_n          (rst_n),
+        .rst_q          (rst_q),
+        .scan_en        (scan_en),
+        .n2_valid       (n2_valid),
+        .n2_kind        (n2_kind),
+        .n2_first       (n2_first),
+        .n2_last        (n2_last),
+        .n2_tag         (n2_tag),
+        .n2_net         (n2_net),
+        .n2_old         (n2_old),
+        .n2_bits        (n2_bits),
+        .n2_own         (n2_own),
+        .scan_result    (scan_result),
+        .enqueue        (enqueue),
+        .merged         (merged),
+        .freeze         (freeze),
+        .freeze_bank    (freeze_bank),
+        .freeze_forward (freeze_forward),
+        .freeze_scan    (freeze_scan),
+        .rsp_valid      (rsp_valid),
+        .rsp_ready      (rsp_ready),
+        .rsp_data       (rsp_data),
+        .rsp_mask       (rsp_mask),
+        .rsp_tag        (rsp_tag)
     );
 
 endmodule
