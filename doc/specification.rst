@@ -125,9 +125,10 @@ the band below the macros in lane order, where the operands already lie. At 16
 lanes a warp takes two passes (lanes 0 to 15, then 16 to 31), and the request
 port accepts one scan or reduction every two cycles.
 
-Each combine level is one 32-bit adder with its own carry tree, used by add
-and by min and max (the carry out of a subtraction is the compare), followed
-by a select. Such a level maps to about 700 to 800 ps at SS before placement,
+Each combine level is one 32-bit adder for add, a magnitude compare beside
+it for min and max, and a select. Every combining lane pair has its own copy
+of the level's select registers, so no select flop drives more than one
+pair's combine. Such a level maps to about 700 to 800 ps at SS before placement,
 so every stage holds exactly one level, as the following table shows.
 
 =====  ==================================================================
@@ -340,7 +341,9 @@ O      8             response register and response skid at the south pins
 The raw ``rsp_ready`` drives only the clock gate enables of O and the response
 skid. When a response is not taken, the next one goes to the skid, and the full
 flag of the skid (a flop) freezes every stage from R to W, the pass logic, the
-write queues and each macro's clock gate from the next cycle. A frozen macro
+write queues and each macro's clock gate from the next cycle. The flag is held
+in several equal flops (bank control, each bank, the forward stage, the scan
+tree, W and each response slice), so no copy drives the whole die. A frozen macro
 never latches a new access, and no response is lost or duplicated. A request
 that arrives while R cannot advance goes to the one-entry request skid.
 
