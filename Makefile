@@ -29,6 +29,7 @@ lock:
 
 -include flow/flow.mk
 -include murphi/murphi.mk
+-include scripts/checks.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off

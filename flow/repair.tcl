@@ -21,7 +21,7 @@ repair_design -slew_margin 10 -cap_margin 10
 # passes are bounded so that a path that needs an RTL change cannot keep
 # repair busy for hours at this size.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 40 -skip_last_gasp
+repair_timing -setup -setup_margin 20 -repair_tns 100 -max_passes 80 -skip_last_gasp
 
 report_worst_slack -max -digits 1
 report_tns -digits 1

@@ -219,85 +219,110 @@ for {set chain 0} {$chain < 16} {incr chain} {
 }
 verdict [expr {![llength $ports]}] "scan ports" "16 scan_in and 16 scan_out expected, missing: $ports"
 
-# The instance that drives a net, traced back through buffers and
-# inverters, or the port's name.
+# What drives a net, traced back through buffers and inverters, since hold
+# repair can buffer a chain link: {port NAME}, {inst INSTANCE} or {}.
 proc source_of {net} {
     for {set step 0} {$step < 50 && $net ne "NULL"} {incr step} {
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
         }
         set driver "NULL"
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         }
-        if {$driver eq "NULL"} { return "" }
-        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return $driver }
+        if {$driver eq "NULL"} { return {} }
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} { return [list inst $driver] }
         set net "NULL"
         foreach iterm [$driver getITerms] {
             if {[$iterm isInputSignal]} { set net [$iterm getNet] }
         }
     }
-    return ""
+    return {}
+}
+
+proc from_scan_flop {source} {
+    expr {[lindex $source 0] eq "inst" && [string match SDFH* [[[lindex $source 1] getMaster] getName]]}
 }
 
 # Before stitching, the flow ties each SI to its own flop's QN, and repair
-# may buffer that net.
+# may buffer that net. Each link is traced back from its SI, so the QN's
+# functional loads never hide a link.
 set flops 0
 set plain 0
 set linked 0
+set strays {}
+set successor [dict create]
+set forks {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
         incr flops
         set scan_input [[$inst findITerm SI] getNet]
-        if {$scan_input ne "NULL" && [source_of $scan_input] ne $inst} { incr linked }
+        set source [expr {$scan_input eq "NULL" ? {} : [source_of $scan_input]}]
+        if {$source eq [list inst $inst]} continue
+        incr linked
+        set from_port [expr {[lindex $source 0] eq "port" && [regexp {^scan_in\[\d+\]$} [lindex $source 1]]}]
+        if {!$from_port && ![from_scan_flop $source]} {
+            lappend strays [$inst getName]
+            continue
+        }
+        if {[dict exists $successor $source]} { lappend forks [$inst getName] }
+        dict set successor $source $inst
     } elseif {[regexp {^(DFF|DH|DL|ASYNC)} $master]} {
         incr plain
     }
 }
 verdict [expr {$flops > 0 && $plain == 0}] "scan flops" "$flops scan flops, $plain flops without scan"
 
-# Chains are traced once every SI is connected. From each scan_in the trace
-# follows SI to QN, through buffers and inverters, to a scan_out.
-if {$linked == 0} {
+# Set CHAINS_REQUIRED=1 on a database after the stitching stage, where an
+# unstitched design is a failure and not a stage still to come.
+set required [expr {[info exists ::env(CHAINS_REQUIRED)] && $::env(CHAINS_REQUIRED)}]
+if {$linked == 0 && !$required} {
     puts [format "%-12s %-20s %s" "NOT CHECKED" "scan chains" "every SI still takes its own QN, chains are stitched after placement"]
 } elseif {$linked < $flops} {
-    verdict 0 "scan chains" "$linked of $flops SI pins connected"
+    verdict 0 "scan chains" "$linked of $flops SI pins connected to another flop or a scan_in port"
 } else {
-    set ends 0
+    verdict [expr {![llength $strays] && ![llength $forks]}] "scan links" \
+        "[llength $strays] SI pins driven by neither a flop's QN nor a scan_in port [lrange $strays 0 3],\
+         [llength $forks] QN pins that feed a second SI [lrange $forks 0 3]"
+
+    set undriven {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        if {$net eq "NULL" || ![from_scan_flop [source_of $net]]} { lappend undriven "scan_out\[$chain\]" }
+    }
+    verdict [expr {![llength $undriven]}] "scan outputs" "[llength $undriven] of 16 not driven by a scan flop [lrange $undriven 0 3]"
+
+    # Each chain runs from its scan_in through the links to the flop that
+    # drives the scan_out of the same chain.
+    set lengths {}
+    set ended 0
     set visited 0
     for {set chain 0} {$chain < 16} {incr chain} {
-        set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-        set steps 0
-        while {$net ne "NULL" && $steps <= $flops + 1000} {
-            incr steps
-            set next "NULL"
-            foreach bterm [$net getBTerms] {
-                if {[$bterm getName] eq "scan_out\[$chain\]"} { incr ends }
-            }
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst   [$iterm getInst]
-                set master [[$inst getMaster] getName]
-                if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
-                    incr visited
-                    set next [[$inst findITerm QN] getNet]
-                } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-                    foreach out [$inst getITerms] {
-                        if {[$out isOutputSignal]} { set next [$out getNet] }
-                    }
-                }
-            }
-            set net $next
+        set bterm [$block findBTerm "scan_out\[$chain\]"]
+        set last [expr {[$bterm getNet] eq "NULL" ? {} : [source_of [$bterm getNet]]}]
+        set node [list port "scan_in\[$chain\]"]
+        set length 0
+        while {[dict exists $successor $node] && $length <= $flops} {
+            set node [list inst [dict get $successor $node]]
+            incr length
         }
+        if {$length > 0 && $node eq $last} { incr ended }
+        lappend lengths $length
+        incr visited $length
     }
-    verdict [expr {$ends == 16 && $visited == $flops}] "scan chains" "$ends of 16 chains end at their scan_out, $visited of $flops flops on them"
+    set sorted [lsort -integer $lengths]
+    set chains [llength [lsearch -all -not -exact $lengths 0]]
+    verdict [expr {$chains == 16 && $ended == 16 && $visited == $flops}] "scan chains" \
+        "$chains chains, $ended end at their own scan_out, $visited of $flops flops on them, lengths [lindex $sorted 0] to [lindex $sorted end]"
 }
 
 # ------------------------------------------------------------------------------
 # Vt mix
 # ------------------------------------------------------------------------------
 # The specification's leakage budget allows SLVT on at most 28% of the cells.
+# Fillers, decaps and taps are CORE SPACER or CORE WELLTAP in the LEF and are
+# not counted.
 set cells 0
 set slvt  0
 foreach inst [$block getInsts] {
