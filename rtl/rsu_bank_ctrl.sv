@@ -98,6 +98,8 @@ module rsu_bank_ctrl
 
     assign front_move = !freeze && !replay_active;
 
+    logic        first_more;
+    logic        replay_more;
     logic [31:0] first_served;
     logic [31:0] first_write_lanes;
     logic [63:0] first_win_row;
@@ -125,7 +127,8 @@ module rsu_bank_ctrl
         .pair_store  (d_pair_store),
         .served      (first_served),
         .write_lanes (first_write_lanes),
-        .win_row     (first_win_row)
+        .win_row     (first_win_row),
+        .more        (first_more)
     );
 
     rsu_pass_select #(
@@ -142,7 +145,8 @@ module rsu_bank_ctrl
         .pair_store  (p_pair_store),
         .served      (replay_served),
         .write_lanes (replay_write_lanes),
-        .win_row     (replay_win_row)
+        .win_row     (replay_win_row),
+        .more        (replay_more)
     );
 
     kind_t       source_kind;
@@ -240,7 +244,7 @@ module rsu_bank_ctrl
 
     assign credit_ok   = !(p_kind == KIND_STORE) || &replay_room;
     assign issue       = replay_active ? credit_ok : d_valid;
-    assign replay_next = replay_active ? (!credit_ok || |replay_left) : (d_valid && |first_left);
+    assign replay_next = replay_active ? (!credit_ok || replay_more) : (d_valid && first_more);
 
     // -------------------------------------------------------------------------
     // Scan chunk select
@@ -625,5 +629,11 @@ module rsu_bank_ctrl
         a_credit_no_wrap: assert property (@(posedge clk) disable iff (!rst_q)
             !(credit[b] == '1 && p_write[b] && !drain[b] && !freeze));
     end
+
+    // The pair-based remainder flags must match the select results
+    a_first_more: assert property (@(posedge clk) disable iff (!rst_q)
+        first_more == |first_left);
+    a_replay_more: assert property (@(posedge clk) disable iff (!rst_q)
+        replay_more == |replay_left);
 
 endmodule

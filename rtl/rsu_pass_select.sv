@@ -22,7 +22,8 @@ module rsu_pass_select
 
     output logic [31:0]  served,
     output logic [31:0]  write_lanes,
-    output logic [63:0]  win_row
+    output logic [63:0]  win_row,
+    output logic         more
 );
 
     // -------------------------------------------------------------------------
@@ -151,6 +152,53 @@ module rsu_pass_select
                 served      = pend;
                 write_lanes = 32'd0;
             end
+        endcase
+    end
+
+    // -------------------------------------------------------------------------
+    // Lanes left after the pass
+    // -------------------------------------------------------------------------
+    // more equals |(pend & ~served) but is built from pending pairs alone, so
+    // the replay decision does not wait for the select chain. A pass leaves a
+    // lane behind exactly when some bank holds two pending lanes on different
+    // rows, or else, with every pending lane a candidate, when two pending
+    // lanes collide on a route.
+    logic [495:0] row_split;
+    logic [495:0] load_clash;
+    logic [495:0] store_clash;
+    logic [31:0]  scan_left;
+
+    for (genvar lane = 1; lane < 32; lane++) begin : g_more_lane
+        for (genvar other = 0; other < lane; other++) begin : g_more_other
+            localparam int PAIR = lane * (lane - 1) / 2 + other;
+            localparam int DIFF = lane ^ other;
+            localparam int LOW  = (DIFF % 2 == 1) ? 0 : (DIFF % 4 == 2) ? 1 : (DIFF % 8 == 4) ? 2 : (DIFF % 16 == 8) ? 3 : 4;
+            localparam int HIGH = (DIFF >= 16) ? 4 : (DIFF >= 8) ? 3 : (DIFF >= 4) ? 2 : (DIFF >= 2) ? 1 : 0;
+
+            assign row_split[PAIR] = pend[lane] && pend[other] && pair_bank[PAIR] && !pair_row[PAIR];
+
+            if (LOW >= 1) begin : g_load_clash
+                assign load_clash[PAIR] = pend[lane] && pend[other] && pair_load[PAIR];
+            end else begin : g_load_clear
+                assign load_clash[PAIR] = 1'b0;
+            end
+
+            if (HIGH <= 3) begin : g_store_clash
+                assign store_clash[PAIR] = pend[lane] && !shadow[lane] && pend[other] && !shadow[other] && pair_store[PAIR];
+            end else begin : g_store_clear
+                assign store_clash[PAIR] = 1'b0;
+            end
+        end
+    end
+
+    assign scan_left = pend & ~scan_lanes;
+
+    always_comb begin
+        case (kind)
+            KIND_LOAD:  more = |row_split || |load_clash;
+            KIND_STORE: more = |row_split || |store_clash;
+            KIND_SCAN:  more = |scan_left;
+            default:    more = 1'b0;
         endcase
     end
 
