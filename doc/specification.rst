@@ -452,8 +452,9 @@ first synthesis, 16 lanes          159,818    26,920      382.32 x 192.24   ``fl
                                                                             ``flow_placement_16``
 first synthesis, 32 lanes          183,739    28,419      not placed        ``flow_synthesis_16``
 two pass-select copies (2d4c6ac)   168,182    26,995      388.8 x 196.6     ``flow_placement_r2``
-current (``WQ_DEPTH`` 7,           167,390    30,081      390.96 x 198.72   ``flow_placement_r3``
-registered pair relations)
+``WQ_DEPTH`` 7, pair relations     167,390    30,081      390.96 x 198.72   ``flow_placement_r3``
+in P (f2040fa)
+path fixes (bf0b070)               172,671    33,314      397.44 x 200.88   ``flow_placement_r6``
 =================================  =========  ==========  ================  ======================
 
 The first synthesis had 21,568 um2 of cells, which with the macros at 46%
@@ -462,7 +463,7 @@ stage removes (13,460 in the first synthesis, 14,266 in 2d4c6ac).
 
 Every synthesis so far is above the 50,000 cells planned and the 100,000
 ceiling, and the flops are above the 20,000 to 25,000 budgeted. The write
-queues hold about 7,800 flops and the registered pair relations about 1,850.
+queues hold about 7,800 flops and the registered pair relations 4,960.
 Every register that feeds another register or a port also costs an inverter,
 because the only ASAP7 flop with a scan twin has an inverted output. The excess
 is open.
