@@ -38,5 +38,10 @@ lock:
 early:
 	signoff run $(CONFIG) --early build/flow/3_1_global_place.odb --out build/signoff_early
 
-signoff:
-	signoff run $(CONFIG) --out build/signoff_full
+# Rebuilds every stage whose inputs changed, up to the GDS, then runs the
+# sign-off and the project's own checks, each even when the other fails.
+signoff: gds
+	@status=0; \
+	signoff run $(CONFIG) --out build/signoff_full || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -1,6 +1,6 @@
 # ==============================================================================
 # flow.mk
-# Synthesis, floorplan and placement targets
+# Flow stages from synthesis to GDS
 # ==============================================================================
 # Every stage keeps a hash of its inputs in FLOW_BUILD/STAGE.inputs. The file
 # changes only when that hash changes, so a stage reruns when the content of
@@ -13,6 +13,7 @@ FLOW_THREADS ?= 8
 FLOW_TIMEOUT ?= 3h
 SCAN_LANES   ?= 16
 FLOW_HOME    ?= /opt/orfs/flow
+PYTHON_EXE   ?= python3
 
 # ------------------------------------------------------------------------------
 # Sources
@@ -47,12 +48,13 @@ endef
 
 # $(1) stage script, $(2) input database, $(3) output database
 define flow_stage
-	$(FLOW_ENV) STAGE_IN=$(2) STAGE_OUT=$(3) timeout $(FLOW_TIMEOUT) \
+	$(FLOW_ENV) STAGE_IN=$(2) STAGE_OUT=$(3) \
+	  /usr/bin/time -v -o $(FLOW_BUILD)/logs/$(basename $(notdir $(3))).time timeout $(FLOW_TIMEOUT) \
 	  openroad -exit -no_init -no_splash -threads $(FLOW_THREADS) \
 	  -log $(FLOW_BUILD)/logs/$(basename $(notdir $(3))).log $(FLOW_ROOT)/flow/$(1).tcl
 endef
 
-.PHONY: synth floorplan place place-ci report picture flow-force
+.PHONY: synth floorplan place place-ci cts route final gds report picture flow-force
 flow-force:
 
 # ------------------------------------------------------------------------------
@@ -116,6 +118,74 @@ $(eval $(call flow_step,detail_place,$(FLOW_BUILD)/3_2_repair.odb,$(FLOW_BUILD)/
 
 place-ci: $(FLOW_BUILD)/3_1_place_checks.ok $(FLOW_BUILD)/3_1_legal.odb
 place: $(FLOW_BUILD)/3_3_detail_place.odb
+
+# ------------------------------------------------------------------------------
+# Scan chains and clock tree
+# ------------------------------------------------------------------------------
+BACKEND_TCL := $(FLOW_ROOT)/flow/setup_backend.tcl
+SCAN_SDC    := $(FLOW_ROOT)/constraints/skipper_rsu_scan.sdc
+SHIFT_SDC   := $(FLOW_ROOT)/constraints/skipper_rsu_shift.sdc
+
+$(eval $(call flow_step,scan_stitch,$(FLOW_BUILD)/3_3_detail_place.odb,$(FLOW_BUILD)/4_1_scan_stitch.odb,$(BACKEND_TCL) $(SCAN_SDC)))
+$(eval $(call flow_step,cts,$(FLOW_BUILD)/4_1_scan_stitch.odb,$(FLOW_BUILD)/4_2_cts.odb,$(BACKEND_TCL) $(SCAN_SDC) $(SHIFT_SDC)))
+
+# Clock arrivals at the port registers and macros, after the tree and on
+# the final database.
+$(FLOW_BUILD)/reports/clock_cts.txt: $(FLOW_BUILD)/4_2_cts.odb $(FLOW_ROOT)/flow/clock_report.tcl
+	$(call flow_stage,clock_report,$<,$@)
+
+cts: $(FLOW_BUILD)/4_2_cts.odb $(FLOW_BUILD)/reports/clock_cts.txt
+
+# ------------------------------------------------------------------------------
+# Routing and ECO
+# ------------------------------------------------------------------------------
+$(eval $(call flow_step,global_route,$(FLOW_BUILD)/4_2_cts.odb,$(FLOW_BUILD)/5_1_global_route.odb,$(BACKEND_TCL) $(SCAN_SDC) $(SHIFT_SDC)))
+$(eval $(call flow_step,detail_route,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/5_2_detail_route.odb,$(BACKEND_TCL) $(SCAN_SDC)))
+$(eval $(call flow_step,eco,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_3_eco.odb,$(BACKEND_TCL) $(SCAN_SDC) $(SHIFT_SDC)))
+
+route: $(FLOW_BUILD)/5_3_eco.odb
+
+# ------------------------------------------------------------------------------
+# Fill, final views and GDS
+# ------------------------------------------------------------------------------
+$(eval $(call flow_step,final,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/6_final.odb,$(BACKEND_TCL) $(SCAN_SDC)))
+
+# The .lyt names its LEF files relative to the DEF's folder, so it is made
+# for build/flow and klayout runs there. A DEF read from elsewhere loses every
+# via with warnings only, which gds_check.py catches. The SRAM has no GDS and
+# stays an empty cell.
+ASAP7_DIR  := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS   := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+              $(ASAP7_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+              $(ASAP7_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+              $(ASAP7_DIR)/lef/fakeram_256x128.lef
+GDS_CELLS  := $(ASAP7_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+              $(ASAP7_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(FLOW_BUILD)/gds.inputs: flow-force $(FLOW_BUILD)/6_final.odb
+	$(call flow_inputs,gds,$(FLOW_BUILD)/6_final.def $(FLOW_ROOT)/flow/gds_check.py $(GDS_LEFS) $(GDS_CELLS),)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/gds.inputs $(FLOW_BUILD)/6_final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(ASAP7_DIR)/KLayout/asap7.lyt --output $(FLOW_BUILD)/klayout.lyt \
+	  --lef-files $(GDS_LEFS) --reference-dir $(FLOW_BUILD)
+	cd $(FLOW_BUILD) && GDS_ALLOW_EMPTY=fakeram_256x128 \
+	  /usr/bin/time -v -o logs/6_final_gds.time timeout $(FLOW_TIMEOUT) \
+	  klayout -zz -rd design_name=skipper_rsu -rd in_def=6_final.def \
+	  -rd in_files="$(GDS_CELLS)" -rd seal_file= -rd layer_map= \
+	  -rd out_file=6_final_unchecked.gds -rd tech_file=klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > logs/6_final_gds.log 2>&1
+	cd $(FLOW_BUILD) && timeout 30m klayout -zz -rd gds_file=6_final_unchecked.gds -rd def_file=6_final.def \
+	  -r $(FLOW_ROOT)/flow/gds_check.py > logs/6_final_gds_check.log 2>&1 \
+	  || { cat logs/6_final_gds_check.log; exit 1; }
+	cat $(FLOW_BUILD)/logs/6_final_gds_check.log
+	mv $(FLOW_BUILD)/6_final_unchecked.gds $@
+
+$(FLOW_BUILD)/reports/clock_final.txt: $(FLOW_BUILD)/6_final.odb $(FLOW_ROOT)/flow/clock_report.tcl
+	$(call flow_stage,clock_report,$<,$@)
+
+final: $(FLOW_BUILD)/6_final.odb $(FLOW_BUILD)/reports/clock_final.txt
+gds: $(FLOW_BUILD)/6_final.gds
 
 # ------------------------------------------------------------------------------
 # Reports and picture

@@ -1,0 +1,203 @@
+# ==============================================================================
+# cts.tcl
+# Clock tree, post-tree repair and shift-mode hold
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+source $::env(PROJECT_ROOT)/flow/setup_backend.tcl
+open_stage_corners
+
+set block   [ord::get_db_block]
+set reports $flow_build/reports
+file mkdir $reports
+
+# ------------------------------------------------------------------------------
+# Macro clock gates
+# ------------------------------------------------------------------------------
+# Each macro has its own gate on clk. The gates leave clk while the tree is
+# built, so the builder neither pads nor balances them. Each one is then hung
+# on the ungated tree net of its bank's entry gate and placed at the macro's
+# clock pin, and the offset below sets how far the macro clock leads.
+set macros      [dict create]
+set macro_gates [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    if {![regexp {g_bank\\\[(\d+)\\\]} [$inst getName] -> bank]} {
+        error "cts: no bank number in [$inst getName]"
+    }
+    set gate NULL
+    foreach iterm [[[$inst findITerm clk] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set gate [$iterm getInst]
+        }
+    }
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: the clock of [$inst getName] does not come from a clock gate"
+    }
+    dict set macros $bank $inst
+    dict set macro_gates $bank $gate
+    [$gate findITerm CLK] disconnect
+}
+if {[dict size $macro_gates] != 8} {
+    error "cts: [dict size $macro_gates] macro clock gates found, 8 expected"
+}
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The builder finds no layout for its dummy loads in a session with two
+# scenes (CTS-0118), so it balances without them.
+clock_tree_synthesis \
+    -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L} \
+    -sink_clustering_enable \
+    -balance_levels \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+
+dict for {bank gate} $macro_gates {
+    set entry_gate [$block findInst "g_bank\\\[$bank\\\].u_bank.u_gate_entry.u_icg"]
+    if {$entry_gate eq "NULL"} {
+        error "cts: no entry gate in bank $bank"
+    }
+    [$gate findITerm CLK] connect [[$entry_gate findITerm CLK] getNet]
+    set pin_box [[[dict get $macros $bank] findITerm clk] getBBox]
+    $gate setLocation [$pin_box xMin] [$pin_box yMin]
+    $gate setPlacementStatus PLACED
+}
+
+# ------------------------------------------------------------------------------
+# Propagated clock
+# ------------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_func_sdc
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+estimate_parasitics -placement
+report_corner_slack cts_tree
+
+# ------------------------------------------------------------------------------
+# Macro clock offset
+# ------------------------------------------------------------------------------
+# A BUFx4 drives each macro clock pin, whose load is too large for the x1
+# gate. Then BUFx2 delays go in front of the gate until the macro leads the
+# mean late arrival of the registers that drive its inputs by at most 80 ps
+# at SS. That covers the 50 ps hold and costs the write and address paths no
+# more setup than needed.
+proc clock_arrival {scene pin} {
+    set text [capture_output {report_arrival -scene $scene -digits 2 $pin}]
+    if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+        error "cts: no rising clk arrival at [get_full_name $pin] ($text)"
+    }
+    return [list $early $late]
+}
+
+dict for {bank macro} $macros {
+    set name [string map {\\ {}} [$macro getName]]
+    lassign [[dict get $macro_gates $bank] getLocation] x y
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [get_pins $name/clk] \
+        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+        -buffer_name macro_clock_driver_$bank -net_name macro_clock_$bank
+}
+estimate_parasitics -placement
+
+set launch_mean [dict create]
+dict for {bank macro} $macros {
+    set name    [string map {\\ {}} [$macro getName]]
+    set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input && name != clk"]
+    set lates   {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[catch {get_cells -of_objects $pin} cell] || [llength $cell] == 0} continue
+        set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+        if {[llength $clock_pin]} {
+            lappend lates [lindex [clock_arrival slow $clock_pin] 1]
+        }
+    }
+    if {[llength $lates] == 0} {
+        error "cts: no register drives the inputs of $name"
+    }
+    dict set launch_mean $bank [expr {[tcl::mathop::+ {*}$lates] / [llength $lates]}]
+}
+
+for {set round 0} {$round < 12} {incr round} {
+    set added 0
+    dict for {bank macro} $macros {
+        set name  [string map {\\ {}} [$macro getName]]
+        set lead  [expr {[dict get $launch_mean $bank] - [lindex [clock_arrival slow [get_pins $name/clk]] 1]}]
+        puts [format "cts: bank %d macro clock leads its launch registers by %.1f ps" $bank $lead]
+        if {$lead <= 80} continue
+
+        # About 25 ps a buffer at SS, so the first rounds add several.
+        set gate [dict get $macro_gates $bank]
+        lassign [$gate getLocation] x y
+        set count [expr {max(1, int(($lead - 60) / 25))}]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L \
+                -load_pins [get_pins [string map {\\ {}} [$gate getName]]/CLK] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name macro_clock_delay_${bank}_${round}_$i -net_name macro_gate_clock_${bank}_${round}_$i
+        }
+        incr added
+    }
+    if {$added == 0} break
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# ------------------------------------------------------------------------------
+# Electrical and setup repair
+# ------------------------------------------------------------------------------
+# Setup repair is bounded in passes and iterations, since the worst paths
+# need RTL changes. With two scenes an unbounded run over 5,700 failing
+# endpoints made no reported progress in 30 minutes.
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -max_iterations 300 -skip_last_gasp
+report_corner_slack cts_setup
+
+# ------------------------------------------------------------------------------
+# Hold, functional mode
+# ------------------------------------------------------------------------------
+# Hold is repaired at both corners with 10 ps of margin for extraction.
+# Setup violations are allowed, because the setup misses come from the RTL
+# while a hold miss fails at every frequency.
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+report_corner_slack cts_hold_func
+
+# ------------------------------------------------------------------------------
+# Hold, shift mode
+# ------------------------------------------------------------------------------
+# An ICG whose SE is held at 1 passes no edge in OpenSTA, so with scan_en held
+# high every register behind a gate would lose its clock. The case is lifted
+# for this pass, which times the SI paths beside the D paths at the shift
+# clock.
+read_shift_sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+report_corner_slack cts_hold_shift
+
+# ------------------------------------------------------------------------------
+# Legal placement
+# ------------------------------------------------------------------------------
+read_func_sdc
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+trace_scan_chains 16
+
+estimate_parasitics -placement
+report_corner_slack cts
+write_db $::env(STAGE_OUT)
+
+# ------------------------------------------------------------------------------
+# Clock reports
+# ------------------------------------------------------------------------------
+set skew [open $reports/cts_skew.txt w]
+foreach scene {slow fast} {
+    puts $skew "Corner $scene"
+    puts $skew [capture_output {report_clock_skew -setup -scenes $scene -digits 1}]
+    puts $skew [capture_output {report_clock_skew -hold -scenes $scene -digits 1}]
+    puts $skew [capture_output {report_clock_latency -scenes $scene -digits 1}]
+}
+close $skew

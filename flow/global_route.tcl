@@ -1,0 +1,111 @@
+# ==============================================================================
+# global_route.tcl
+# Global routing, antenna check and repair on route parasitics
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+source $::env(PROJECT_ROOT)/flow/setup_backend.tcl
+set ::clock_tree_built 1
+open_stage_corners
+
+set reports $flow_build/reports
+file mkdir $reports
+
+# Returns the total overflow of the last congestion table in a router log,
+# and stops when the log has none.
+proc route_overflow {log} {
+    set overflow ""
+    foreach line [split $log "\n"] {
+        if {[regexp {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    if {$overflow eq ""} {
+        error "global_route: no congestion table in the router's log"
+    }
+    return $overflow
+}
+
+# ------------------------------------------------------------------------------
+# Layers
+# ------------------------------------------------------------------------------
+# M1 holds only pin access on ASAP7, so signals start at M2. The clock stays
+# on M4 and above, where the wires are wider.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Congestion is allowed only so that the table is always printed. Any
+# overflow left after the iterations stops the stage below.
+set route_log [capture_output {
+    global_route -congestion_iterations 50 -allow_congestion -verbose \
+        -congestion_report_file $reports/congestion.rpt
+}]
+puts $route_log
+
+set table [open $reports/global_route.txt w]
+set in_table 0
+foreach line [split $route_log "\n"] {
+    if {[string match "*Final congestion report*" $line]} { set in_table 1 }
+    if {$in_table} { puts $table $line }
+    if {$in_table && [string match "Total*" $line]} { set in_table 0 }
+}
+close $table
+
+set overflow [route_overflow $route_log]
+if {$overflow > 0} {
+    error "global_route: $overflow overflow left after the congestion iterations (reports/global_route.txt)"
+}
+
+# ------------------------------------------------------------------------------
+# Antennas
+# ------------------------------------------------------------------------------
+# The ASAP7 technology LEF carries no antenna rules, so this records what the
+# checker says rather than judging anything.
+check_antennas -report_file $reports/antenna_global_route.txt
+
+# ------------------------------------------------------------------------------
+# Repair on route parasitics
+# ------------------------------------------------------------------------------
+estimate_parasitics -global_routing
+report_corner_slack grt_routed
+
+set_placement_padding -global -left 0 -right 0
+repair_design -slew_margin 10 -cap_margin 10
+global_route -start_incremental
+detailed_placement
+set route_log [capture_output {global_route -end_incremental -verbose}]
+puts $route_log
+if {[route_overflow $route_log] > 0} {
+    error "global_route: overflow after the electrical repair"
+}
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -max_iterations 200 -skip_last_gasp
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+
+# Shift-mode hold, with the case on scan_en lifted as in cts.tcl.
+read_shift_sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -global_routing
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+read_func_sdc
+
+global_route -start_incremental
+detailed_placement
+set route_log [capture_output {global_route -end_incremental -verbose}]
+puts $route_log
+if {[route_overflow $route_log] > 0} {
+    error "global_route: overflow after the timing repair"
+}
+
+# ------------------------------------------------------------------------------
+# Checks and output
+# ------------------------------------------------------------------------------
+check_placement -verbose
+trace_scan_chains 16
+estimate_parasitics -global_routing
+report_corner_slack global_route
+write_db $::env(STAGE_OUT)

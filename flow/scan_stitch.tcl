@@ -1,0 +1,153 @@
+# ==============================================================================
+# scan_stitch.tcl
+# Sixteen scan chains stitched by location
+# ==============================================================================
+
+source $::env(PROJECT_ROOT)/flow/setup.tcl
+source $::env(PROJECT_ROOT)/flow/setup_backend.tcl
+open_stage
+
+set block       [ord::get_db_block]
+set db          [ord::get_db]
+set dbu         [$block getDbUnitsPerMicron]
+set chain_count 16
+
+# ------------------------------------------------------------------------------
+# Scan flops by location
+# ------------------------------------------------------------------------------
+set flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+}
+set flop_count [llength $flops]
+if {$flop_count < $chain_count} {
+    error "scan_stitch: $flop_count scan flops for $chain_count chains"
+}
+
+# ------------------------------------------------------------------------------
+# Chain order
+# ------------------------------------------------------------------------------
+# The flops are cut into 16 bands of equal count, from south to north, and
+# band k is chain k, matching the order of the scan pins on the west edge.
+# Each chain runs east through the lower half of its band and back west
+# through the upper half, so it starts and ends near its pins.
+set by_y  [lsort -integer -index 2 $flops]
+set start 0
+set chains {}
+for {set k 0} {$k < $chain_count} {incr k} {
+    set length [expr {$flop_count / $chain_count + ($k < $flop_count % $chain_count)}]
+    set band   [lrange $by_y $start [expr {$start + $length - 1}]]
+    incr start $length
+
+    set half     [expr {$length / 2}]
+    set eastward [lsort -integer -index 1 [lrange $band 0 [expr {$half - 1}]]]
+    set westward [lsort -integer -decreasing -index 1 [lrange $band $half end]]
+    set order {}
+    foreach entry [concat $eastward $westward] {
+        lappend order [lindex $entry 0]
+    }
+
+    # Each chain ends on the last register of its order that the reset
+    # clears, so scan_out is known after a reset in functional mode. rst_q
+    # is never the end, since it samples the rst_n pin and sign-off's
+    # crossing check fails a chain that ends behind an asynchronous pin.
+    set last -1
+    for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
+        set name [[lindex $order $position] getName]
+        if {[string match {*$_SDFF*} $name] && ![string match u_reset.* $name]} {
+            set last $position
+            break
+        }
+    }
+    if {$last < 0} {
+        error "scan_stitch: chain $k holds no register that the reset clears"
+    }
+    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
+    lappend chains $order
+}
+
+# ------------------------------------------------------------------------------
+# Tie cells on scan_out
+# ------------------------------------------------------------------------------
+# Synthesis tied every scan_out low. The tie goes, and a buffer beside the
+# chain's last flop drives the port.
+set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
+for {set k 0} {$k < $chain_count} {incr k} {
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set net  [$port getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![string match TIELO* [[$inst getMaster] getName]]} {
+            error "scan_stitch: scan_out\[$k\] is driven by [$inst getName], not a tie cell"
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Stitching
+# ------------------------------------------------------------------------------
+set k 0
+foreach order $chains {
+    set previous [[$block findBTerm "scan_in\[$k\]"] getNet]
+    foreach inst $order {
+        set si [$inst findITerm SI]
+        $si disconnect
+        $si connect $previous
+        set previous [[$inst findITerm QN] getNet]
+    }
+
+    set last   [lindex $order end]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect [[$block findBTerm "scan_out\[$k\]"] getNet]
+    $buffer setLocation {*}[$last getLocation]
+    $buffer setPlacementStatus PLACED
+    incr k
+}
+global_connect
+
+# ------------------------------------------------------------------------------
+# Chain check and list
+# ------------------------------------------------------------------------------
+set traced [trace_scan_chains $chain_count]
+set listing [open $flow_build/scan_chains.txt w]
+dict for {k names} $traced {
+    puts $listing "chain $k length [llength $names] scan_in scan_in\[$k\] scan_out scan_out\[$k\]"
+    set position 0
+    foreach name $names {
+        puts $listing "$k $position [string map {\\ {}} $name]"
+        incr position
+    }
+}
+close $listing
+
+set lengths {}
+dict for {k names} $traced {
+    lappend lengths [llength $names]
+}
+puts "scan_stitch: $flop_count flops in $chain_count chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths]"
+
+# ------------------------------------------------------------------------------
+# Scan enable and chain wires
+# ------------------------------------------------------------------------------
+# scan_en is held by case analysis in both modes, so repair never sees its
+# 30,000 loads. Its case is lifted here to get it a buffer tree, together with
+# the long wires from and to the scan pins.
+read_checked_sdc $project_root/constraints/skipper_rsu_scan.sdc
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+set_placement_padding -global -left 0 -right 0
+detailed_placement
+check_placement -verbose
+
+trace_scan_chains $chain_count
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+write_db $::env(STAGE_OUT)
