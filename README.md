@@ -11,8 +11,8 @@ to the response register.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed block of run `flow_placement_r3` (commit
-f2040fa), with the flops coloured by unit: scan tree green, network and
+The picture shows the placed block of run `flow_placement_r6` (commit
+bf0b070), with the flops coloured by unit: scan tree green, network and
 forwarding blue, bank control red, banks and write queues orange, request
 stage purple, response stage brown, decode pink, logic grey. The eight macros
 (dark) stand along the north edge in MY/R0 pairs above their lanes, and the
@@ -23,52 +23,59 @@ draws it again from a placed database.
 
 The table gives each target of the specification against the latest
 measured figure, with the run that produced it. The block is **not signed
-off**: the open items are listed in `signoff/pending`.
+off**: the whole sign-off has not run, and the open items are listed in
+`signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS -479 ps, TNS -428 ns at SS, ideal clock (best so far -48.1 ps at 2d4c6ac, `flow_placement_r2`) | `flow_placement_r3`, f2040fa |
-| Hold at SS and FF | no negative slack | not timed yet (no clock tree) | none |
-| Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, f2040fa |
-| Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, f2040fa |
-| Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, f2040fa |
-| Size | about 50,000 cells; 100,000 planned in the limits | 167,390 synthesized (154,029 without ABC buffers), 30,081 flops | `flow_placement_r3`, f2040fa |
-| Outline | about 2:1 at 46% | 390.96 x 198.72 um (1.97:1), 46.2% at the floorplan, 50.1% placed | `flow_placement_r3`, f2040fa |
-| Pins | wide pins south on M5/M7 in lane order | 2,563 south pins, 37% of double-pitch slots; `check-floorplan` passes | `flow_placement_r3`, f2040fa |
-| SLVT share | at most 28% of cells | 7.6% | `flow_placement_r3`, f2040fa |
+| Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS +12.5 ps, TNS 0 at SS, ideal clock | `flow_placement_r6`, bf0b070 |
+| Clock after the tree | as above, propagated clock | setup -456.3 ps at SS and -118.8 ps at FF, on the older r3 placement | `flow_cts_r3`, f2040fa |
+| Hold at SS and FF | no negative slack | -91.0 ps at SS, -102.0 ps at FF after the first tree | `flow_cts_r3`, f2040fa |
+| Clock tree | port registers within 30 ps of their mean | skew 250 ps, port registers -77 to +121 ps at SS; macros 17.6 to 51.8 ps ahead of their launch registers | `flow_cts_r3`, f2040fa |
+| Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
+| Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
+| Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
+| Size | about 50,000 cells; 100,000 planned in the limits | 172,671 synthesized, 33,314 flops; 238,556 cells after the first tree | `flow_placement_r6`, bf0b070; `flow_cts_r3` |
+| Outline | about 2:1 at 46% | 397.44 x 200.88 um (1.98:1), 46.0% at the floorplan | `flow_placement_r6`, bf0b070 |
+| Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
+| SLVT share | at most 28% of cells | 3.9% placed, 7.1% after the first tree | `flow_placement_r6`; `flow_cts_r3` |
+| Scan chains | 16 chains, west pins | 16 chains of 1,880 or 1,881 flops, shift simulation passes | `flow_cts_r3`, f2040fa |
 | IR drop | 3% per rail | not measured (no routed database) | none |
-| Bench coverage | 90% lines and branches | 100% of lines and branches | `signoff run --only coverage`, f2040fa |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 18 of 20 caught, 2 survivors | `signoff run --only mutants`, 2e3e390 |
+| Bench coverage | 90% lines and branches | 100% of 475 lines and 164 branches | `signoff run --only coverage`, 43c1868 |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught | `signoff run --only mutants`, 43c1868 |
 | Sign-off | SIGNOFF PASS | not run in full: no routed database | none |
 
 ## Status
 
 The RTL is complete at full size and passes its 12-run bench, the mutant
-draw (two survivors, listed below) and the coverage bar. The Murphi models
-of the ordering rules pass at two lanes, two banks and two rows; they model the
-queue rules as they stood before the last throttle change (section 12 of the
-specification). The flow runs from synthesis through detailed placement on the
-designed floorplan. The clock tree, scan stitching, routing, GDS and the whole
-sign-off run are not done yet, so the block is **not signed off**, and RTL
-freeze is not declared.
+draw and the coverage bar. Its placement meets the clock at SS with an
+ideal clock (`runs/flow_placement_r6.rst`). The Murphi models of the ordering
+rules pass at two lanes, two banks and two rows; they model the queue rules
+as they stood before the last throttle change (section 12 of the
+specification). The flow runs from synthesis through scan stitching and the
+clock tree; its routing, ECO, fill and GDS stages are written, and their
+first run, on the older r3 placement, had reached global routing. The whole
+sign-off has not run, so the block is **not signed off**, and RTL freeze is
+not declared: the routed timing of the current RTL, which freeze waits for,
+does not exist yet.
 
 Open items:
 
-- Size: the synthesized netlist is about 1.67 times the 100,000 cells that the
+- Size: the synthesized netlist is about 1.7 times the 100,000 cells that the
   limits plan and over the 150,000 that the size check allows. Most of it is
-  flops (about 30,000, each with an inverter, because the only ASAP7 scan flop
-  has an inverted output) and the scan tree.
-- Timing at placement: the current RTL misses 1 ns at SS by 479 ps after
-  placement (`runs/flow_placement_r3.rst`). The worst path is the first-pass
-  select from the D register into `replay_active`; the record names the next
-  RTL changes. Commit 2d4c6ac placed at -48.1 ps, before the request port was
-  registered.
-- Surviving mutants: bit 21 of the stall counter, which a short run cannot
-  reach, and a stuck load enable of one scan-tree result slice
-  (`g_result_slice[4].load`), whose extra loads happen while no response is
-  presented; no test from the specification catches it yet.
-- Not built yet: scan chain stitching and the shift simulation, the four-state
-  reset simulation, clock skew and insertion delay, hold at FF, IR drop.
+  flops (about 33,000, each with an inverter, because the only ASAP7 scan flop
+  has an inverted output), the scan tree and, after the tree, about 26,000
+  hold buffers.
+- Clock tree: the tree builder gives each of the 162 clock gates its own
+  subtree, which leaves 250 ps of skew at SS, fails the port-register rule and
+  leaves hold repair short (`runs/flow_cts_r3.rst`).
+- Four-state reset simulation: it failed on the first stitched netlist, where
+  9 chains ended on registers that the reset does not clear. The stitching
+  now ends every chain on a cleared register; this has not been rerun.
+- Not run yet: routing, GDS, the whole sign-off (gate simulation,
+  equivalence, crossings, timing at every corner, IR drop, power, DRC, LVS),
+  the scan shift and reset simulations on a final netlist, and the hand-off
+  views.
 
 ## Integration
 
@@ -89,8 +96,8 @@ for acceptance at RTL freeze, which is not declared yet. The hand-off views
 | `tests/cases/` | generated test vectors (made by `model/gen_cases.py`) |
 | `murphi/` | Murphi models of the ordering and replay rules |
 | `constraints/` | SDC files by mode |
-| `flow/` | synthesis set-up, floorplan, pin order and placement stages |
-| `scripts/` | the project's own floorplan and scan rule check |
+| `flow/` | synthesis set-up and every stage from floorplan to GDS |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification and review table |
 | `runs/` | table of runs and a record of each run that decided something |
@@ -99,8 +106,8 @@ for acceptance at RTL freeze, which is not declared yet. The hand-off views
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` counts as signed off. It also uses OpenROAD-flow-scripts
-(synthesis only) with OpenROAD and Yosys, Verilator, Python 3 and, for
-`make model`, the Debian package `rumur`.
+(synthesis only) with OpenROAD and Yosys, KLayout, Verilator, Icarus
+Verilog, Python 3, GNU time and, for `make model`, the Debian package `rumur`.
 
 ## Use
 
@@ -112,8 +119,11 @@ only `SIGNOFF PASS` counts as signed off. It also uses OpenROAD-flow-scripts
 | `make synth` | synthesizes the RTL (ORFS, slow corner) |
 | `make place-ci` | floorplan through global placement, with the CI failure checks |
 | `make place` | floorplan through detailed placement |
+| `make cts` | scan stitching and the clock tree |
+| `make route`, `make final`, `make gds` | routing and ECO, filled database and netlist, GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan rules |
-| `make signoff` | runs the whole sign-off |
+| `make scan-shift`, `make reset-sim`, `make clock-report` | the project's own simulations and clock report |
+| `make signoff` | rebuilds everything to GDS, then runs the whole sign-off and the own checks |
 
 `.ci/run` is the landing check. It runs `signoff run --only
 lock,design,bench,mutants`, the flow through global placement, `signoff run
