@@ -29,6 +29,15 @@ if {$flop_count < $chain_count} {
 # ------------------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------------------
+# Yosys names a register by its cell: an active-low synchronous reset without
+# an enable over it ($_SDFF_PN0_, $_SDFFE_PN1P_ and the like) is cleared once
+# its clock gate passes an edge in reset.
+proc is_reset_register {inst} {
+    set name [$inst getName]
+    if {[string match u_reset.* $name]} { return 0 }
+    return [expr {[string match {*$_SDFF_PN[01]_} $name] || [string match {*$_SDFFE_PN[01][PN]_} $name]}]
+}
+
 # The flops are cut into 16 bands of equal count, from south to north, and
 # band k is chain k, matching the order of the scan pins on the west edge.
 # Each chain runs east through the lower half of its band and back west
@@ -53,19 +62,51 @@ for {set k 0} {$k < $chain_count} {incr k} {
     # clears, so scan_out is known after a reset in functional mode. rst_q
     # is never the end, since it samples the rst_n pin and sign-off's
     # crossing check fails a chain that ends behind an asynchronous pin.
+    # A chain whose band holds none swaps in the nearest one from another
+    # chain further down.
     set last -1
     for {set position [expr {[llength $order] - 1}]} {$position >= 0} {incr position -1} {
-        set name [[lindex $order $position] getName]
-        if {[string match {*$_SDFF*} $name] && ![string match u_reset.* $name]} {
+        if {[is_reset_register [lindex $order $position]]} {
             set last $position
             break
         }
     }
-    if {$last < 0} {
-        error "scan_stitch: chain $k holds no register that the reset clears"
+    if {$last >= 0} {
+        set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     }
-    set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
     lappend chains $order
+}
+
+for {set k 0} {$k < $chain_count} {incr k} {
+    set order [lindex $chains $k]
+    if {[is_reset_register [lindex $order end]]} continue
+    lassign [[lindex $order end] getLocation] end_x end_y
+    set best {}
+    for {set j 0} {$j < $chain_count} {incr j} {
+        if {$j == $k} continue
+        set other [lindex $chains $j]
+        for {set position 0} {$position < [llength $other] - 1} {incr position} {
+            set inst [lindex $other $position]
+            if {![is_reset_register $inst]} continue
+            lassign [$inst getLocation] x y
+            set distance [expr {abs($x - $end_x) + abs($y - $end_y)}]
+            if {$best eq {} || $distance < [lindex $best 0]} {
+                set best [list $distance $j $position]
+            }
+        }
+    }
+    if {$best eq {}} {
+        error "scan_stitch: no register that the reset clears is left for chain $k"
+    }
+    lassign $best distance j position
+    set other [lindex $chains $j]
+    set taken [lindex $other $position]
+    set other [lreplace $other $position $position [lindex $order end]]
+    set order [lreplace $order end end $taken]
+    set chains [lreplace $chains $j $j $other]
+    set chains [lreplace $chains $k $k $order]
+    puts [format "scan_stitch: chain %d ends on %s from chain %d, %.1f um away" \
+        $k [$taken getName] $j [expr {double($distance) / $dbu}]]
 }
 
 # ------------------------------------------------------------------------------

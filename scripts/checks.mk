@@ -35,11 +35,11 @@ $(CHECKS_BUILD)/netlists/%.v: $(CHECKS_FLOW)/%.odb
 # ------------------------------------------------------------------------------
 # Scan shift and reset simulations
 # ------------------------------------------------------------------------------
-scan-shift: $(CELL_MODELS)
+scan-shift: $(CELL_MODELS) $(FINAL_NETLIST)
 	SIM_TIMEOUT=$(CHECK_TIMEOUT) tclsh $(CHECKS_ROOT)/scripts/scan_shift.tcl \
 	  $(FINAL_NETLIST) $(CHAINS) $(CELL_MODELS) $(CHECKS_BUILD)/scan_shift
 
-reset-sim: $(CELL_MODELS)
+reset-sim: $(CELL_MODELS) $(RESET_NETLIST)
 	SIM_TIMEOUT=$(CHECK_TIMEOUT) tclsh $(CHECKS_ROOT)/scripts/reset_sim.tcl \
 	  $(RESET_NETLIST) $(CELL_MODELS) $(CHECKS_BUILD)/reset_sim/$(basename $(notdir $(RESET_NETLIST)))
 

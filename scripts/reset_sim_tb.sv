@@ -83,7 +83,10 @@ module reset_sim_tb;
             end
 
             // After release, with no request sent
-            if ($isunknown({req_ready, rsp_valid, scan_out})) report("run", edge_index, "control output unknown");
+            // Icarus 13 reports a known concatenation of these nets as unknown
+            if ($isunknown(req_ready) || $isunknown(rsp_valid) || $isunknown(scan_out)) begin
+                report("run", edge_index, "control output unknown");
+            end
             if (edge_index == RESET_EDGES && req_ready !== 1'b0) report("run", edge_index, "req_ready high at e0");
             if (rsp_valid !== 1'b0) report("run", edge_index, "rsp_valid high without a request");
             if (ready_edge < 0 && req_ready === 1'b1) ready_edge = edge_index;
