@@ -125,10 +125,11 @@ Verilog, Python 3, GNU time and, for `make model`, the Debian package `rumur`.
 | `make scan-shift`, `make reset-sim`, `make clock-report` | the project's own simulations and clock report |
 | `make signoff` | rebuilds everything to GDS, then runs the whole sign-off and the own checks |
 
-`.ci/run` is the landing check. It runs `signoff run --only
-lock,design,bench,mutants`, the flow through global placement, `signoff run
---early` on the placed database and the floorplan rule check. On a clean clone
-of commit 8fa97d1 it took 34 minutes, 24 of them in the flow.
+`.ci/run` is the landing check. It installs GNU time if it is missing, runs
+`signoff run --only lock,design,bench,mutants`, the flow through global
+placement, `signoff run --early` on the placed database and the floorplan
+rule check. On a clean clone of commit 7c43f10 it took 44 minutes, 32 of them
+in the flow, beside a clock tree run on the same machine.
 
 The block has one level, so there is no flat timing across a hierarchy to
 check.
