@@ -65,8 +65,29 @@ assertions ``a_first_more`` and ``a_replay_more`` in ``rsu_bank_ctrl`` compare
 the new flag with the OR of the lanes left on every edge. They were seen to
 fire in four bench runs on a copy where the store term was dropped.
 
-4. Not done
+4. Global route estimate
+------------------------
+
+``make report`` routed the r6 placement globally on M2 to M7 (layer
+adjustment 0.25, 10 congestion iterations, 26 minutes) and left 186 overflow
+in 125 gcells::
+
+    Layer   Resource   Demand    Usage   Overflow
+    M2      1699878    773218    45.49%        35
+    M3      2369036   1172467    49.49%         9
+    M4      1824343    662488    36.31%        65
+    M5      1870830    500583    26.76%        13
+    M6      1329186    450249    33.87%        60
+    M7      1310919     64603     4.93%         4
+
+All but four of the overflowing gcells lie between y = 60 and 140 um, 116 of
+the overflow beside bank 3 (x = 150 to 175 um) and 68 beside bank 4 (x = 225
+to 250 um), where the central column meets the inner macros' lower edge. This
+is the same place as the 84 overflow of ``flow_placement_16``, now larger with
+the added registers. The detailed router has not run on it.
+
+5. Not done
 -----------
 
-Hold was not timed (ideal clock), and no global route estimate was made on
-these placements. r5 was not counted for cells or Vt.
+Hold was not timed (ideal clock). r5 was not counted for cells, Vt or
+overflow.

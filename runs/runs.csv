@@ -10,5 +10,5 @@ flow_synthesis_r3,2026-12-20,f2040fa,synthesis,,,,,,,167390,30081 flops; die 390
 flow_placement_r3,2026-12-20,f2040fa,detailed placement,-0.479,-428.0,,,,26385,183847,clean run from .ci/run; 4525 failing endpoints; runs/flow_placement_r3.rst
 flow_placement_r4,2026-12-20,f1d96a8,detailed placement,-0.211,-283.0,,,,,179763,pair relations in D and earlier path logic; 33118 flops; die 397.44 x 200.88 um; runs/flow_placement_r4.rst
 flow_placement_r5,2026-12-21,43c1868,detailed placement,-0.122,-0.27,,,,,,per-pair scan selects and replicated flags; 33314 flops; runs/flow_placement_r6.rst
-flow_placement_r6,2026-12-21,bf0b070,detailed placement,0.0125,0.0,,,,,176890,replay decided from pending pairs; 172671 synthesized cells; runs/flow_placement_r6.rst
+flow_placement_r6,2026-12-21,bf0b070,detailed placement,0.0125,0.0,,186,,25840,176890,replay decided from pending pairs; 172671 synthesized cells; runs/flow_placement_r6.rst
 flow_cts_r3,2026-12-21,f2040fa,clock tree,-0.456,-705.6,-0.091,,,,238556,first stitch and tree on the r3 placement; FF setup -118.8 ps, FF hold -102.0 ps; skew 250 ps; runs/flow_cts_r3.rst
