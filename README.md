@@ -29,17 +29,18 @@ off**: the whole sign-off has not run, and the open items are listed in
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS +12.5 ps, TNS 0 at SS, ideal clock | `flow_placement_r6`, bf0b070 |
-| Clock after the tree | as above, propagated clock | setup -456.3 ps at SS and -118.8 ps at FF, on the older r3 placement | `flow_cts_r3`, f2040fa |
-| Hold at SS and FF | no negative slack | -91.0 ps at SS, -102.0 ps at FF after the first tree | `flow_cts_r3`, f2040fa |
-| Clock tree | port registers within 30 ps of their mean | skew 250 ps, port registers -77 to +121 ps at SS; macros 17.6 to 51.8 ps ahead of their launch registers | `flow_cts_r3`, f2040fa |
+| Clock after the tree | as above, propagated clock | setup -80.3 ps (TNS -7.0 ns) at SS, +73.3 ps at FF, placement parasitics | `flow_cts_r6`, bf0b070 |
+| Hold at SS and FF | no negative slack | +5.4 ps at SS, -7.9 ps at FF after the tree | `flow_cts_r6`, bf0b070 |
+| Clock tree | port registers within 30 ps of their mean | skew 166 ps, port registers -72 to +68 ps at SS; every macro clock ahead of its launch registers | `flow_cts_r6`, bf0b070 |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
-| Size | about 50,000 cells; 100,000 planned in the limits | 172,671 synthesized, 33,314 flops; 238,556 cells after the first tree | `flow_placement_r6`, bf0b070; `flow_cts_r3` |
+| Size | about 50,000 cells; 100,000 planned in the limits | 172,671 synthesized, 33,314 flops; 221,399 cells after the tree | `flow_placement_r6`, `flow_cts_r6`, bf0b070 |
 | Outline | about 2:1 at 46% | 397.44 x 200.88 um (1.98:1), 46.0% at the floorplan | `flow_placement_r6`, bf0b070 |
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
-| SLVT share | at most 28% of cells | 3.9% placed, 7.1% after the first tree | `flow_placement_r6`; `flow_cts_r3` |
-| Scan chains | 16 chains, west pins | 16 chains of 1,880 or 1,881 flops, shift simulation passes | `flow_cts_r3`, f2040fa |
+| SLVT share | at most 28% of cells | 3.9% placed, 3.7% after the tree | `flow_placement_r6`, `flow_cts_r6`, bf0b070 |
+| Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops (`flow_cts_r6`, bf0b070); shift simulation passes on the chains of `flow_cts_r3` (f2040fa) | `flow_cts_r6`, `flow_cts_r3` |
+| Global route | no overflow | 186 overflow beside banks 3 and 4 (estimate on the placement) | `flow_placement_r6`, bf0b070 |
 | IR drop | 3% per rail | not measured (no routed database) | none |
 | Bench coverage | 90% lines and branches | 100% of 475 lines and 164 branches | `signoff run --only coverage`, 43c1868 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught | `signoff run --only mutants`, 43c1868 |
@@ -53,8 +54,9 @@ ideal clock (`runs/flow_placement_r6.rst`). The Murphi models of the ordering
 rules pass at two lanes, two banks and two rows; they model the queue rules
 as they stood before the last throttle change (section 12 of the
 specification). The flow runs from synthesis through scan stitching and the
-clock tree; its routing, ECO, fill and GDS stages are written, and their
-first run, on the older r3 placement, had reached global routing. The whole
+clock tree (`runs/flow_cts_r6.rst`); its routing, ECO, fill and GDS stages
+are written but have not completed a run: global routing of the older r3
+tree was stopped after 75 minutes without a result. The whole
 sign-off has not run, so the block is **not signed off**, and RTL freeze is
 not declared: the routed timing of the current RTL, which freeze waits for,
 does not exist yet.
@@ -67,11 +69,16 @@ Open items:
   has an inverted output), the scan tree and, after the tree, about 26,000
   hold buffers.
 - Clock tree: the tree builder gives each of the 162 clock gates its own
-  subtree, which leaves 250 ps of skew at SS, fails the port-register rule and
-  leaves hold repair short (`runs/flow_cts_r3.rst`).
-- Four-state reset simulation: it failed on the first stitched netlist, where
-  9 chains ended on registers that the reset does not clear. The stitching
-  now ends every chain on a cleared register; this has not been rerun.
+  subtree, which leaves 166 ps of skew at SS, fails the port-register rule,
+  costs the gate enables their setup slack and needs about 38,600 hold
+  buffers (`runs/flow_cts_r6.rst`).
+- Routing: the global route estimate leaves 186 overflow where the central
+  column meets banks 3 and 4, and global routing of a tree database took
+  longer than 75 minutes.
+- Four-state reset simulation: it fails on the stitched netlists. With the
+  chain ends of commit 12b33f7, two `scan_out` pins (chains ending on
+  `u_bank_ctrl.a_own`) stay unknown for three edges after reset, a cause not
+  yet traced; 300 edges failed on the first stitching.
 - Not run yet: routing, GDS, the whole sign-off (gate simulation,
   equivalence, crossings, timing at every corner, IR drop, power, DRC, LVS),
   the scan shift and reset simulations on a final netlist, and the hand-off
