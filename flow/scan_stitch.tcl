@@ -29,13 +29,55 @@ if {$flop_count < $chain_count} {
 # ------------------------------------------------------------------------------
 # Chain order
 # ------------------------------------------------------------------------------
-# Yosys names a register by its cell: an active-low synchronous reset without
-# an enable over it ($_SDFF_PN0_, $_SDFFE_PN1P_ and the like) is cleared once
-# its clock gate passes an edge in reset.
+# Yosys names a register by its cell, but it also calls a constant branch of
+# a plain mux a synchronous reset (a_own is zero unless the pass permutes).
+# So a register counts as cleared by the reset only when its name shows an
+# active-low synchronous reset ($_SDFF_PN0_, $_SDFFE_PN1P_ and the like) and
+# the gate in front of its D pin reads the reset net of u_reset.
+set reset_nets [dict create]
+set pending {}
+foreach inst [$block getInsts] {
+    if {[string match u_reset.* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm QN] getNet]
+    }
+}
+if {[llength $pending] != 1} {
+    error "scan_stitch: [llength $pending] reset registers in u_reset, 1 expected"
+}
+while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $reset_nets [$net getId]]} continue
+    dict set reset_nets [$net getId] 1
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+
 proc is_reset_register {inst} {
     set name [$inst getName]
     if {[string match u_reset.* $name]} { return 0 }
-    return [expr {[string match {*$_SDFF_PN[01]_} $name] || [string match {*$_SDFFE_PN[01][PN]_} $name]}]
+    if {!([string match {*$_SDFF_PN[01]_} $name] || [string match {*$_SDFFE_PN[01][PN]_} $name])} {
+        return 0
+    }
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    if {[dict exists $::reset_nets [$net getId]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        foreach input [[$iterm getInst] getITerms] {
+            if {![$input isInputSignal]} continue
+            set input_net [$input getNet]
+            if {$input_net ne "NULL" && [dict exists $::reset_nets [$input_net getId]]} {
+                return 1
+            }
+        }
+    }
+    return 0
 }
 
 # The flops are cut into 16 bands of equal count, from south to north, and
