@@ -77,6 +77,127 @@ estimate_parasitics -placement
 report_corner_slack cts_tree
 
 # ------------------------------------------------------------------------------
+# Gated branch balance
+# ------------------------------------------------------------------------------
+# The builder's own latency balance stacks up to ten delaybuf cells in front of
+# the small gates and overshoots, so the gated branches' mean arrivals end up
+# 130 ps apart at SS (flow_cts_r6). That cost 25,000 hold buffers and the
+# setup slack of the gate enables. Each late gate loses delaybuf cells from
+# the single-load chain just above its clock pin, and each early gate gets
+# BUFx2 delays, until its registers' mean arrival is within 15 ps of the
+# median over all gated registers. The macro gates keep their own offset.
+proc gated_sinks {gate} {
+    set sinks   {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending end]
+        set pending [lrange $pending 0 end-1]
+        if {$net eq "NULL"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } else {
+                lappend sinks [get_pins [string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Delay buffers of the builder that drive nothing but the next cell up to
+# the gate, nearest the gate first.
+proc delay_chain {gate} {
+    set chain {}
+    set iterm [$gate findITerm CLK]
+    while 1 {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 2} break
+        set driver NULL
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "NULL" || ![string match delaybuf_* [$driver getName]]} break
+        lappend chain $driver
+        set iterm [$driver findITerm A]
+    }
+    return $chain
+}
+
+# Moves the loads of a buffer to its input net and deletes it.
+proc bypass_buffer {buffer} {
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+}
+
+set register_gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[lsearch -exact [dict values $macro_gates] $inst] >= 0} continue
+    lappend register_gates $inst
+}
+
+set added   0
+set removed 0
+for {set round 0} {$round < 4} {incr round} {
+    set means     [dict create]
+    set arrivals  {}
+    foreach gate $register_gates {
+        set gate_arrivals {}
+        foreach pin [gated_sinks $gate] {
+            lappend gate_arrivals [get_property $pin arrival_max_rise]
+        }
+        if {[llength $gate_arrivals] == 0} continue
+        dict set means $gate [expr {[tcl::mathop::+ {*}$gate_arrivals] / [llength $gate_arrivals]}]
+        lappend arrivals {*}$gate_arrivals
+    }
+    set arrivals [lsort -real $arrivals]
+    set target   [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+    puts [format "cts: round %d, gated registers %.1f to %.1f ps, median %.1f ps" \
+        $round [lindex $arrivals 0] [lindex $arrivals end] $target]
+
+    set changes 0
+    dict for {gate mean} $means {
+        set offset [expr {$target - $mean}]
+        if {abs($offset) <= 15} continue
+        if {$offset < 0} {
+            set chain [delay_chain $gate]
+            set count [expr {min([llength $chain], int(-$offset / 28.0 + 0.5))}]
+            for {set i 0} {$i < $count} {incr i} {
+                bypass_buffer [lindex $chain $i]
+                incr removed
+                incr changes
+            }
+        } else {
+            set count [expr {int($offset / 20.0 + 0.25)}]
+            lassign [$gate getLocation] x y
+            set gate_name [string map {\\ {}} [$gate getName]]
+            for {set i 0} {$i < $count} {incr i} {
+                insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate_name/CLK] \
+                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                    -buffer_name gate_clock_delay_$added -net_name gate_clock_$added
+                incr added
+                incr changes
+            }
+        }
+    }
+    puts "cts: round $round, $changes changes, $added gate delays added and $removed delaybuf cells removed so far"
+    if {$changes == 0} break
+    estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+report_corner_slack cts_balanced
+
+# ------------------------------------------------------------------------------
 # Macro clock offset
 # ------------------------------------------------------------------------------
 # A BUFx4 drives each macro clock pin, whose load is too large for the x1
