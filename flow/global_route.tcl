@@ -31,16 +31,25 @@ proc route_overflow {log} {
 # ------------------------------------------------------------------------------
 # M1 holds only pin access on ASAP7, so signals start at M2. The clock stays
 # on M4 and above, where the wires are wider.
+# The estimate of flow_placement_r6 at an adjustment of 0.25 left 186
+# overflow, at most 3 in a gcell, all at the lower corners of the inner
+# macros, with the layers 30 to 50% used elsewhere. An adjustment of 0.15
+# gives those gcells two or three more tracks and leaves the detailed router
+# the rest of the margin.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.15
 
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 # Congestion is allowed only so that the table is always printed. Any
 # overflow left after the iterations stops the stage below.
+# On the r6 tree, setup at SS fell from -80 ps on placement parasitics to
+# -229 ps on the global route, with M7 5% used. M2 and M3 have three times
+# the resistance of M6 and M7, so layer assignment weighs each net's
+# resistance.
 set route_log [capture_output {
-    global_route -congestion_iterations 50 -allow_congestion -verbose \
+    global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose \
         -congestion_report_file $reports/congestion.rpt
 }]
 puts $route_log
@@ -56,6 +65,8 @@ close $table
 
 set overflow [route_overflow $route_log]
 if {$overflow > 0} {
+    # Kept for the congestion map; the stage still fails.
+    write_db $flow_build/5_1_global_route_overflow.odb
     error "global_route: $overflow overflow left after the congestion iterations (reports/global_route.txt)"
 }
 
@@ -82,16 +93,12 @@ if {[route_overflow $route_log] > 0} {
     error "global_route: overflow after the electrical repair"
 }
 
+# Hold waits for the ECO stage on extracted wires. On the r6 tree, hold
+# repair here made no reported progress in 30 minutes over 3,360 endpoints,
+# which the tree stage had left at -42 ps (SS) and -70 ps (FF) on the global
+# route.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -max_iterations 200 -skip_last_gasp
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-
-# Shift-mode hold, with the case on scan_en lifted as in cts.tcl.
-read_shift_sdc
-unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 -allow_setup_violations
-read_func_sdc
 
 global_route -start_incremental
 detailed_placement

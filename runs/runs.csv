@@ -13,4 +13,5 @@ flow_placement_r5,2026-12-21,43c1868,detailed placement,-0.122,-0.27,,,,,,per-pa
 flow_placement_r6,2026-12-21,bf0b070,detailed placement,0.0125,0.0,,186,,25840,176890,replay decided from pending pairs; 172671 synthesized cells; runs/flow_placement_r6.rst
 flow_cts_r3,2026-12-21,f2040fa,clock tree,-0.456,-705.6,-0.091,,,,238556,first stitch and tree on the r3 placement; FF setup -118.8 ps, FF hold -102.0 ps; skew 250 ps; runs/flow_cts_r3.rst
 flow_cts_r6,2026-12-21,bf0b070,clock tree,-0.080,-7.0,-0.008,,,,221399,tree on the r6 placement; FF setup +73.3 ps; SS hold +5.4 ps; skew 166 ps at SS; runs/flow_cts_r6.rst
-flow_cts_r7,2026-12-21,0d59142,clock tree,-0.0576,-8.2,-0.0041,,,,219570,gated branches balanced; skew 126 ps at SS; 140 port registers beyond 30 ps; 36664 hold buffers; runs/flow_cts_r7.rst
+flow_cts_r7,2026-12-21,bf0b070,clock tree,-0.0576,-8.2,-0.0041,,,,219570,gated branches balanced; skew 126 ps at SS; 140 port registers beyond 30 ps; 36664 hold buffers; runs/flow_cts_r7.rst
+flow_route_r6,2026-12-21,bf0b070,global route (stopped),-0.122,-75.0,-0.0887,0,,,,adjustment 0.15 cleared the 186 overflow; stopped in hold repair after 2 h 29 min; runs/flow_route_r6.rst
