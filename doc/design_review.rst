@@ -190,8 +190,8 @@ following table.
      - The stall is taken at ``req_ready`` with credits, and a first pass
        never waits at P.
      - Bench run ``bankstall`` (load from bank 1 behind the stream, exactly
-       8 cycles). ``rsu_pipeline.m`` checks that no first pass waits, with
-       the room rule that preceded the one built.
+       8 cycles). ``rsu_pipeline.m`` runs the partial-store stream under the
+       room rule as built and checks the load after it takes 8 cycles.
    * - S3
      - Choosing ``SCAN_LANES`` by cell count picked 8, which fails the rate
        of one scan every two cycles.
@@ -237,8 +237,8 @@ runs found the faults in the following table.
        and ``throttle`` (two-row stores in bursts that fill the queue, and
        timed streams in which every handshake must come at the edge that a
        cycle model of the throttle and credit rule predicts, with loads,
-       full-row stores and scans waiting in the skid). No run is shown to
-       reach the last credit at a depth of 7.
+       full-row stores and scans waiting in the skid). ``rsu_pipeline.m``
+       reaches the last credit of a bank at a depth of 7.
    * - L3
      - Credits count the store passes in flight, so a write queue of 5
        could not carry one full-row store per cycle, and the first throttle

@@ -521,26 +521,41 @@ The flop and cell counts against their budgets are given in section 11.1.
 =================
 
 The ordering and replay rules of section 6 are the block's memory protocol.
-They were model-checked with Rumur before the bank control RTL. Two models live
-in ``murphi/``, and ``make model`` runs both through ``murphi/run.sh``, which
-fails on any error, unmet cover, time-out or missing tool.
+They were model-checked with Rumur before the bank control RTL was written, and
+both models now follow the queue rules of section 6.3 as built. The models live
+in ``murphi/``. ``make model`` runs both through ``murphi/run.sh``, which fails
+on any error, unmet cover, missing tool or a run longer than 300 s. The output
+goes to ``build/murphi``, or to the folder named by ``MURPHI_OUT``.
 
 12.1 Message model
 ------------------
 
-``rsu_messages.m`` models the protocol as messages between bank control, the
-passes in flight, the bank ports, the write queues and the response port:
-REQ, PASS, READ with its DATA, FWD, ENTRY, DRAIN and RSP. It has two lanes, two
-banks, two rows, one word per row and bank, a queue depth of 2, three passes in
-flight and three requests. Timing is free, except that passes keep their order
-at each stage and a reader assembles only when every FWD it is owed has
-arrived. An ENTRY at a full queue, a FWD at a reader that does not wait for it
-and a response out of order are errors. It checks that the youngest holder of
+``rsu_messages.m`` models the protocol as messages between the request port,
+bank control, the passes in flight, the bank ports, the write queues and the
+response port: REQ, PASS, READ with its DATA, FWD, ENTRY, DRAIN and RSP. It has
+two lanes, two banks, two rows, one word per row and bank, a queue depth of 4,
+three passes in flight and three requests. Timing is free, except that passes
+keep their order at each stage and a reader assembles only when every FWD it is
+owed has arrived. A FWD at a reader that does not wait for it and a response
+out of order are errors.
+
+Accepted warps wait in request order, and the oldest is at bank control. REQ is
+accepted only while every bank has room for the credits in use, the store at
+bank control before its first pass, every charged store behind it and one
+entry for the request itself, whatever its kind. The first pass of a warp never
+waits. A replay pass of a store waits until its credit leaves room for the next
+warp, when that is a charged store, and for every store after it. A store is
+uncharged when both lanes write one row of one bank. Its pass holds no bank
+port, so every bank that has an entry drains its oldest one in the same step.
+The throttle depends on that drain. The depth of 4 lies above the three passes
+in flight, as ``WQ_DEPTH`` lies above the five store passes from P to N2.
+
+The model checks that no write queue overflows, that the youngest holder of
 each row (store in flight, queue entry or macro) holds its newest value, that
 every load reads every older store and no younger one, that entries and
-responses keep their order, that no store is lost, and deadlock (no state
-without a move, and every state can drain). It explores 784,354 states in about
-60 s on two threads.
+responses keep their order and that no store is lost. Deadlock is checked in
+three ways: no state is without a move, every state can drain, and every state
+can reach one in which the throttle admits a request or every request is in.
 
 12.2 Pipeline model
 -------------------
@@ -548,69 +563,206 @@ without a move, and every state can drain). It explores 784,354 states in about
 ``rsu_pipeline.m`` follows sections 6 and 7 cycle by cycle: request skid, R, D,
 P with pass select and replay, A with port use and drains, M with the capture,
 N1 with the four sources of section 6.4, N2, W with the merge and queue entry,
-the W register, O and the response skid with the freeze, credits,
-``req_ready`` and the wait bound. It has two lanes, two banks, two rows, two
-words per row and bank, ``WQ_DEPTH`` 4 and a wait bound of 2 cycles. Every
-load result and every merged row is compared with a sequential reference
-memory, and it checks no lost store, no queue overflow, no first pass waiting
-for a credit, a bound of 12 cycles on a replay's credit wait, a bound of 16
-cycles on a queue entry's wait, that an idle block is ready, and responses in
-order. Its traffic is the eleven sequences of the design review (a store
-followed by loads 1, 2, 3 and 4 cycles behind it, full and partial; store row
-0, store row 1, four loads; full store to row 0, loads, partial stores to rows 1
-and 0, a free slot and a load), where the loads must take exactly 8 cycles,
-plus free traffic of three requests from 36 patterns, and two requests under
-every pattern of response stalls. It explores 2,468,042 states in about 115 s
-on two threads.
+the W register, O and the response skid with the freeze. It has two lanes, two
+banks, two rows and two words per row and bank. The request skid, R and D
+advance together only while no replay is active and the response skid is
+empty, and a request that arrives during a freeze is loaded into an empty R.
 
-12.3 Results
+The queue rules follow section 6.3 term by term. From the registers before the
+edge the model forms the credit register, ``settled`` with the bank sets of the
+warp in P and the coming drain, ``after_issue``, ``front_after`` and the charge
+of the arriving request, and it loads ``req_ready`` from them. Replay passes
+follow the replay rule, and a load or charged store holds the port of every
+bank in which its warp has a pending lane. The two lanes stand for one quad, so
+a store is uncharged when both lanes are active with lane i on word i of one
+row. The wait bound keeps the shared tick and the two ticks per entry, but the
+tick comes every cycle, so ``req_ready`` falls once an entry has waited two
+cycles.
+
+Every load result and every merged row is compared with a sequential reference
+memory. The model fails on any condition of the following table.
+
+=====================  ==============================================================
+Check                  Failing condition
+=====================  ==============================================================
+queue overflow         a row enters a full write queue
+lost store             an idle block whose macros differ from the reference
+issue order            an idle block whose issued stores differ from the reference
+responses              a response out of order, lost or repeated
+load latency           other than 8 cycles for a load of a review sequence or the load
+                       after the partial stream
+throttle bound         ``req_ready`` low for 24 unfrozen cycles in a row
+replay bound           a replay pass that waits 12 cycles for a credit
+drain bound            an entry with two ticks that waits 24 more cycles
+full-row stream        ``req_ready`` low during the stream at a depth of 7
+=====================  ==============================================================
+
+The review sequences are those of findings 1 to 3 of the Skipper-RSU Design
+Review. The first is a full or partial store followed by loads 1, 2, 3 and 4
+cycles behind it, the second a store to row 0, a store to row 1 and four
+loads, and the third a full store to row 0, loads, partial stores to rows 1
+and 0, a free slot and a load. The model runs them with the other traffic of
+the following table, each from reset. A request
+may arrive in any cycle of free traffic, and in every cycle of a burst until
+its budget is spent. A burst takes the row of each request from its position.
+A full-row store has lane i on word i, so it is uncharged.
+
+=================  =====  ============================================================
+Traffic            Depth  Requests
+=================  =====  ============================================================
+free               4      three, from 36 patterns of rows, conflicts and banks, with
+                          routing conflicts free
+response stalls    4      two, as above, under every pattern of ``rsp_ready``
+review sequences   4      the eleven sequences above, on bank 0
+full-row stream    7, 6   ten full-row stores to rows 0 and 1 of bank 0 at one per
+                          cycle, then a load
+partial stream     7      eight one-word stores to bank 0, then a load of bank 1
+bank 0 traffic     7      four, from loads, full-row and one-word stores of either
+                          row, and the two-row store
+burst              4      ten, each a load, full-row store or one-word store of bank 0
+mixed burst        4, 7   seven, each as in the burst or the two-row store
+=================  =====  ============================================================
+
+12.3 Model depths
+-----------------
+
+Every room check compares a sum of counts with ``WQ_DEPTH``, and no term of the
+sum depends on the depth. A smaller depth therefore exercises the same terms at
+the boundary, with fewer requests. At a depth of 4 three requests take every
+credit of a bank, while at 7 it takes at least four requests to one bank. The
+free traffic therefore runs at 4, and the depth of 7 runs on the bank 0
+traffic, one mixed burst and the streams, where the last credit is also
+reached. A depth of 4 is the smallest at which the replay rule is live, because
+its sum is at most 4 with an empty queue (section 6.3). At 3 the model finds a
+replay pass that waits without bound (section 12.5).
+
+Two cases differ at 4. The five store passes from P to N2 exceed the depth, so
+a full-row stream is throttled there, and only the runs at 7 and 6 check the
+derivation of the depth in section 6.3. Entries also pile up only while the
+bank's port is held, and each arrives five cycles after its pass issues, so a
+queue overflows only after a long run of back-to-back store passes. At 4 the
+burst of ten reaches an overflow once the throttle is removed. No traffic of
+the model is long enough to do so at 7.
+
+12.4 Results
 ------------
 
-Both models pass with the rules as they stood when the models were written:
-a replay rule of credit count plus front stores plus ``req_ready`` plus one, a
-throttle of credit count plus front stores plus one on the registers after the
-edge, exact credits, and an exact wait bound. The pipeline model found one
-fault. With the replay rule first written (credit count plus front stores plus
-one), a two-pass store, a store that took two passes by a routing conflict and
-a full-row store, all to bank 0 and back to back, let the second store's replay
-pass take the last credit at the edge where ``req_ready``, computed a cycle
-earlier, accepted the third store. That store then waited at P, which would
-also delay the loads behind it. The ``req_ready`` term of the replay rule fixes it.
+Both models pass. The runs on two threads gave the figures in the following
+table. The pipeline model leaves about 100 s of the 300 s limit, so a heavily
+loaded machine can push it past the limit.
 
-The rules of section 6.3 as built were not model-checked. The charge decoded
-from R, the charge of the arriving request, the room bounds from bank sets,
-the reads of every pending bank, ``WQ_DEPTH`` 7 and the 33 to 64 cycle wait
-bound rest on the bench (runs ``throttle``, ``scatter``, ``bankstall``,
-``forward`` and ``workload``) and on the RTL's assertions, which fail when a
-queue or the request skid overflows or a credit counter wraps.
+========  =========  ===========  =====  ======
+Model     States     Rules fired  Time   Result
+========  =========  ===========  =====  ======
+message   1,129,450  3,326,177    103 s  pass
+pipeline  3,379,304  4,947,683    198 s  pass
+========  =========  ===========  =====  ======
 
-To show that the checks can fail, four altered models were run and each
-produced a counterexample: without source 1 a load one cycle behind a full
-store read the old row; without the queue capture a load four cycles behind a
-store read the old row; without the ``req_ready`` term of the replay rule a
-first pass waited; and in the message model a reader that is owed no FWD read a
-stale value.
+The pipeline model gave the following results on the throttle.
 
-12.4 Decisions and omissions
+* A full-row store stream to one bank at one store per cycle keeps
+  ``req_ready`` high at a depth of 7 and drops it at 6, as derived in section
+  6.3.
+* The last credit of a bank is reached at a depth of 7 (13,413 states of the
+  bank 0 traffic, the mixed burst and the streams).
+* The credits held, which are the credit register plus the store pass in P,
+  can exceed ``WQ_DEPTH``. A full-row store in R is not charged, and its first
+  pass never waits. A probe that bounds the credits by the depth fails at 7
+  after full-row stores to rows 0 and 1, the two-row store, a full-row store,
+  one-word stores to rows 0 and 1 and, after a cycle with ``req_ready`` low,
+  another full-row store. When that store issues from D, three entries and
+  four store passes in A to N2 hold the other credits, so eight are in use. At
+  a depth of 4, six back-to-back full-row stores hold six. No queue overflows,
+  because the pass of a full-row store holds no port and the oldest entry
+  drains in its P cycle. The credit count therefore does not bound the queue by
+  itself. A probe that allows two credits above the depth passed every run,
+  and the 4-bit credit register does not wrap at such counts.
+* The loads of the review sequences and the load of bank 1 after the partial
+  stream take exactly 8 cycles, so no store ahead of them waits at P.
+
+Before the rule was built, the first pipeline model found one fault. With the
+replay rule first written (credit count plus front stores plus one), a two-pass
+store, a store that took two passes by a routing conflict and a full-row store,
+all to bank 0 and back to back, let the second store's replay pass take the
+last credit at the edge where ``req_ready``, computed a cycle earlier, accepted
+the third store. That store then waited at P. The ``req_ready`` term of the
+replay rule fixes it.
+
+12.5 Altered models
+-------------------
+
+To show that the checks can fail, altered copies of the models were run. They
+are not kept in the repository. The results are in the following table.
+
+========  ==============================================  ==============================================
+Model     Change                                          Result
+========  ==============================================  ==============================================
+message   charge of the request itself removed from the   queue overflow: two two-row stores and a
+          throttle                                        one-word store to bank 0
+message   the pass of an uncharged store drains nothing   queue overflow: two two-row stores and a
+                                                          full-row store to bank 0
+message   queue depth 2                                   queue overflow
+message   no FWD owed to a reader                         a load read a stale value
+pipeline  throttle removed (``req_ready`` ignores room)   queue overflow in the burst: a load, stores of
+                                                          two full rows, one word and two full rows, a
+                                                          load, a one-word store and two loads, all to
+                                                          bank 0
+pipeline  queue depth 3                                   replay wait without bound: two loads, a
+                                                          full-row store, the two-row store, a one-word
+                                                          store and a full-row store
+pipeline  source 1 removed                                a load one cycle behind a full store read the
+                                                          old row
+pipeline  queue capture removed                           a load four cycles behind a full store read the
+                                                          old row
+pipeline  replay rule without the ``req_ready`` term      no error (see below)
+pipeline  charge of the arriving request removed          no error, only the throttled stream at a
+                                                          depth of 6 is lost
+pipeline  room check one above ``WQ_DEPTH``               no error, as above
+pipeline  charge of a charged store in R removed          no error
+========  ==============================================  ==============================================
+
+The overflow check of the pipeline model is therefore seen to fail only with
+the whole throttle removed. With one term of the throttle removed it found no
+overflow, because its traffic is short and entries pile up only while a port
+is held (section 12.3). The bench did find such a fault: with the arriving
+request not charged, a depth of 6 overflowed a queue in the bench run
+``scatter``, whose 32-lane stores take several passes that each hold the port
+(Skipper-RSU Design Review, section 4).
+
+The replay rule without its ``req_ready`` term also passes. The fault that this
+term fixed showed as a first pass that waited at P, which the rule as built
+cannot do, and the extra credit that the replay pass then takes does not
+overflow a queue in the traffic of the model.
+
+12.6 Decisions and omissions
 ----------------------------
 
 The following choices were made to build the models.
 
 * Routing conflicts are a free choice: lane 1 may lose its pass to lane 0
   whenever both are candidates on different slots. Every conflict of the real
-  network is one of these choices.
+  network is one of these choices. Lanes of one quad on their own words never
+  conflict, so an uncharged store is never split.
 * Every store writes a value made of its own number and lane, and memory starts
   at 0, so every stale or misplaced word shows.
-* Deadlock in the pipeline model is checked by the bounded waits above and by
-  the idle check, because a liveness proof over its states ran past an hour.
+* Deadlock in the pipeline model is checked by the bounds of section 12.2,
+  because a liveness proof over the states of its first, smaller version ran
+  past an hour.
 * Banks, rows and words are symmetric at reset, so the first free request uses
   bank 0 and row 0.
+* The message model has no clock. Its throttle charges the request itself in
+  place of the request that a stale ``req_ready`` may let in, and it does not
+  count on a coming drain.
+* The tick of the wait bound comes every cycle in the pipeline model, against
+  every 32 cycles in the RTL, because a tick every two cycles took the run past
+  300 s.
 
 The models leave out the following, which the bench covers instead: 30 of the
-32 lanes, six of the eight banks, all but two rows, data width (values 0 to 7),
-the real queue depth and wait bound, the rules of section 6.3 as built, the
-network itself (slots only),
-permutes, scans and configuration operations, the swizzle, warps with no
-active lane, reset, and traffic longer than three requests apart from the
-review's sequences. The reset figures of section 8 rest on reasoning and on
-the bench run ``reset``, not on a model.
+32 lanes, and with them warps of more than two passes and uncharged stores of
+more than one pass, six of the eight banks, all but two rows, data width, the
+window of 33 to 64 cycles of the wait bound, the stall counter, the network
+itself (slots only), permutes, scans and configuration operations, which take
+pipeline slots but no credit, the swizzle, warps with no active lane, reset,
+response stalls with more than two requests, and traffic longer than ten
+requests. The reset figures of section 8 rest on reasoning and on the bench
+run ``reset``, not on a model.

@@ -11,7 +11,7 @@ const
   LANES       : 2;
   BANKS       : 2;
   ROWS        : 2;
-  QUEUE_DEPTH : 2;
+  QUEUE_DEPTH : 4;
   FLIGHT      : 3;
   WARPS       : 3;
   MAX_STORES  : 3;
@@ -23,9 +23,11 @@ type
   value_t  : 0..2*MAX_STORES+1;
   slot_t   : 0..FLIGHT-1;
   fill_t   : 0..FLIGHT;
-  entry_i  : 0..QUEUE_DEPTH-1;
-  count_t  : 0..QUEUE_DEPTH;
+  entry_i  : 0..QUEUE_DEPTH;
+  count_t  : 0..QUEUE_DEPTH+1;
+  sum_t    : 0..QUEUE_DEPTH+FLIGHT+WARPS+1;
   seq_t    : 0..WARPS;
+  warp_i   : 0..WARPS-1;
   op_t     : enum { LOAD, STORE };
   phase_t  : enum { ISSUED, CAPTURED, ASSEMBLED };
 
@@ -38,11 +40,12 @@ type
   end;
 
   warp_t : record
-    valid : boolean;
-    op    : op_t;
-    seq   : seq_t;
-    lane  : array [lane_t] of lane_req_t;
-    pend  : array [lane_t] of boolean;
+    valid   : boolean;
+    op      : op_t;
+    seq     : seq_t;
+    started : boolean;  -- first pass issued
+    lane    : array [lane_t] of lane_req_t;
+    pend    : array [lane_t] of boolean;
   end;
 
   pass_t : record
@@ -66,6 +69,7 @@ type
     seq   : seq_t;
   end;
 
+  -- one spare entry, so that an overflow is reported by the invariant
   queue_t : record
     count : count_t;
     entry : array [entry_i] of entry_t;
@@ -81,15 +85,15 @@ var
   accepted  : seq_t;
   stores    : 0..MAX_STORES;
   loads     : seq_t;
-  inbox     : warp_t;               -- REQ held by bank control
-  fill      : fill_t;               -- passes in flight, oldest at 0
+  waiting   : array [warp_i] of warp_t;  -- accepted warps, oldest at bank control
+  fill      : fill_t;                    -- passes in flight, oldest at 0
   pipe      : array [slot_t] of pass_t;
-  rsp_count : seq_t;                -- RSP messages not yet taken, in order
+  rsp_count : seq_t;                     -- RSP messages not yet taken, in order
   rsp_next  : seq_t;
   queue     : array [bank_t] of queue_t;
   macro     : memory_t;
-  reference : memory_t;             -- request order
-  issued    : memory_t;             -- pass order
+  reference : memory_t;                  -- request order
+  issued    : memory_t;                  -- pass order
   last_entry : array [bank_t] of seq_t;  -- seq + 1 of the last ENTRY, 0 for none
 
 -- ---------------------------------------------------------------------------
@@ -104,8 +108,8 @@ begin
   return pipe[k].row[b] = r;
 end;
 
-function credits_used(b : bank_t) : 0..QUEUE_DEPTH+FLIGHT;
-var n : 0..QUEUE_DEPTH+FLIGHT;
+function credits_used(b : bank_t) : sum_t;
+var n : sum_t;
 begin
   n := queue[b].count;
   for k : slot_t do
@@ -114,6 +118,72 @@ begin
     end;
   end;
   return n;
+end;
+
+function warp_bank(w : warp_t; b : bank_t) : boolean;
+begin
+  for i : lane_t do
+    if w.lane[i].active & w.lane[i].bank = b then return true; end;
+  end;
+  return false;
+end;
+
+-- A store is uncharged when both lanes write one bank row, so each of its
+-- passes writes whole rows and reads no bank.
+function charged(w : warp_t) : boolean;
+begin
+  if w.op != STORE then return false; end;
+  if !w.lane[0].active | !w.lane[1].active then return true; end;
+  if w.lane[0].bank != w.lane[1].bank | w.lane[0].row != w.lane[1].row then return true; end;
+  return false;
+end;
+
+function waiting_count() : seq_t;
+var n : seq_t;
+begin
+  n := 0;
+  for j : warp_i do
+    if waiting[j].valid then n := n + 1; end;
+  end;
+  return n;
+end;
+
+-- Throttle: room for the store at bank control before its first pass, every
+-- charged store behind it, and the request itself, whatever its kind.
+function port_open() : boolean;
+var n : sum_t;
+begin
+  if accepted = WARPS then return false; end;
+  for b : bank_t do
+    n := credits_used(b) + 1;
+    if waiting[0].valid & !waiting[0].started & waiting[0].op = STORE & warp_bank(waiting[0], b) then
+      n := n + 1;
+    end;
+    for j : warp_i do
+      if j > 0 & waiting[j].valid & charged(waiting[j]) then n := n + 1; end;
+    end;
+    if n > QUEUE_DEPTH then return false; end;
+  end;
+  return true;
+end;
+
+-- Replay passes keep room for the stores behind them: the next warp when it
+-- is charged, and every store after it.
+function replay_room() : boolean;
+var n : sum_t;
+begin
+  if waiting[0].op != STORE then return true; end;
+  for b : bank_t do
+    if warp_bank(waiting[0], b) then
+      n := credits_used(b) + 1;
+      for j : warp_i do
+        if j = 1 & waiting[j].valid & charged(waiting[j]) then n := n + 1; end;
+        if j > 1 & waiting[j].valid & waiting[j].op = STORE then n := n + 1; end;
+      end;
+      if n > QUEUE_DEPTH then return false; end;
+    end;
+  end;
+  return true;
 end;
 
 -- newest value of a row: youngest store in flight, else youngest entry, else macro
@@ -134,11 +204,34 @@ end;
 
 function quiet() : boolean;
 begin
-  if inbox.valid | fill != 0 | rsp_count != 0 then return false; end;
+  if waiting_count() != 0 | fill != 0 | rsp_count != 0 then return false; end;
   for b : bank_t do
     if queue[b].count != 0 then return false; end;
   end;
   return true;
+end;
+
+procedure drain_oldest(b : bank_t);
+begin
+  macro[b][queue[b].entry[0].row] := queue[b].entry[0].value;
+  for e : entry_i do
+    if e + 1 < queue[b].count then
+      queue[b].entry[e] := queue[b].entry[e + 1];
+    end;
+  end;
+  queue[b].count := queue[b].count - 1;
+  undefine queue[b].entry[queue[b].count];
+end;
+
+procedure remove_oldest_warp();
+begin
+  for j : warp_i do
+    if j + 1 < WARPS then
+      waiting[j] := waiting[j + 1];
+    end;
+  end;
+  undefine waiting[WARPS - 1];
+  waiting[WARPS - 1].valid := false;
 end;
 
 procedure remove_oldest_pass();
@@ -174,48 +267,53 @@ begin
 end;
 
 -- ---------------------------------------------------------------------------
--- REQ: requests arrive one at a time while bank control is free
+-- REQ: requests arrive one at a time while the throttle is open
 -- ---------------------------------------------------------------------------
 
 ruleset op : op_t; bank0 : bank_t; row0 : row_t; on1 : boolean; bank1 : bank_t; row1 : row_t do
   rule "REQ"
-    !inbox.valid & accepted < WARPS
+    port_open()
     & (on1 | (bank1 = 0 & row1 = 0))
     & (accepted > 0 | (bank0 = 0 & row0 = 0))
   ==>
+  var w : warp_t;
+      n : seq_t;
   begin
-    undefine inbox;
-    inbox.valid := true;
-    inbox.op := op;
-    inbox.lane[0].active := true;
-    inbox.lane[0].bank := bank0;
-    inbox.lane[0].row := row0;
-    inbox.lane[1].active := on1;
+    undefine w;
+    w.valid := true;
+    w.op := op;
+    w.started := false;
+    w.lane[0].active := true;
+    w.lane[0].bank := bank0;
+    w.lane[0].row := row0;
+    w.lane[1].active := on1;
     if on1 then
-      inbox.lane[1].bank := bank1;
-      inbox.lane[1].row := row1;
+      w.lane[1].bank := bank1;
+      w.lane[1].row := row1;
     end;
     if op = STORE then
       stores := stores + 1;
-      inbox.seq := accepted;
+      w.seq := accepted;
       for i : lane_t do
-        if inbox.lane[i].active then
-          inbox.lane[i].value := 2 * stores + i;
-          reference[inbox.lane[i].bank][inbox.lane[i].row] := inbox.lane[i].value;
+        if w.lane[i].active then
+          w.lane[i].value := 2 * stores + i;
+          reference[w.lane[i].bank][w.lane[i].row] := w.lane[i].value;
         end;
       end;
     else
-      inbox.seq := loads;
+      w.seq := loads;
       loads := loads + 1;
       for i : lane_t do
-        if inbox.lane[i].active then
-          inbox.lane[i].value := reference[inbox.lane[i].bank][inbox.lane[i].row];
+        if w.lane[i].active then
+          w.lane[i].value := reference[w.lane[i].bank][w.lane[i].row];
         end;
       end;
     end;
     for i : lane_t do
-      inbox.pend[i] := inbox.lane[i].active;
+      w.pend[i] := w.lane[i].active;
     end;
+    n := waiting_count();
+    waiting[n] := w;
     accepted := accepted + 1;
   end;
 end;
@@ -225,7 +323,7 @@ end;
 -- ---------------------------------------------------------------------------
 
 rule "PASS"
-  inbox.valid & fill < FLIGHT
+  waiting[0].valid & fill < FLIGHT & (!waiting[0].started | replay_room())
 ==>
 var win_found : array [bank_t] of boolean;
     win_row : array [bank_t] of row_t;
@@ -233,30 +331,29 @@ var win_found : array [bank_t] of boolean;
     writer : array [lane_t] of boolean;
     p : pass_t;
     b : bank_t;
-    ok : boolean;
 begin
   -- per bank, the row of the lowest pending lane wins
   for k : bank_t do win_found[k] := false; undefine win_row[k]; end;
   for i : lane_t do
     served[i] := false;
-    if inbox.pend[i] then
-      if !win_found[inbox.lane[i].bank] then
-        win_found[inbox.lane[i].bank] := true;
-        win_row[inbox.lane[i].bank] := inbox.lane[i].row;
+    if waiting[0].pend[i] then
+      if !win_found[waiting[0].lane[i].bank] then
+        win_found[waiting[0].lane[i].bank] := true;
+        win_row[waiting[0].lane[i].bank] := waiting[0].lane[i].row;
       end;
-      if inbox.lane[i].row = win_row[inbox.lane[i].bank] then served[i] := true; end;
+      if waiting[0].lane[i].row = win_row[waiting[0].lane[i].bank] then served[i] := true; end;
     end;
   end;
 
   -- one word per bank row: lanes on one row write one word, the higher lane wins
   writer := served;
-  if inbox.op = STORE & served[0] & served[1] then
-    if inbox.lane[0].bank = inbox.lane[1].bank then writer[0] := false; end;
+  if waiting[0].op = STORE & served[0] & served[1] then
+    if waiting[0].lane[0].bank = waiting[0].lane[1].bank then writer[0] := false; end;
   end;
 
   undefine p;
-  p.op := inbox.op;
-  p.seq := inbox.seq;
+  p.op := waiting[0].op;
+  p.seq := waiting[0].seq;
   p.phase := ISSUED;
   for k : bank_t do
     p.use[k] := false;
@@ -268,39 +365,39 @@ begin
   end;
   for i : lane_t do
     if writer[i] then
-      b := inbox.lane[i].bank;
+      b := waiting[0].lane[i].bank;
       p.use[b] := true;
-      p.row[b] := inbox.lane[i].row;
-      p.value[b] := inbox.lane[i].value;
+      p.row[b] := waiting[0].lane[i].row;
+      p.value[b] := waiting[0].lane[i].value;
     end;
   end;
 
-  -- a store pass needs a credit in every bank it writes
-  ok := true;
-  if p.op = STORE then
-    for k : bank_t do
-      if p.use[k] & credits_used(k) >= QUEUE_DEPTH then ok := false; end;
-    end;
-  end;
-
-  if ok then
-    for k : bank_t do
-      if p.use[k] then
-        if p.op = LOAD then
-          p.read_wait[k] := true;
-        else
-          issued[k][p.row[k]] := p.value[k];
-        end;
+  for k : bank_t do
+    if p.use[k] then
+      if p.op = LOAD then
+        p.read_wait[k] := true;
+      else
+        issued[k][p.row[k]] := p.value[k];
       end;
     end;
-    for i : lane_t do
-      if served[i] then inbox.pend[i] := false; end;
-    end;
-    p.last := !inbox.pend[0] & !inbox.pend[1];
-    pipe[fill] := p;
-    fill := fill + 1;
-    if p.last then undefine inbox; inbox.valid := false; end;
   end;
+
+  -- An uncharged store holds no bank port, so every bank drains its oldest
+  -- entry in the same slot. The throttle relies on this drain.
+  if p.op = STORE & !charged(waiting[0]) then
+    for k : bank_t do
+      if queue[k].count > 0 then drain_oldest(k); end;
+    end;
+  end;
+
+  for i : lane_t do
+    if served[i] then waiting[0].pend[i] := false; end;
+  end;
+  waiting[0].started := true;
+  p.last := !waiting[0].pend[0] & !waiting[0].pend[1];
+  pipe[fill] := p;
+  fill := fill + 1;
+  if p.last then remove_oldest_warp(); end;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -402,7 +499,6 @@ begin
     for b : bank_t do
       if pipe[0].use[b] then
         c := queue[b].count;
-        assert c < QUEUE_DEPTH "ENTRY arrived at a full write queue";
         assert last_entry[b] <= pipe[0].seq "ENTRY out of order";
         queue[b].entry[c].row := pipe[0].row[b];
         queue[b].entry[c].value := pipe[0].value[b];
@@ -426,14 +522,7 @@ ruleset b : bank_t do
     queue[b].count > 0
   ==>
   begin
-    macro[b][queue[b].entry[0].row] := queue[b].entry[0].value;
-    for e : entry_i do
-      if e + 1 < queue[b].count then
-        queue[b].entry[e] := queue[b].entry[e + 1];
-      end;
-    end;
-    queue[b].count := queue[b].count - 1;
-    undefine queue[b].entry[queue[b].count];
+    drain_oldest(b);
   end;
 end;
 
@@ -465,8 +554,10 @@ begin
   accepted := 0;
   stores := 0;
   loads := 0;
-  undefine inbox;
-  inbox.valid := false;
+  for j : warp_i do
+    undefine waiting[j];
+    waiting[j].valid := false;
+  end;
   fill := 0;
   undefine pipe;
   rsp_count := 0;
@@ -487,6 +578,9 @@ end;
 -- Properties
 -- ---------------------------------------------------------------------------
 
+invariant "no write queue overflows"
+  forall b : bank_t do queue[b].count <= QUEUE_DEPTH end;
+
 invariant "one owner holds the newest value of every row"
   forall b : bank_t do forall r : row_t do newest(b, r) = issued[b][r] end end;
 
@@ -498,6 +592,8 @@ invariant "every load answered once"
 
 liveness "traffic drains" quiet();
 
+liveness "throttle reopens" accepted = WARPS | port_open();
+
 cover "reader owed a forward"
   exists k : slot_t do exists b : bank_t do exists j : slot_t do
     k < fill & pipe[k].owed[b][j] end end end;
@@ -505,3 +601,8 @@ cover "write queue full" queue[0].count = QUEUE_DEPTH | queue[1].count = QUEUE_D
 cover "read served from a queue entry"
   exists k : slot_t do k < fill & pipe[k].op = LOAD & pipe[k].phase = CAPTURED
     & exists b : bank_t do pipe[k].use[b] & queue[b].count > 0 end end;
+cover "throttle closed with requests left" accepted < WARPS & !port_open();
+cover "replay pass waits for a credit"
+  waiting[0].valid & waiting[0].started & fill < FLIGHT & !replay_room();
+cover "store accepted behind a replay"
+  waiting[0].valid & waiting[0].started & waiting[1].valid & waiting[1].op = STORE;

@@ -8,23 +8,31 @@
 -- ---------------------------------------------------------------------------
 
 const
-  LANES       : 2;
-  BANKS       : 2;
-  ROWS        : 2;
-  WORDS       : 2;
-  QUEUE_DEPTH : 4;
-  WAIT_BOUND  : 2;
-  AGE_LIMIT   : 16;
-  REPLAY_WAIT : 12;
-  FREE_OPS    : 3;
-  FREEZE_OPS  : 2;
-  MAX_STORES  : 3;
-  MAX_OPS     : 8;
+  LANES        : 2;
+  BANKS        : 2;
+  ROWS         : 2;
+  WORDS        : 2;
+  SMALL_DEPTH  : 4;
+  FULL_DEPTH   : 7;
+  TICK_PERIOD  : 1;
+  DRAIN_LIMIT  : 24;
+  BLOCK_LIMIT  : 24;
+  REPLAY_WAIT  : 12;
+  FREE_OPS     : 3;
+  FREEZE_OPS   : 2;
+  BANK0_OPS    : 4;
+  BURST_OPS    : 10;
+  MIXED_OPS    : 7;
+  STREAM_OPS   : 10;
+  MAX_STORES   : 10;
+  MAX_OPS      : 12;
 
   -- scenarios: 0 free traffic, 1 to 8 finding 1, 9 finding 2, 10 finding 3,
-  -- 11 free traffic under response stalls
-  SCENARIOS   : 11;
-  REQUESTS    : 36;
+  -- 11 free traffic under response stalls, 12 and 13 full-row store stream,
+  -- 14 partial store stream, 15 free traffic on bank 0 at full depth,
+  -- 16 to 18 bursts on bank 0
+  SCENARIOS    : 18;
+  REQUESTS     : 36;
 
 type
   lane_t     : 0..LANES-1;
@@ -33,9 +41,11 @@ type
   word_t     : 0..WORDS-1;
   value_t    : 0..2*MAX_STORES+1;
   seq_t      : 0..MAX_OPS;
-  count_t    : 0..QUEUE_DEPTH;
-  slot_t     : 0..QUEUE_DEPTH-1;
-  age_t      : 0..AGE_LIMIT;
+  depth_t    : 0..FULL_DEPTH+1;
+  slot_t     : 0..FULL_DEPTH;
+  sum_t      : 0..3*FULL_DEPTH;
+  ticks_t    : 0..2;
+  tick_t     : 0..TICK_PERIOD-1;
   scenario_t : 0..SCENARIOS;
   pc_t       : 0..15;
   cycle_t    : 0..31;
@@ -44,6 +54,7 @@ type
 
   row_data_t : array [word_t] of value_t;
   word_set_t : array [word_t] of boolean;
+  bank_set_t : array [bank_t] of boolean;
 
   lane_req_t : record
     active : boolean;
@@ -68,23 +79,28 @@ type
     seq     : seq_t;
     born    : cycle_t;
     last    : boolean;
-    use     : array [bank_t] of boolean;     -- load reads, store writes
+    use     : bank_set_t;                    -- load reads, store writes
     row     : array [bank_t] of row_t;
     written : array [bank_t] of word_set_t;  -- store writes, load returns
     own     : array [bank_t] of row_data_t;  -- store words, or load results due
-    port    : array [bank_t] of boolean;     -- reads the macro at A
+    port    : bank_set_t;                    -- needs the old row or the read data
     data    : array [bank_t] of row_data_t;  -- read, captured, assembled
     expect  : array [bank_t] of row_data_t;  -- merged row a store must write
+    -- warp fields of the P register, undefined past P
+    reads   : bank_set_t;                    -- bank ports held at A
+    banks   : bank_set_t;                    -- every bank of the warp
+    charged : boolean;
   end;
 
   entry_t : record
-    row  : row_t;
-    data : row_data_t;
-    age  : age_t;
+    row   : row_t;
+    data  : row_data_t;
+    ticks : ticks_t;
   end;
 
+  -- one spare entry, so that an overflow is reported by the invariant
   queue_t : record
-    count : count_t;
+    count : depth_t;
     entry : array [slot_t] of entry_t;
     fresh : boolean;  -- youngest entry entered at the last edge
   end;
@@ -129,6 +145,10 @@ var
   rsp_skid      : response_t;
 
   queue         : array [bank_t] of queue_t;
+  tick          : tick_t;
+  stuck         : array [bank_t] of 0..DRAIN_LIMIT;
+  blocked       : 0..BLOCK_LIMIT;
+  was_throttled : boolean;
   macro         : memory_t;
   reference     : memory_t;  -- applied at acceptance, request order
   issued        : memory_t;  -- applied at pass issue, pass order
@@ -155,31 +175,50 @@ begin
   r.valid := false;
 end;
 
+-- Queue depth of the run. Three requests can take every credit of the small
+-- depth. The streams, the bank 0 traffic and one mixed burst use the depth of
+-- the RTL, and one stream repeats at one entry less.
+function depth() : depth_t;
+begin
+  if scenario = 12 | scenario = 14 | scenario = 15 | scenario = 17 then return FULL_DEPTH; end;
+  if scenario = 13 then return FULL_DEPTH - 1; end;
+  return SMALL_DEPTH;
+end;
+
+function timed() : boolean;
+begin
+  return (scenario >= 1 & scenario <= 8) | scenario = 14;
+end;
+
 function store_writes(p : pass_t; b : bank_t) : boolean;
 begin
   return p.valid & p.op = STORE & p.use[b];
 end;
 
-function credits_used(b : bank_t) : 0..QUEUE_DEPTH+5;
-var n : 0..QUEUE_DEPTH+5;
+function warp_bank(w : warp_t; b : bank_t) : boolean;
 begin
-  n := queue[b].count;
-  if store_writes(stage_p, b)  then n := n + 1; end;
-  if store_writes(stage_a, b)  then n := n + 1; end;
-  if store_writes(stage_m, b)  then n := n + 1; end;
-  if store_writes(stage_n1, b) then n := n + 1; end;
-  if store_writes(stage_n2, b) then n := n + 1; end;
-  return n;
+  for i : lane_t do
+    if w.lane[i].active & w.lane[i].bank = b then return true; end;
+  end;
+  return false;
 end;
 
-function front_stores() : 0..3;
-var n : 0..3;
+-- A store is uncharged when every lane pair is idle, or writes both words of
+-- one row with lane i on word i. Such a store writes full rows in every pass.
+function charged(w : warp_t) : boolean;
 begin
-  n := 0;
-  if skid.valid    & skid.op = STORE    then n := n + 1; end;
-  if stage_r.valid & stage_r.op = STORE then n := n + 1; end;
-  if stage_d.valid & stage_d.op = STORE then n := n + 1; end;
-  return n;
+  if w.op != STORE then return false; end;
+  for i : lane_t do
+    if !w.lane[i].active then return true; end;
+    if w.lane[i].word != i then return true; end;
+    if w.lane[i].bank != w.lane[0].bank | w.lane[i].row != w.lane[0].row then return true; end;
+  end;
+  return false;
+end;
+
+function is_store(w : warp_t) : boolean;
+begin
+  return w.valid & w.op = STORE;
 end;
 
 function pipeline_empty() : boolean;
@@ -196,6 +235,121 @@ begin
     if queue[b].count != 0 then return false; end;
   end;
   return true;
+end;
+
+-- ---------------------------------------------------------------------------
+-- Credits and room
+-- ---------------------------------------------------------------------------
+
+-- credit register: entries plus store passes in A, M, N1 and N2
+function credit(b : bank_t) : sum_t;
+var n : sum_t;
+begin
+  n := queue[b].count;
+  if store_writes(stage_a, b)  then n := n + 1; end;
+  if store_writes(stage_m, b)  then n := n + 1; end;
+  if store_writes(stage_n1, b) then n := n + 1; end;
+  if store_writes(stage_n2, b) then n := n + 1; end;
+  return n;
+end;
+
+-- exact credits held, the pass in P included
+function credits_used(b : bank_t) : sum_t;
+var n : sum_t;
+begin
+  n := credit(b);
+  if store_writes(stage_p, b) then n := n + 1; end;
+  return n;
+end;
+
+-- The P pass and the coming drain are bounded from the warp's bank set.
+function settled(b : bank_t; frozen : boolean) : sum_t;
+var n : sum_t;
+    read_bound : boolean;
+begin
+  n := credit(b);
+  read_bound := false;
+  if stage_p.valid then
+    if stage_p.op = STORE & stage_p.banks[b] then n := n + 1; end;
+    read_bound := stage_p.banks[b] & (stage_p.op = LOAD | stage_p.charged);
+  end;
+  if !read_bound & queue[b].count > 0 & !frozen then n := n - 1; end;
+  return n;
+end;
+
+function issuing(b : bank_t; frozen : boolean) : 0..1;
+begin
+  if frozen then return 0; end;
+  if replay_active then
+    if held.op = STORE & warp_bank(held, b) then return 1; end;
+  elsif is_store(stage_d) & warp_bank(stage_d, b) then
+    return 1;
+  end;
+  return 0;
+end;
+
+function ready_charge() : 0..1;
+begin
+  if req_ready then return 1; end;
+  return 0;
+end;
+
+-- A store in the skid is charged whatever its words.
+function front_after(frozen : boolean) : 0..3;
+var n : 0..3;
+begin
+  n := 0;
+  if is_store(skid) then n := n + 1; end;
+  if is_store(stage_r) & charged(stage_r) then n := n + 1; end;
+  if stage_d.valid & charged(stage_d) & (frozen | replay_active) then n := n + 1; end;
+  return n;
+end;
+
+function front_now() : 0..3;
+var n : 0..3;
+begin
+  n := 0;
+  if is_store(skid) then n := n + 1; end;
+  if is_store(stage_r) then n := n + 1; end;
+  if stage_d.valid & charged(stage_d) then n := n + 1; end;
+  return n;
+end;
+
+function room(frozen : boolean) : boolean;
+begin
+  for b : bank_t do
+    if settled(b, frozen) + issuing(b, frozen) + front_after(frozen) + ready_charge() > depth() then
+      return false;
+    end;
+  end;
+  return true;
+end;
+
+-- Replay passes keep room for every store already accepted behind them,
+-- including one that req_ready lets in at this same edge.
+function replay_room() : boolean;
+begin
+  if held.op != STORE then return true; end;
+  for b : bank_t do
+    if warp_bank(held, b) then
+      if settled(b, false) + 1 + front_now() + ready_charge() > depth() then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+function wait_over() : boolean;
+begin
+  for b : bank_t do
+    for k : slot_t do
+      if k < queue[b].count then
+        if queue[b].entry[k].ticks = 2 then return true; end;
+      end;
+    end;
+  end;
+  return false;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -219,8 +373,6 @@ end;
 -- Free traffic menu: every row, conflict and bank pattern of a 2-lane warp.
 procedure decode_request(code : request_t; var w : warp_t);
 var c : 0..REQUESTS;
-    b : bank_t;
-    r : row_t;
 begin
   clear_warp(w);
   w.valid := true;
@@ -243,7 +395,7 @@ begin
     set_lane(w, 0, 0, c / 2, c % 2);
     set_lane(w, 1, 1, c % 2, c / 2);
   elsif c < 16 then
-    -- full-row store
+    -- full-row store, uncharged
     c := c - 12;
     w.op := STORE;
     set_lane(w, 0, c / 2, c % 2, 0);
@@ -275,13 +427,13 @@ begin
   end;
 end;
 
-procedure load_row(var w : warp_t; r : row_t);
+procedure load_row(var w : warp_t; b : bank_t; r : row_t);
 begin
   clear_warp(w);
   w.valid := true;
   w.op := LOAD;
-  set_lane(w, 0, 0, r, 0);
-  set_lane(w, 1, 0, r, 1);
+  set_lane(w, 0, b, r, 0);
+  set_lane(w, 1, b, r, 1);
 end;
 
 procedure store_row(var w : warp_t; r : row_t; full : boolean; x : word_t);
@@ -297,8 +449,8 @@ begin
   end;
 end;
 
--- Scripted sequences of the design review, all on bank 0. An idle entry is a
--- cycle with req_valid low. Returns false past the end of the script.
+-- Scripted sequences, all on bank 0 unless stated. An idle entry is a cycle
+-- with req_valid low. Returns false past the end of the script.
 function script_step(s : scenario_t; n : pc_t; var w : warp_t) : boolean;
 var gap : 0..3;
     full : boolean;
@@ -311,11 +463,11 @@ begin
     gap := (s - 1) / 2;
     if n = 0 then store_row(w, 0, full, 0); return true; end;
     if gap = 0 then
-      if n <= 4 then load_row(w, 0); return true; end;
+      if n <= 4 then load_row(w, 0, 0); return true; end;
       return false;
     end;
     if n <= gap then return true; end;
-    if n = gap + 1 then load_row(w, 0); return true; end;
+    if n = gap + 1 then load_row(w, 0, 0); return true; end;
     return false;
   end;
 
@@ -324,10 +476,10 @@ begin
     switch n
       case 0: store_row(w, 0, false, 0);
       case 1: store_row(w, 1, false, 0);
-      case 2: load_row(w, 0);
-      case 3: load_row(w, 1);
-      case 4: load_row(w, 0);
-      case 5: load_row(w, 1);
+      case 2: load_row(w, 0, 0);
+      case 3: load_row(w, 0, 1);
+      case 4: load_row(w, 0, 0);
+      case 5: load_row(w, 0, 1);
       else return false;
     end;
     return true;
@@ -337,28 +489,50 @@ begin
   if s = 10 then
     switch n
       case 0: store_row(w, 0, true, 0);
-      case 1: load_row(w, 0);
-      case 2: load_row(w, 1);
+      case 1: load_row(w, 0, 0);
+      case 2: load_row(w, 0, 1);
       case 3: store_row(w, 1, false, 0);
       case 4: store_row(w, 0, false, 1);
       case 5: -- free slot
-      case 6: load_row(w, 0);
+      case 6: load_row(w, 0, 0);
       else return false;
     end;
     return true;
   end;
 
+  -- full-row stores to alternate rows, one per cycle, then a load
+  if s = 12 | s = 13 then
+    if n < STREAM_OPS then store_row(w, n % 2, true, 0); return true; end;
+    if n = STREAM_OPS then load_row(w, 0, 0); return true; end;
+    return false;
+  end;
+
+  -- partial stores to alternate rows, then a load of bank 1
+  if s = 14 then
+    if n < STREAM_OPS - 2 then store_row(w, n % 2, false, n / 2 % 2); return true; end;
+    if n = STREAM_OPS - 2 then load_row(w, 1, 0); return true; end;
+    return false;
+  end;
+
   return false;
+end;
+
+function is_burst() : boolean;
+begin
+  return scenario >= 16;
 end;
 
 function is_free() : boolean;
 begin
-  return scenario = 0 | scenario = 11;
+  return scenario = 0 | scenario = 11 | scenario = 15 | is_burst();
 end;
 
 function budget() : seq_t;
 begin
   if scenario = 11 then return FREEZE_OPS; end;
+  if scenario = 15 then return BANK0_OPS; end;
+  if scenario = 16 then return BURST_OPS; end;
+  if scenario >= 17 then return MIXED_OPS; end;
   return FREE_OPS;
 end;
 
@@ -370,6 +544,23 @@ begin
   c := code - 1;
   return c = 0 | c = 4 | c = 5 | c = 8 | c = 9 | c = 12 | c = 16 | c = 24
        | c = 28 | c = 29 | c = 32 | c = 33;
+end;
+
+-- Bank 0 menu at full depth: loads, full-row and one-word stores of either
+-- row, and the two-row store.
+function bank0_code(code : request_t) : boolean;
+var c : 0..REQUESTS;
+begin
+  c := code - 1;
+  return c = 0 | c = 1 | c = 12 | c = 13 | c = 16 | c = 18 | c = 28;
+end;
+
+function allowed(code : request_t) : boolean;
+begin
+  if scenario = 15 then return bank0_code(code); end;
+  if scenario = 16 then return code <= 3; end;
+  if scenario >= 17 then return code <= 4; end;
+  return accepted > 0 | canonical_first(code);
 end;
 
 function scenario_done() : boolean;
@@ -387,7 +578,7 @@ procedure accept(var w : warp_t);
 begin
   w.seq := accepted;
   accepted := accepted + 1;
-  if scenario >= 1 & scenario <= 8 then w.born := cycle; end;
+  if timed() then w.born := cycle; end;
   if w.op = STORE then
     stores := stores + 1;
     for i : lane_t do
@@ -445,10 +636,12 @@ end;
 
 -- A routing conflict is left free: lane 1 may lose its pass to lane 0 whenever
 -- both are candidates on different slots. Every conflict of the real network
--- is one of these choices.
+-- is one of these choices. Lanes of one pair on their own words never
+-- conflict, so an uncharged store is never split.
 function route_choice_matters(w : warp_t) : boolean;
 var candidate : array [lane_t] of boolean;
 begin
+  if w.op = STORE & !charged(w) then return false; end;
   find_candidates(w, candidate);
   if candidate[0] & candidate[1] then
     return !same_slot(w, 0, 1);
@@ -479,12 +672,25 @@ begin
     block := route_choice_matters(w);
   end;
 
-  -- served lanes
   clear_pass(p);
   p.valid := true;
   p.op := w.op;
   p.seq := w.seq;
-  if scenario >= 1 & scenario <= 8 then p.born := w.born; end;
+  if timed() then p.born := w.born; end;
+  p.charged := charged(w);
+
+  -- ports held at A: every bank with a pending lane of a load or charged store
+  for k : bank_t do
+    p.banks[k] := warp_bank(w, k);
+    p.reads[k] := false;
+  end;
+  if w.op = LOAD | p.charged then
+    for i : lane_t do
+      if w.pend[i] then p.reads[w.lane[i].bank] := true; end;
+    end;
+  end;
+
+  -- served lanes
   writer := candidate;
   if w.op = STORE & candidate[0] & candidate[1] then
     if same_slot(w, 0, 1) then
@@ -498,28 +704,20 @@ begin
     assert served[1] "lowest pending lane not served";
   end;
 
-  -- bank use, written words and port use
+  -- bank use, written words and old rows needed
   for k : bank_t do
     p.use[k] := false;
     p.port[k] := false;
     for y : word_t do p.written[k][y] := false; end;
   end;
   for i : lane_t do
-    if served[i] then
+    if served[i] & (w.op = LOAD | writer[i]) then
       b := w.lane[i].bank;
-      if w.op = LOAD then
-        p.use[b] := true;
-        p.row[b] := w.lane[i].row;
-        x := w.lane[i].word;
-        p.written[b][x] := true;
-        p.own[b][x] := w.lane[i].value;
-      elsif writer[i] then
-        p.use[b] := true;
-        p.row[b] := w.lane[i].row;
-        x := w.lane[i].word;
-        p.written[b][x] := true;
-        p.own[b][x] := w.lane[i].value;
-      end;
+      p.use[b] := true;
+      p.row[b] := w.lane[i].row;
+      x := w.lane[i].word;
+      p.written[b][x] := true;
+      p.own[b][x] := w.lane[i].value;
     end;
   end;
   for k : bank_t do
@@ -530,6 +728,7 @@ begin
         all := true;
         for y : word_t do all := all & p.written[k][y]; end;
         p.port[k] := !all;
+        assert all | p.reads[k] "partial row written without a read";
       end;
     else
       undefine p.written[k];
@@ -545,47 +744,40 @@ begin
 end;
 
 -- ---------------------------------------------------------------------------
--- Store credits
+-- Request port
 -- ---------------------------------------------------------------------------
 
--- First passes: the throttle at req_ready must have left a credit.
-function first_pass_has_credit(p : pass_t) : boolean;
+-- Burst traffic: a request in every cycle until the budget is spent, on bank 0
+-- and on the row given by its position. Kinds are a load, a full-row store, a
+-- one-word store and, in the mixed bursts, the two-row store.
+procedure burst_request(kind : request_t; var w : warp_t);
+var r : row_t;
 begin
-  for b : bank_t do
-    if p.op = STORE & p.use[b] & credits_used(b) + 1 > QUEUE_DEPTH then
-      return false;
-    end;
+  r := accepted % 2;
+  switch kind
+    case 1: load_row(w, 0, r);
+    case 2: store_row(w, r, true, 0);
+    case 3: store_row(w, r, false, 0);
+    else
+      clear_warp(w);
+      w.valid := true;
+      w.op := STORE;
+      set_lane(w, 0, 0, r, 0);
+      set_lane(w, 1, 0, 1 - r, 1);
   end;
-  return true;
 end;
-
--- Replay passes keep room for every store already accepted behind them,
--- including one that req_ready lets in at this same edge.
-function replay_has_credit(p : pass_t) : boolean;
-var arriving : 0..1;
-begin
-  arriving := 0;
-  if req_ready then arriving := 1; end;
-  for b : bank_t do
-    if p.op = STORE & p.use[b] then
-      if credits_used(b) + front_stores() + arriving + 1 > QUEUE_DEPTH then
-        return false;
-      end;
-    end;
-  end;
-  return true;
-end;
-
--- ---------------------------------------------------------------------------
--- Request port and req_ready
--- ---------------------------------------------------------------------------
 
 procedure offer_request(code : request_t; var incoming : warp_t; var offered : boolean);
 begin
   offered := false;
   clear_warp(incoming);
   if !req_ready then return; end;
-  if is_free() then
+  if is_burst() then
+    if code != 0 then
+      burst_request(code, incoming);
+      offered := true;
+    end;
+  elsif is_free() then
     if code != 0 then
       decode_request(code, incoming);
       offered := true;
@@ -597,16 +789,23 @@ begin
   if offered then accept(incoming); end;
 end;
 
--- The flop sees the registers after the edge, so one more store can arrive
--- before it falls.
-procedure update_ready();
+-- R loads from the skid first, then from the port. A request that finds R
+-- held goes to the skid.
+procedure steer_request(r_free : boolean; offered : boolean; incoming : warp_t);
 begin
-  req_ready := !skid.valid;
-  for b : bank_t do
-    if credits_used(b) + front_stores() + 1 > QUEUE_DEPTH then req_ready := false; end;
-    if queue[b].count > 0 then
-      if queue[b].entry[0].age >= WAIT_BOUND then req_ready := false; end;
+  if r_free then
+    if skid.valid then
+      assert !offered "request accepted while the skid is full";
+      stage_r := skid;
+      clear_warp(skid);
+    elsif offered then
+      stage_r := incoming;
+    else
+      clear_warp(stage_r);
     end;
+  elsif offered then
+    assert !skid.valid "request skid overrun";
+    skid := incoming;
   end;
 end;
 
@@ -616,22 +815,28 @@ end;
 
 procedure edge(code : request_t; ready : boolean; route_block : boolean);
 var frozen : boolean;
+    front_move : boolean;
+    r_free : boolean;
+    next_ready : boolean;
     next_p, next_a, next_m, next_n1, next_n2 : pass_t;
     next_queue : array [bank_t] of queue_t;
     next_macro : memory_t;
     w : warp_t;
     candidate : pass_t;
-    source_from_d : boolean;
     issue : boolean;
-    d_moves, r_moves, skid_moves : boolean;
     offered : boolean;
     incoming : warp_t;
     r : row_t;
     merged : row_data_t;
     respond : boolean;
-    drained : array [bank_t] of boolean;
+    drained : bank_set_t;
 begin
   frozen := rsp_skid.valid;
+  front_move := !frozen & !replay_active;
+  r_free := !stage_r.valid | front_move;
+
+  -- req_ready flop
+  next_ready := room(frozen) & !wait_over();
 
   -- response port
   if rsp.valid & ready then
@@ -644,17 +849,13 @@ begin
       rsp := rsp_skid;
       clear_response(rsp_skid);
     end;
-    -- a request that arrives under the freeze goes to the request skid
     offer_request(code, incoming, offered);
-    if offered then
-      assert !skid.valid "request skid overrun";
-      skid := incoming;
-    end;
-    update_ready();
+    steer_request(r_free, offered, incoming);
+    req_ready := next_ready & !skid.valid;
     return;
   end;
 
-  if scenario >= 1 & scenario <= 8 & cycle < 31 then cycle := cycle + 1; end;
+  if timed() & cycle < 31 then cycle := cycle + 1; end;
 
   next_queue := queue;
   next_macro := macro;
@@ -692,10 +893,13 @@ begin
     end;
   end;
 
-  -- A: macro reads, then drains in free port slots
+  -- A: macro reads, then drains where the pass in P holds no port
   clear_pass(next_a);
   if stage_p.valid then
     next_a := stage_p;
+    undefine next_a.reads;
+    undefine next_a.banks;
+    undefine next_a.charged;
     for b : bank_t do
       if stage_p.port[b] then
         next_a.data[b] := macro[b][stage_p.row[b]];
@@ -704,7 +908,7 @@ begin
   end;
   for b : bank_t do
     drained[b] := false;
-    if !(stage_p.valid & stage_p.port[b]) & queue[b].count > 0 then
+    if !(stage_p.valid & stage_p.reads[b]) & queue[b].count > 0 then
       next_macro[b][queue[b].entry[0].row] := queue[b].entry[0].data;
       drained[b] := true;
       for k : slot_t do
@@ -717,11 +921,23 @@ begin
     end;
   end;
 
+  -- queue age ticks, before the new entry joins
+  if tick = TICK_PERIOD - 1 then
+    for b : bank_t do
+      for k : slot_t do
+        if k < next_queue[b].count then
+          if next_queue[b].entry[k].ticks < 2 then
+            next_queue[b].entry[k].ticks := next_queue[b].entry[k].ticks + 1;
+          end;
+        end;
+      end;
+    end;
+  end;
+
   -- W continued: the entry joins the queue after the drain
   if stage_n2.valid & stage_n2.op = STORE then
     for b : bank_t do
       if stage_n2.use[b] then
-        assert queue[b].count < QUEUE_DEPTH "write queue overflow";
         for x : word_t do
           if stage_n2.written[b][x] then
             merged[x] := stage_n2.own[b][x];
@@ -731,7 +947,7 @@ begin
         end;
         next_queue[b].entry[next_queue[b].count].row := stage_n2.row[b];
         next_queue[b].entry[next_queue[b].count].data := merged;
-        next_queue[b].entry[next_queue[b].count].age := 0;
+        next_queue[b].entry[next_queue[b].count].ticks := 0;
         next_queue[b].count := next_queue[b].count + 1;
         next_queue[b].fresh := true;
       end;
@@ -788,26 +1004,17 @@ begin
   -- N2
   next_n2 := stage_n1;
 
-  -- P: pass select from the held warp or from D
+  -- P: first pass from D, or a replay pass when the room allows
   clear_pass(next_p);
   issue := false;
-  source_from_d := false;
   if replay_active then
     w := held;
+    select_pass(w, route_block, candidate);
+    issue := replay_room();
   elsif stage_d.valid then
     w := stage_d;
-    source_from_d := true;
-  else
-    clear_warp(w);
-  end;
-  if w.valid then
     select_pass(w, route_block, candidate);
-    if source_from_d then
-      assert first_pass_has_credit(candidate) "first pass of a store waits for a credit";
-      issue := true;
-    else
-      issue := replay_has_credit(candidate);
-    end;
+    issue := true;
   end;
   if issue then
     if candidate.op = STORE then
@@ -833,34 +1040,16 @@ begin
     replay_wait := 0;
   end;
 
-  -- front: D moves only while no replay is active
-  d_moves := !replay_active & stage_d.valid;
+  -- front: skid, R and D advance together while no replay is active
   if issue then
     replay_active := !candidate.last;
     if candidate.last then clear_warp(held); else held := w; end;
   end;
-  r_moves := !stage_d.valid | d_moves;
-  skid_moves := !stage_r.valid | r_moves;
-  if r_moves then
+  if front_move then
     stage_d := stage_r;
-    clear_warp(stage_r);
   end;
-
-  -- request port
   offer_request(code, incoming, offered);
-
-  if skid_moves & !stage_r.valid then
-    if skid.valid then
-      stage_r := skid;
-      clear_warp(skid);
-      if offered then skid := incoming; end;
-    elsif offered then
-      stage_r := incoming;
-    end;
-  elsif offered then
-    assert !skid.valid "request skid overrun";
-    skid := incoming;
-  end;
+  steer_request(r_free, offered, incoming);
 
   -- response register and its skid
   if stage_w.valid then
@@ -868,7 +1057,7 @@ begin
       rsp_skid := stage_w;
     else
       rsp := stage_w;
-      if scenario >= 1 & scenario <= 8 then
+      if timed() then
         assert cycle - stage_w.born = 8 "load latency is not 8 cycles";
       end;
     end;
@@ -879,18 +1068,21 @@ begin
   if respond then
     stage_w.valid := true;
     stage_w.seq := stage_n2.seq;
-    if scenario >= 1 & scenario <= 8 then stage_w.born := stage_n2.born; end;
+    if timed() then stage_w.born := stage_n2.born; end;
   end;
 
-  -- queue ages
+  -- an entry past the wait bound must drain within a bound
   for b : bank_t do
-    for k : slot_t do
-      if k < next_queue[b].count & !(next_queue[b].fresh & k = next_queue[b].count - 1) then
-        assert next_queue[b].entry[k].age < AGE_LIMIT "queue entry waited past the bound";
-        next_queue[b].entry[k].age := next_queue[b].entry[k].age + 1;
+    if queue[b].count > 0 & !drained[b] then
+      if queue[b].entry[0].ticks = 2 then
+        assert stuck[b] + 1 < DRAIN_LIMIT "expired queue entry does not drain";
+        stuck[b] := stuck[b] + 1;
       end;
+    else
+      stuck[b] := 0;
     end;
   end;
+  tick := (tick + 1) % TICK_PERIOD;
 
   stage_p := next_p;
   stage_a := next_a;
@@ -900,7 +1092,14 @@ begin
   queue := next_queue;
   macro := next_macro;
 
-  update_ready();
+  req_ready := next_ready & !skid.valid;
+  if req_ready then
+    blocked := 0;
+  else
+    assert blocked + 1 < BLOCK_LIMIT "throttle holds req_ready low without bound";
+    blocked := blocked + 1;
+    if (scenario = 12 | scenario = 13) & !scenario_done() then was_throttled := true; end;
+  end;
 end;
 
 -- ---------------------------------------------------------------------------
@@ -909,10 +1108,10 @@ end;
 
 ruleset code : request_t; ready : boolean; route_block : boolean do
   rule "clock edge"
-    (code = 0 | (is_free() & req_ready & accepted < budget()
-                 & (accepted > 0 | canonical_first(code))))
-    & (ready | (rsp.valid & scenario >= 9))
-    & (!route_block | (is_free() & route_matters()))
+    ((code = 0 & !(is_burst() & req_ready & accepted < budget()))
+     | (code != 0 & is_free() & req_ready & accepted < budget() & allowed(code)))
+    & (ready | (rsp.valid & (scenario = 9 | scenario = 10 | scenario = 11)))
+    & (!route_block | (is_free() & !is_burst() & route_matters()))
   ==>
   begin
     edge(code, ready, route_block);
@@ -948,10 +1147,14 @@ ruleset s : scenario_t do
     clear_response(stage_w);
     clear_response(rsp);
     clear_response(rsp_skid);
+    tick := 0;
+    blocked := 0;
+    was_throttled := false;
     for b : bank_t do
       undefine queue[b];
       queue[b].count := 0;
       queue[b].fresh := false;
+      stuck[b] := 0;
       for r : row_t do
         for x : word_t do
           macro[b][r][x] := 0;
@@ -967,6 +1170,9 @@ end;
 -- Properties
 -- ---------------------------------------------------------------------------
 
+invariant "no write queue overflows"
+  forall b : bank_t do queue[b].count <= depth() end;
+
 invariant "no lost store"
   (pipeline_empty() & queues_empty()) -> macro = reference;
 
@@ -976,23 +1182,31 @@ invariant "issue order matches request order"
 invariant "every response returned once"
   pipeline_empty() -> responded = loads;
 
--- Deadlock is checked through the bounded waits of the edge procedure and the
--- idle check below. A liveness property says the same but runs past an hour.
-invariant "idle block is ready"
-  (pipeline_empty() & queues_empty()) -> req_ready;
+invariant "full-row stream never throttled at depth 7"
+  scenario = 12 -> !was_throttled;
 
-cover "free traffic completes"        scenario = 0  & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 1 full, back to back"  scenario = 1  & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 1 partial, back to back" scenario = 2 & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 1 full, 2 behind"      scenario = 3  & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 1 partial, 2 behind"   scenario = 4  & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 1 full, 3 behind"      scenario = 5  & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 1 partial, 3 behind"   scenario = 6  & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 1 full, 4 behind"      scenario = 7  & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 1 partial, 4 behind"   scenario = 8  & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 2 sequence"            scenario = 9  & scenario_done() & pipeline_empty() & queues_empty();
-cover "finding 3 sequence"            scenario = 10 & scenario_done() & pipeline_empty() & queues_empty();
-cover "stalled traffic completes"     scenario = 11 & scenario_done() & pipeline_empty() & queues_empty();
-cover "every credit of a bank in use"  credits_used(0) = QUEUE_DEPTH | credits_used(1) = QUEUE_DEPTH;
-cover "replay pass waits for a credit" replay_active & !stage_p.valid & held.op = STORE;
-cover "response freeze"               rsp_skid.valid;
+cover "free traffic completes"          scenario = 0  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 1 full, back to back"    scenario = 1  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 1 partial, back to back" scenario = 2  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 1 full, 2 behind"        scenario = 3  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 1 partial, 2 behind"     scenario = 4  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 1 full, 3 behind"        scenario = 5  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 1 partial, 3 behind"     scenario = 6  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 1 full, 4 behind"        scenario = 7  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 1 partial, 4 behind"     scenario = 8  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 2 sequence"              scenario = 9  & scenario_done() & pipeline_empty() & queues_empty();
+cover "finding 3 sequence"              scenario = 10 & scenario_done() & pipeline_empty() & queues_empty();
+cover "stalled traffic completes"       scenario = 11 & scenario_done() & pipeline_empty() & queues_empty();
+cover "full-row stream completes"       scenario = 12 & scenario_done() & pipeline_empty() & queues_empty();
+cover "full-row stream at depth 6 throttled" scenario = 13 & was_throttled & scenario_done() & pipeline_empty();
+cover "partial stream completes"        scenario = 14 & scenario_done() & pipeline_empty() & queues_empty();
+cover "bank 0 traffic completes"        scenario = 15 & scenario_done() & pipeline_empty() & queues_empty();
+cover "burst completes"                 scenario = 16 & scenario_done() & pipeline_empty() & queues_empty();
+cover "mixed burst at depth 7 completes" scenario = 17 & scenario_done() & pipeline_empty() & queues_empty();
+cover "mixed burst completes"           scenario = 18 & scenario_done() & pipeline_empty() & queues_empty();
+cover "every credit of a bank in use"   credits_used(0) = depth() | credits_used(1) = depth();
+cover "every credit in use at depth 7"  depth() = FULL_DEPTH & credits_used(0) = FULL_DEPTH;
+cover "throttle closes the port"        !req_ready & !skid.valid & !rsp_skid.valid;
+cover "wait bound closes the port"      wait_over();
+cover "replay pass waits for a credit"  replay_active & !stage_p.valid & held.op = STORE;
+cover "response freeze"                 rsp_skid.valid;
