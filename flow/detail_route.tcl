@@ -19,9 +19,8 @@ if {![grt::have_routes]} {
 # Detailed route
 # ------------------------------------------------------------------------------
 file delete -force $reports/detail_route_drc.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-    -bottom_routing_layer M2 \
-    -top_routing_layer M7 \
     -droute_end_iter 64 \
     -output_drc $reports/detail_route_drc.rpt \
     -drc_report_iter_step 5 \

@@ -32,9 +32,17 @@ proc instance_state {block} {
 # ------------------------------------------------------------------------------
 # Repair on the routed wires
 # ------------------------------------------------------------------------------
-# No extraction rules ship with the platform, so parasitics come from the
-# global route guides of the routed nets.
-estimate_parasitics -global_routing
+# Parasitics come from the platform's extraction rules on the routed wires.
+# OpenRCX keeps the extracted network in the database, and timing sees it
+# only once read back as SPEF.
+proc extract_routed {file} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+    write_spef $file
+    read_spef $file
+}
+
+define_process_corner -ext_model_index 0 X
+extract_routed $flow_build/5_3_eco_before.spef
 report_corner_slack eco_before
 
 set before [instance_state $block]
@@ -43,10 +51,8 @@ global_route -start_incremental
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_shift_sdc
 unset_case_analysis [get_ports scan_en]
-estimate_parasitics -global_routing
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_func_sdc
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -max_iterations 100 -skip_last_gasp
 
 set after   [instance_state $block]
@@ -117,7 +123,9 @@ global_route -end_incremental
 # point) on nets that repair never touched. The wires of the nets named in the
 # message are then destroyed as well, or of every signal net when it names
 # none, and the route runs once more on the kept guides.
-set route_args [list -bottom_routing_layer M2 -top_routing_layer M7 -droute_end_iter 64 \
+file delete -force $reports/eco_drc.rpt
+set_routing_layers -signal M2-M7 -clock M4-M7
+set route_args [list -droute_end_iter 64 \
     -output_drc $reports/eco_drc.rpt -verbose 1]
 if {[catch {detailed_route {*}$route_args} message]} {
     if {![string match "*DRT-1231*" $message]} {
@@ -142,21 +150,22 @@ if {[catch {detailed_route {*}$route_args} message]} {
     detailed_route {*}$route_args
 }
 
-# A missing marker file is read as no markers.
-set markers 0
-if {[file exists $reports/eco_drc.rpt]} {
-    set file [open $reports/eco_drc.rpt]
-    while {[gets $file line] >= 0} {
-        if {[string match "violation type:*" [string trim $line]]} { incr markers }
-    }
-    close $file
+# The router writes the marker file even when it is empty.
+if {![file exists $reports/eco_drc.rpt]} {
+    error "eco: the router wrote no marker file $reports/eco_drc.rpt"
 }
+set markers 0
+set file [open $reports/eco_drc.rpt]
+while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} { incr markers }
+}
+close $file
 puts "eco: $markers DRC markers after the reroute"
 
 # ------------------------------------------------------------------------------
 # Checks and output
 # ------------------------------------------------------------------------------
 trace_scan_chains 16
-estimate_parasitics -global_routing
+extract_routed $flow_build/5_3_eco.spef
 report_corner_slack eco
 write_db $::env(STAGE_OUT)

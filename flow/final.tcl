@@ -67,7 +67,18 @@ report_design_area
 # ------------------------------------------------------------------------------
 # Views
 # ------------------------------------------------------------------------------
+# Fill, decap and tap cells have no signal pin and stay out of the netlist.
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set signal_pins 0
+        foreach mterm [$master getMTerms] {
+            if {[$mterm getSigType] ni {POWER GROUND}} { incr signal_pins }
+        }
+        if {$signal_pins == 0} { lappend physical_only [$master getName] }
+    }
+}
 set base [file rootname $::env(STAGE_OUT)]
-write_verilog $base.v
+write_verilog -remove_cells $physical_only $base.v
 write_def $base.def
 write_db $::env(STAGE_OUT)
