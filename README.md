@@ -29,60 +29,68 @@ off**: the whole sign-off has not run, and the open items are listed in
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS +12.5 ps, TNS 0 at SS, ideal clock | `flow_placement_r6`, bf0b070 |
-| Clock after the tree | as above, propagated clock | setup -80.3 ps (TNS -7.0 ns) at SS, +73.3 ps at FF, placement parasitics | `flow_cts_r6`, bf0b070 |
-| Hold at SS and FF | no negative slack | +5.4 ps at SS, -7.9 ps at FF after the tree | `flow_cts_r6`, bf0b070 |
-| Clock tree | port registers within 30 ps of their mean | skew 166 ps, port registers -72 to +68 ps at SS; every macro clock ahead of its launch registers | `flow_cts_r6`, bf0b070 |
+| Clock after the tree | as above, propagated clock | setup -57.6 ps (TNS -8.2 ns) at SS, +79.3 ps at FF, placement parasitics | `flow_cts_r7`, bf0b070 |
+| Clock on the global route | as above | setup -62.0 ps (TNS -16.4 ns) at SS, +218.3 ps at FF, before the route stage's repair | `flow_route_r7`, bf0b070 |
+| Hold at SS and FF | no negative slack | +8.3 ps at SS, -4.1 ps at FF after the tree; -8.8 and -8.3 ps on the global route | `flow_cts_r7`, `flow_route_r7`, bf0b070 |
+| Clock tree | port registers within 30 ps of their mean | skew 126 ps at SS, port registers -58 to +41 ps (140 of 4,101 beyond 30 ps); every macro clock ahead of its launch registers | `flow_cts_r7`, bf0b070 |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
-| Size | about 50,000 cells; 100,000 planned in the limits | 172,671 synthesized, 33,314 flops; 221,399 cells after the tree | `flow_placement_r6`, `flow_cts_r6`, bf0b070 |
+| Size | about 50,000 cells; 100,000 planned in the limits | 172,671 synthesized (159,540 without buffers and ties), 33,314 flops; 219,570 cells after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
 | Outline | about 2:1 at 46% | 397.44 x 200.88 um (1.98:1), 46.0% at the floorplan | `flow_placement_r6`, bf0b070 |
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
-| SLVT share | at most 28% of cells | 3.9% placed, 3.7% after the tree | `flow_placement_r6`, `flow_cts_r6`, bf0b070 |
-| Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops (`flow_cts_r6`, bf0b070); shift simulation passes on the chains of `flow_cts_r3` (f2040fa) | `flow_cts_r6`, `flow_cts_r3` |
-| Global route | no overflow | 186 overflow beside banks 3 and 4 (estimate on the placement) | `flow_placement_r6`, bf0b070 |
+| SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
+| Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops; the shift simulation passes through all 33,314 flops of the tree's netlist | `flow_cts_r7`, bf0b070 |
+| Global route | no overflow | 0 overflow at an adjustment of 0.15 (186 at 0.25 in the estimate on the placement) | `flow_route_r7`, bf0b070 |
 | IR drop | 3% per rail | not measured (no routed database) | none |
-| Bench coverage | 90% lines and branches | 100% of 475 lines and 164 branches | `signoff run --only coverage`, 43c1868 |
+| Bench coverage | 90% lines and branches | 100% of 481 lines and 168 branches | `signoff run --only coverage`, bf0b070 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught | `signoff run --only mutants`, 43c1868 |
 | Sign-off | SIGNOFF PASS | not run in full: no routed database | none |
 
 ## Status
 
 The RTL is complete at full size and passes its 12-run bench, the mutant
-draw and the coverage bar. Its placement meets the clock at SS with an
-ideal clock (`runs/flow_placement_r6.rst`). The Murphi models of the ordering
-rules pass at two lanes, two banks and two rows; they model the queue rules
-as they stood before the last throttle change (section 12 of the
-specification). The flow runs from synthesis through scan stitching and the
-clock tree (`runs/flow_cts_r6.rst`); its routing, ECO, fill and GDS stages
-are written but have not completed a run: global routing of the older r3
-tree was stopped after 75 minutes without a result. The whole
-sign-off has not run, so the block is **not signed off**, and RTL freeze is
-not declared: the routed timing of the current RTL, which freeze waits for,
-does not exist yet.
+draw and the coverage bar. RTL freeze is declared (below). Its placement
+meets the clock at SS with an ideal clock (`runs/flow_placement_r6.rst`).
+The Murphi models of the ordering rules follow the queue rules as built and
+pass (section 12 of the specification). The flow runs from synthesis through
+scan stitching, the clock tree (`runs/flow_cts_r7.rst`) and global routing
+(`runs/flow_route_r7.rst`). DETAILED_ROUTE_STATUS The whole sign-off has not
+run, so the block is **not signed off**.
 
 Open items:
 
-- Size: the synthesized netlist is about 1.7 times the 100,000 cells that the
-  limits plan and over the 150,000 that the size check allows. Most of it is
-  flops (about 33,000, each with an inverter, because the only ASAP7 scan flop
-  has an inverted output), the scan tree and, after the tree, about 26,000
-  hold buffers.
-- Clock tree: the tree builder gives each of the 162 clock gates its own
-  subtree, which leaves 166 ps of skew at SS, fails the port-register rule,
-  costs the gate enables their setup slack and needs about 38,600 hold
-  buffers (`runs/flow_cts_r6.rst`).
-- Routing: the global route estimate leaves 186 overflow where the central
-  column meets banks 3 and 4, and global routing of a tree database took
-  longer than 75 minutes.
-- Four-state reset simulation: it fails on the stitched netlists. With the
-  chain ends of commit 12b33f7, two `scan_out` pins (chains ending on
-  `u_bank_ctrl.a_own`) stay unknown for three edges after reset, a cause not
-  yet traced; 300 edges failed on the first stitching.
-- Not run yet: routing, GDS, the whole sign-off (gate simulation,
-  equivalence, crossings, timing at every corner, IR drop, power, DRC, LVS),
-  the scan shift and reset simulations on a final netlist, and the hand-off
-  views.
+- Size: the synthesized netlist is about 1.6 times the 100,000 cells that the
+  limits plan and over the 150,000 that the size check allows (159,540
+  without buffers and ties). Most of it is flops (about 33,000, each with an
+  inverter, because the only ASAP7 scan flop has an inverted output), the
+  scan tree and, after the tree, about 36,700 hold buffers.
+- Clock tree: with the gated branches balanced, skew is 126 ps at SS and 140
+  of the 4,101 port registers lie more than 30 ps from their mean. The
+  remaining skew lies inside the largest gated branches, and the worst setup
+  endpoint is a clock gate enable (`runs/flow_cts_r7.rst`).
+- Timing: setup misses by 62 ps at SS on the global route, before the stage's
+  own repair; hold is left to the ECO stage on extracted wires.
+- Murphi: the pipeline model finds a queue overflow only when the whole
+  throttle is removed, since two lanes make for short traffic, and credits
+  can exceed `WQ_DEPTH` by one uncharged first pass, which section 6.3 does
+  not state (section 12.4 of the specification).
+- Not run yet: the ECO stage, the whole sign-off (timing at every corner on
+  extracted wires, IR drop, power, DRC, LVS, antennas), the scan shift and
+  reset simulations on a final netlist, and the hand-off views. Gate
+  simulation, equivalence, the RTL comparison, structure and crossings
+  passed on the netlist of the r6 tree, not on a final one.
+
+## RTL freeze
+
+RTL freeze is declared at commit bf0b070. The 46% rule gave a die of
+397.44 x 200.88 um (core 393.12 x 196.56 um), and the pin order is
+`flow/skipper_rsu.pins` as committed. The placed r6 database met 1 ns at SS
+with an ideal clock, and the tree and global route of that RTL miss by about
+60 ps, mostly at clock gate enables, which the clock tree and the ECO stage
+are to close. From freeze on, an RTL change needs a reason from a report, a
+review or a failing test, written in its commit and run record, and CI runs
+the coverage check.
 
 ## Integration
 
@@ -90,8 +98,8 @@ The pin order for the compute-unit top is `flow/skipper_rsu.pins`, generated
 by `flow/pin_order.tcl` from the lane order: every wide pin on the south edge
 in lane slices, lane 0 at the west corner, alternating M5 and M7 at double
 pitch, and the 35 shared control pins between lanes 15 and 16. It is offered
-for acceptance at RTL freeze, which is not declared yet. The hand-off views
-(GDS, LEF, Liberty at SS and FF, final netlist, SPEF) are not built yet.
+for acceptance with RTL freeze. The hand-off views (GDS, LEF, Liberty at SS
+and FF, final netlist, SPEF) are not built yet.
 
 ## Layout of the repository
 
@@ -133,7 +141,7 @@ Verilog, Python 3, GNU time and, for `make model`, the Debian package `rumur`.
 | `make signoff` | rebuilds everything to GDS, then runs the whole sign-off and the own checks |
 
 `.ci/run` is the landing check. It installs GNU time if it is missing, runs
-`signoff run --only lock,design,bench,mutants`, the flow through global
+`signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
 rule check. On a clean clone of commit 7c43f10 it took 44 minutes, 32 of them
 in the flow, beside a clock tree run on the same machine.
