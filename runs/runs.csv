@@ -15,3 +15,5 @@ flow_cts_r3,2026-12-21,f2040fa,clock tree,-0.456,-705.6,-0.091,,,,238556,first s
 flow_cts_r6,2026-12-21,bf0b070,clock tree,-0.080,-7.0,-0.008,,,,221399,tree on the r6 placement; FF setup +73.3 ps; SS hold +5.4 ps; skew 166 ps at SS; runs/flow_cts_r6.rst
 flow_cts_r7,2026-12-21,bf0b070,clock tree,-0.0576,-8.2,-0.0041,,,,219570,gated branches balanced; skew 126 ps at SS; 140 port registers beyond 30 ps; 36664 hold buffers; runs/flow_cts_r7.rst
 flow_route_r6,2026-12-21,bf0b070,global route (stopped),-0.122,-75.0,-0.0887,0,,,,adjustment 0.15 cleared the 186 overflow; stopped in hold repair after 2 h 29 min; runs/flow_route_r6.rst
+flow_route_r7,2026-12-21,bf0b070,global route,-0.1531,-74.5,-0.0467,0,,,,first route -62.0 ps at SS with no overflow; repair section lost 91 ps net; runs/flow_route_r7.rst
+flow_route_r7_drt,2026-12-21,bf0b070,detailed route (stopped),,,,,,,,first route database without the repair; 10 threads; stopped at 20% of iteration 0 with 42.4 GB; runs/flow_route_r7.rst

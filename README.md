@@ -55,8 +55,10 @@ meets the clock at SS with an ideal clock (`runs/flow_placement_r6.rst`).
 The Murphi models of the ordering rules follow the queue rules as built and
 pass (section 12 of the specification). The flow runs from synthesis through
 scan stitching, the clock tree (`runs/flow_cts_r7.rst`) and global routing
-(`runs/flow_route_r7.rst`). DETAILED_ROUTE_STATUS The whole sign-off has not
-run, so the block is **not signed off**.
+(`runs/flow_route_r7.rst`). Detailed routing has not finished: on the r7
+tree it reached 20% of its first iteration with 42 GB of the machine's 47 GB
+in use and was stopped, so there is no GDS. The whole sign-off has not run,
+so the block is **not signed off**.
 
 Open items:
 
@@ -69,8 +71,12 @@ Open items:
   of the 4,101 port registers lie more than 30 ps from their mean. The
   remaining skew lies inside the largest gated branches, and the worst setup
   endpoint is a clock gate enable (`runs/flow_cts_r7.rst`).
-- Timing: setup misses by 62 ps at SS on the global route, before the stage's
-  own repair; hold is left to the ECO stage on extracted wires.
+- Timing: setup misses by 62 ps at SS on the first global route. The route
+  stage's electrical repair and incremental route then lose another 180 ps,
+  and setup repair ends at -153 ps, for a cause not yet traced. Hold is left
+  to the ECO stage on extracted wires.
+- Detailed routing: its memory grew by about 2 GB for each percent of the
+  first iteration on 10 threads, which the machine cannot hold to the end.
 - Murphi: the pipeline model finds a queue overflow only when the whole
   throttle is removed, since two lanes make for short traffic, and credits
   can exceed `WQ_DEPTH` by one uncharged first pass, which section 6.3 does
@@ -86,11 +92,11 @@ Open items:
 RTL freeze is declared at commit bf0b070. The 46% rule gave a die of
 397.44 x 200.88 um (core 393.12 x 196.56 um), and the pin order is
 `flow/skipper_rsu.pins` as committed. The placed r6 database met 1 ns at SS
-with an ideal clock, and the tree and global route of that RTL miss by about
-60 ps, mostly at clock gate enables, which the clock tree and the ECO stage
-are to close. From freeze on, an RTL change needs a reason from a report, a
-review or a failing test, written in its commit and run record, and CI runs
-the coverage check.
+with an ideal clock, and the tree and first global route of that RTL miss
+by about 60 ps, with a clock gate enable as the tree's worst endpoint. The
+clock tree, routing and ECO stages are to close that. From freeze on, an RTL
+change needs a reason from a report, a review or a failing test, written in
+its commit and run record, and CI runs the coverage check.
 
 ## Integration
 
