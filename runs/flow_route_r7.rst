@@ -55,9 +55,21 @@ After setup repair and reroute            -153.1 ps       -32.7 / -46.7 ps
 
 The worst endpoint after repair is in the scan tree's result stage
 (``u_scan_tree.g_result_slice[5].n2_stored[126]``), with 1,391 failing
-endpoints and a TNS of -74.5 ns. Why the incremental route lost the first
-route's timing was not traced. Until it is, the database of the first route
-is the better start for detailed routing.
+endpoints and a TNS of -74.5 ns. Its path starts at ``u_scan_tree.carry[0]``
+and runs through a chain of BUFx12f repair buffers whose wires take 84 and
+179 ps::
+
+     5   31.3   15.6   22.2  658.3 v place36515/Y (BUFx12f_ASAP7_75t_SL)
+     1   35.8   20.9   84.3  742.7 v place36514/Y (BUFx12f_ASAP7_75t_SL)
+     5    7.5   31.0  178.8  921.4 v place36513/Y (BUFx12f_ASAP7_75t_SL)
+
+On the first route the worst path (-62.0 ps) runs from
+``u_scan_tree.g_slice[1].n1_stored[101]`` to
+``u_scan_tree.g_result_slice[6].n2_stored[95]`` with no such wire, and its
+capture clock arrives 76 ps before its launch clock (535.7 against 459.4 ps
+of network delay), so skew between the scan tree's gated branches sets it.
+Why the incremental route made those wires slow was not traced. Until it is,
+the database of the first route is the better start for detailed routing.
 
 3. Detailed route
 -----------------
@@ -72,7 +84,10 @@ minutes and 42.4 GB, and was stopped before the machine's 47 GB ran out::
 
 A second detailed route on 6 threads, with glibc limited to two malloc
 arenas (MALLOC_ARENA_MAX=2), was started to tell the threads' share of that
-memory from the design's.
+memory from the design's. Beside a CI run, it finished 30,000 of the 100,000
+pin access groups in 32 minutes, where the first run had finished all of
+them in 17, and was stopped. How the memory divides between the threads and
+the design is therefore not known.
 
 4. Not done
 -----------

@@ -71,10 +71,12 @@ Open items:
   of the 4,101 port registers lie more than 30 ps from their mean. The
   remaining skew lies inside the largest gated branches, and the worst setup
   endpoint is a clock gate enable (`runs/flow_cts_r7.rst`).
-- Timing: setup misses by 62 ps at SS on the first global route. The route
-  stage's electrical repair and incremental route then lose another 180 ps,
-  and setup repair ends at -153 ps, for a cause not yet traced. Hold is left
-  to the ECO stage on extracted wires.
+- Timing: setup misses by 62 ps at SS on the first global route, on a scan
+  tree path whose capture clock arrives 76 ps before its launch clock. The
+  route stage's electrical repair and incremental route then lose another
+  180 ps on a few slow repair-buffer wires, for a cause not yet traced, and
+  setup repair ends at -153 ps. Hold is left to the ECO stage on extracted
+  wires.
 - Detailed routing: its memory grew by about 2 GB for each percent of the
   first iteration on 10 threads, which the machine cannot hold to the end.
 - Murphi: the pipeline model finds a queue overflow only when the whole
