@@ -151,8 +151,8 @@ Verilog, Python 3, GNU time and, for `make model`, the Debian package `rumur`.
 `.ci/run` is the landing check. It installs GNU time if it is missing, runs
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database and the floorplan
-rule check. On a clean clone of commit 7c43f10 it took 44 minutes, 32 of them
-in the flow, beside a clock tree run on the same machine.
+rule check. On a clean clone of commit b4c9f79 it took 38 minutes, 28 of them
+in the flow, beside a detailed route run on the same machine.
 
 The block has one level, so there is no flat timing across a hierarchy to
 check.
