@@ -405,9 +405,13 @@ Every register group with an enable sits behind ``rsu_clock_gate`` (an ASAP7
 ICG with its test enable on ``scan_en``). Wide stages have one gate per bank
 slice of four lanes, placed with its registers, and each macro has its own
 gate. Every flop is a scan flop, stitched after placement into 16 chains by
-location. The macro clock pins are on their own branch of the clock tree,
-balanced to arrive ahead of the bank registers, which covers the macros' 50 ps
-hold requirement. The clock, reset and scan pins are on the west edge.
+location, and each chain ends on a register that the reset clears. The macro
+clock pins are on their own branch of the clock tree, balanced to arrive ahead
+of the bank registers, which covers the macros' 50 ps hold requirement. After
+the tree is built, the mean arrival behind every other gate is brought within
+15 ps of the median over all gated registers, by removing the builder's delay
+buffers above a late gate or adding delays above an early one. The clock,
+reset and scan pins are on the west edge.
 
 10. Floorplan
 =============
