@@ -48,6 +48,7 @@ report_corner_slack eco_before
 set before [instance_state $block]
 global_route -start_incremental
 
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_shift_sdc
 unset_case_analysis [get_ports scan_en]

@@ -78,39 +78,13 @@ if {$overflow > 0} {
 check_antennas -report_file $reports/antenna_global_route.txt
 
 # ------------------------------------------------------------------------------
-# Repair on route parasitics
-# ------------------------------------------------------------------------------
-estimate_parasitics -global_routing
-report_corner_slack grt_routed
-
-set_placement_padding -global -left 0 -right 0
-repair_design -slew_margin 10 -cap_margin 10
-global_route -start_incremental
-detailed_placement
-set route_log [capture_output {global_route -end_incremental -verbose}]
-puts $route_log
-if {[route_overflow $route_log] > 0} {
-    error "global_route: overflow after the electrical repair"
-}
-
-# Hold waits for the ECO stage on extracted wires. On the r6 tree, hold
-# repair here made no reported progress in 30 minutes over 3,360 endpoints,
-# which the tree stage had left at -42 ps (SS) and -70 ps (FF) on the global
-# route.
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 10 -max_passes 10 -max_iterations 200 -skip_last_gasp
-
-global_route -start_incremental
-detailed_placement
-set route_log [capture_output {global_route -end_incremental -verbose}]
-puts $route_log
-if {[route_overflow $route_log] > 0} {
-    error "global_route: overflow after the timing repair"
-}
-
-# ------------------------------------------------------------------------------
 # Checks and output
 # ------------------------------------------------------------------------------
+# Every repair waits for the ECO stage on extracted wires. On the r7 tree,
+# electrical repair and the incremental route after it took setup at SS from
+# -62 to -243 ps here, and setup repair brought it back only to -153 ps
+# (flow_route_r7). Hold repair on the r6 tree made no reported progress in an
+# hour.
 check_placement -verbose
 trace_scan_chains 16
 estimate_parasitics -global_routing

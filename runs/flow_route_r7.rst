@@ -68,8 +68,11 @@ On the first route the worst path (-62.0 ps) runs from
 ``u_scan_tree.g_result_slice[6].n2_stored[95]`` with no such wire, and its
 capture clock arrives 76 ps before its launch clock (535.7 against 459.4 ps
 of network delay), so skew between the scan tree's gated branches sets it.
-Why the incremental route made those wires slow was not traced. Until it is,
-the database of the first route is the better start for detailed routing.
+Why the incremental route made those wires slow was not traced. The stage
+therefore now ends after the first route, and its electrical repair joins the
+hold and setup repair of the ECO stage on the extracted wires of the detailed
+route. The copy of the stage without its repair section, which wrote the
+database for detailed routing here, is that stage.
 
 3. Detailed route
 -----------------

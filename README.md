@@ -75,8 +75,9 @@ Open items:
   tree path whose capture clock arrives 76 ps before its launch clock. The
   route stage's electrical repair and incremental route then lose another
   180 ps on a few slow repair-buffer wires, for a cause not yet traced, and
-  setup repair ends at -153 ps. Hold is left to the ECO stage on extracted
-  wires.
+  setup repair ends at -153 ps. The route stage now ends after its first
+  route, and every repair is left to the ECO stage on extracted wires, which
+  has not run yet.
 - Detailed routing: its memory grew by about 2 GB for each percent of the
   first iteration on 10 threads, which the machine cannot hold to the end.
 - Murphi: the pipeline model finds a queue overflow only when the whole
