@@ -30,7 +30,7 @@ off**: the whole sign-off has not run, and the open items are listed in
 |---|---|---|---|
 | Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS +12.5 ps, TNS 0 at SS, ideal clock | `flow_placement_r6`, bf0b070 |
 | Clock after the tree | as above, propagated clock | setup -57.6 ps (TNS -8.2 ns) at SS, +79.3 ps at FF, placement parasitics | `flow_cts_r7`, bf0b070 |
-| Clock on the global route | as above | setup -62.0 ps (TNS -16.4 ns) at SS, +218.3 ps at FF, before the route stage's repair | `flow_route_r7`, bf0b070 |
+| Clock on the global route | as above | setup -62.0 ps (TNS -16.4 ns) at SS, +218.3 ps at FF, on the first route | `flow_route_r7`, bf0b070 |
 | Hold at SS and FF | no negative slack | +8.3 ps at SS, -4.1 ps at FF after the tree; -8.8 and -8.3 ps on the global route | `flow_cts_r7`, `flow_route_r7`, bf0b070 |
 | Clock tree | port registers within 30 ps of their mean | skew 126 ps at SS, port registers -58 to +41 ps (140 of 4,101 beyond 30 ps); every macro clock ahead of its launch registers | `flow_cts_r7`, bf0b070 |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
@@ -42,10 +42,10 @@ off**: the whole sign-off has not run, and the open items are listed in
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
 | Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops; the shift simulation passes through all 33,314 flops of the tree's netlist | `flow_cts_r7`, bf0b070 |
 | Global route | no overflow | 0 overflow at an adjustment of 0.15 (186 at 0.25 in the estimate on the placement) | `flow_route_r7`, bf0b070 |
-| IR drop | 3% per rail | not measured (no routed database) | none |
+| IR drop | 3% per rail | not measured (no detailed route) | none |
 | Bench coverage | 90% lines and branches | 100% of 481 lines and 168 branches | `signoff run --only coverage`, bf0b070 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught | `signoff run --only mutants`, 43c1868 |
-| Sign-off | SIGNOFF PASS | not run in full: no routed database | none |
+| Sign-off | SIGNOFF PASS | not run in full: detailed routing has not finished | none |
 
 ## Status
 
