@@ -89,8 +89,16 @@ A second detailed route on 6 threads, with glibc limited to two malloc
 arenas (MALLOC_ARENA_MAX=2), was started to tell the threads' share of that
 memory from the design's. Beside a CI run, it finished 30,000 of the 100,000
 pin access groups in 32 minutes, where the first run had finished all of
-them in 17, and was stopped. How the memory divides between the threads and
-the design is therefore not known.
+them in 17, and was stopped. A third run on 4 threads with the default allocator
+reached 10% of the first iteration in 13.5 minutes with 22.2 GB, against
+23.3 GB on 10 threads::
+
+    Completing 10% with 0 violations.
+    elapsed time = 00:13:32, memory = 22222.24 (MB).
+
+The memory therefore grows with the routed share of the design, about
+1.6 GB for each percent, and hardly with the threads, so no thread count
+lets the first iteration finish in 47 GB. Its cause was not found.
 
 4. Not done
 -----------

@@ -17,3 +17,4 @@ flow_cts_r7,2026-12-21,bf0b070,clock tree,-0.0576,-8.2,-0.0041,,,,219570,gated b
 flow_route_r6,2026-12-21,bf0b070,global route (stopped),-0.122,-75.0,-0.0887,0,,,,adjustment 0.15 cleared the 186 overflow; stopped in hold repair after 2 h 29 min; runs/flow_route_r6.rst
 flow_route_r7,2026-12-21,bf0b070,global route,-0.1531,-74.5,-0.0467,0,,,,first route -62.0 ps at SS with no overflow; repair section lost 91 ps net; runs/flow_route_r7.rst
 flow_route_r7_drt,2026-12-21,bf0b070,detailed route (stopped),,,,,,,,first route database without the repair; 10 threads; stopped at 20% of iteration 0 with 42.4 GB; runs/flow_route_r7.rst
+flow_route_r7_drt4,2026-12-21,bf0b070,detailed route (stopped),,,,,,,,first route database; 4 threads; 22.2 GB at 10% of iteration 0 (10 threads: 23.3 GB); runs/flow_route_r7.rst

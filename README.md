@@ -78,8 +78,9 @@ Open items:
   setup repair ends at -153 ps. The route stage now ends after its first
   route, and every repair is left to the ECO stage on extracted wires, which
   has not run yet.
-- Detailed routing: its memory grew by about 2 GB for each percent of the
-  first iteration on 10 threads, which the machine cannot hold to the end.
+- Detailed routing: its memory grows by about 1.6 GB for each percent of
+  the first iteration, on 4 threads as on 10 (22 and 23 GB at 10%), so the
+  machine's 47 GB cannot hold it to the end. The cause is not yet found.
 - Murphi: the pipeline model finds a queue overflow only when the whole
   throttle is removed, since two lanes make for short traffic, and credits
   can exceed `WQ_DEPTH` by one uncharged first pass, which section 6.3 does
