@@ -42,13 +42,19 @@ report_corner_slack eco_before
 set before [instance_state $block]
 global_route -start_incremental
 
+# Slew and capacitance first, then setup on every failing endpoint
+# (-repair_tns 100: with 0 the repair works on the worst endpoint alone, and
+# on the first-iteration route of flow_route_r9 it then mended one of 1,475
+# endpoints), then hold in both modes, since setup repair can take hold
+# margin away and hold is judged at every corner.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
+report_corner_slack eco_setup
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_shift_sdc
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_func_sdc
-repair_timing -setup -setup_margin 0 -repair_tns 0 -max_passes 5 -max_iterations 100 -skip_last_gasp
 
 set after   [instance_state $block]
 set changed {}
