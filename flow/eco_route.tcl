@@ -33,34 +33,45 @@ if {![grt::have_routes]} {
 # Reroute
 # ------------------------------------------------------------------------------
 # A reroute on a routed block can stop with DRT-1231 (a pin without an access
-# point) on nets that repair never touched. The wires of the nets named in the
-# message are then destroyed as well, or of every signal net when it names
-# none, and the route runs once more on the kept guides.
+# point) on nets that repair never touched. The router's messages are kept
+# in a file (tee), the nets of the pins that they name have their wires
+# destroyed as well, and the route runs again on the kept guides, up to
+# three times. A DRT-1231 that names no pin stops the stage: destroying
+# every wire would be a whole new route.
 file delete -force $reports/eco_drc.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
 set route_args [list -droute_end_iter 64 \
     -output_drc $reports/eco_drc.rpt -verbose 1]
-if {[catch {detailed_route {*}$route_args} message]} {
-    if {![string match "*DRT-1231*" $message]} {
+set attempt 1
+while {1} {
+    set route_log $reports/eco_route_attempt$attempt.log
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    if {![string match "*DRT-1231*" $message] || $attempt >= 3} {
         error $message
     }
-    set named {}
-    foreach {match net_name} [regexp -all -inline {[Nn]et\s+(\S+)} $message] {
-        set net [$block findNet $net_name]
-        if {$net ne "NULL"} { lappend named $net }
-    }
-    if {[llength $named] == 0} {
-        foreach net [$block getNets] {
-            if {[$net getSigType] ni {POWER GROUND}} { lappend named $net }
+    set file [open $route_log]
+    set text [read $file]
+    close $file
+    set named [dict create]
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "eco_route: DRT-1231 names pin $pin_name, which is not in the database"
         }
+        dict set named [[$iterm getNet] getName] [$iterm getNet]
     }
-    puts "eco_route: DRT-1231, rerouting [llength $named] nets"
-    foreach net $named {
+    if {[dict size $named] == 0} {
+        error "eco_route: DRT-1231 without a pin name in $route_log"
+    }
+    puts "eco_route: DRT-1231 on attempt $attempt, rerouting [dict size $named] nets: [dict keys $named]"
+    dict for {net_name net} $named {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    detailed_route {*}$route_args
+    incr attempt
 }
 
 # The router writes the marker file even when it is empty.
