@@ -8,6 +8,8 @@ source $::env(PROJECT_ROOT)/flow/setup_backend.tcl
 set ::clock_tree_built 1
 # FLOW_DRT_END_ITER (flow.mk) is the last iteration: 64 lets the router end
 # by itself, 0 stops it after the first iteration for a first, dirty route.
+# The input is the global route, or with FLOW_DRT_RESUME a snapshot of an
+# earlier route of it, whose wires the router then keeps and repairs.
 if {![info exists ::env(FLOW_DRT_END_ITER)] || ![string is integer -strict $::env(FLOW_DRT_END_ITER)]} {
     error "detail_route: FLOW_DRT_END_ITER is missing or not an integer"
 }
@@ -25,11 +27,58 @@ if {![grt::have_routes]} {
 # ------------------------------------------------------------------------------
 file delete -force $reports/detail_route_drc.rpt
 set_routing_layers -signal M2-M7 -clock M4-M7
-detailed_route \
-    -droute_end_iter $::env(FLOW_DRT_END_ITER) \
+# FLOW_DRT_SNAPSHOTS (flow.mk), when not empty, is a folder where the router
+# writes its database after every iteration (drt_iterN.odb), so that a route
+# that a session cannot finish leaves its last iteration behind. The
+# snapshots do not change the route.
+if {[info exists ::env(FLOW_DRT_SNAPSHOTS)] && $::env(FLOW_DRT_SNAPSHOTS) ne ""} {
+    file mkdir $::env(FLOW_DRT_SNAPSHOTS)
+    detailed_route_debug -snapshot_dir $::env(FLOW_DRT_SNAPSHOTS)
+    set_debug_level DRT snapshot 1
+}
+set route_args [list -droute_end_iter $::env(FLOW_DRT_END_ITER) \
     -output_drc $reports/detail_route_drc.rpt \
     -drc_report_iter_step 5 \
-    -verbose 1
+    -verbose 1]
+
+# A route taken up again from a snapshot (FLOW_DRT_RESUME in flow.mk) works
+# incrementally on the wires it finds, and it stopped there with DRT-1231 (a
+# pin without an access point) on two pins whose nets were already routed.
+# The router's messages are kept in a file (tee); the nets of the pins that
+# they name lose their wires and the route runs again, up to three times. A
+# DRT-1231 that names no pin stops the stage.
+set block [ord::get_db_block]
+set attempt 1
+while {1} {
+    set route_log $reports/detail_route_attempt$attempt.log
+    if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
+        break
+    }
+    if {![string match "*DRT-1231*" $message] || $attempt >= 3} {
+        error $message
+    }
+    set file [open $route_log]
+    set text [read $file]
+    close $file
+    set named [dict create]
+    foreach {match pin_name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set iterm [$block findITerm $pin_name]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "detail_route: DRT-1231 names pin $pin_name, which is not in the database"
+        }
+        dict set named [[$iterm getNet] getName] [$iterm getNet]
+    }
+    if {[dict size $named] == 0} {
+        error "detail_route: DRT-1231 without a pin name in $route_log"
+    }
+    puts "detail_route: DRT-1231 on attempt $attempt, rerouting [dict size $named] nets: [dict keys $named]"
+    dict for {net_name net} $named {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    incr attempt
+}
 
 # ------------------------------------------------------------------------------
 # Markers and antennas

@@ -43,8 +43,18 @@ ORFS_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 # settings and rerun what they change.
 FLOW_DRT_END_ITER ?= 64
 FLOW_ECO          ?= 1
+# A folder for the router's database after each iteration (drt_iterN.odb),
+# empty for none. The snapshots leave the route unchanged, so they are not
+# a stage input; each takes about 0.4 GB.
+FLOW_DRT_SNAPSHOTS ?=
+# A snapshot to take a route up again from, in place of the global route,
+# empty for none. It is the stage's input, so it is hashed like one. The
+# router then starts its schedule again from the first iteration, working
+# incrementally on the wires it finds, so the result differs from an
+# unbroken route's.
+FLOW_DRT_RESUME ?=
 
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER)
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) FLOW_DRT_SNAPSHOTS=$(FLOW_DRT_SNAPSHOTS)
 
 # $(1) stage, $(2) input files, $(3) settings that count as inputs
 define flow_inputs
@@ -170,7 +180,7 @@ cts: $(FLOW_BUILD)/4_2_cts.odb $(FLOW_BUILD)/reports/clock_cts.txt
 # Routing and ECO
 # ------------------------------------------------------------------------------
 $(eval $(call flow_step,global_route,$(FLOW_BUILD)/4_2_cts.odb,$(FLOW_BUILD)/5_1_global_route.odb,$(BACKEND_TCL) $(SCAN_SDC) $(SHIFT_SDC)))
-$(eval $(call flow_step,detail_route,$(FLOW_BUILD)/5_1_global_route.odb,$(FLOW_BUILD)/5_2_detail_route.odb,$(BACKEND_TCL) $(SCAN_SDC),droute_end_iter=$(FLOW_DRT_END_ITER)))
+$(eval $(call flow_step,detail_route,$(if $(FLOW_DRT_RESUME),$(FLOW_DRT_RESUME),$(FLOW_BUILD)/5_1_global_route.odb),$(FLOW_BUILD)/5_2_detail_route.odb,$(BACKEND_TCL) $(SCAN_SDC),droute_end_iter=$(FLOW_DRT_END_ITER)))
 # Extraction runs in a session of its own, since it drops the router's
 # patch wires from the database in memory. The ECO stage repairs on those
 # parasitics and routes the changed nets globally; eco_route routes them in
