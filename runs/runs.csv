@@ -26,3 +26,8 @@ flow_route_r9a,2026-12-21,9819bed,global route (failed),,,,,,,,M2 0.45 and M3 0.
 flow_route_r9b,2026-12-21,9819bed,global route (failed),,,,,,,,M2 0.65 and M3 0.50 adjustments; 1 thread; not ended after 3 hours (time-out); runs/flow_route_r9.rst
 flow_route_r9,2026-12-21,9819bed,global route,-0.0620,-17.3,-0.0092,0,,,,0.15 on every layer; 1 thread; 38 minutes; FF setup +207.1 ps; FF hold -8.3 ps; 32.6% of the route resource used; runs/flow_route_r9.rst
 flow_route_r9_drt,2026-12-21,d8054ef,detailed route (first iteration),,,,,115651,,219570,FLOW_DRT_END_ITER=0 by hand on flow_route_r9; 34 minutes on 14 threads; 54267 markers in the marker file; final and GDS with FLOW_ECO=0; runs/flow_route_r9.rst
+flow_route_r10,2026-12-22,f2a1db6,sign-off (whole run),-0.160,-47.06,-0.0127,,3798,30037,,whole signoff run on the first-iteration route of flow_route_r9 (-j 8; 3 h 14 min); SIGNOFF FAIL; IR 10.9%; LVS 5485 shorts; 159.7 mW; runs/flow_route_r10.rst
+flow_route_r10_eco_a,2026-12-21,f2a1db6,ECO (trial),-0.0753,-23.0,0.0037,,,,,ECO stage on the first-iteration route; setup repair on the worst endpoint only; stage estimate; not rerouted; runs/flow_route_r10.rst
+flow_route_r10_eco_b,2026-12-22,54dcc29,ECO (trial),-0.0412,-0.7,0.0037,,,,,ECO stage with setup repair on every failing endpoint; 63 minutes; stage estimate; not rerouted; runs/flow_route_r10.rst
+flow_route_r10_resume,2026-12-21,f2a1db6,detailed route (failed),,,,,,,,taken up from the first-iteration database on 7 threads; DRT-1231 on two routed pins after 24 minutes; runs/flow_route_r10.rst
+flow_route_r10_drt10,2026-12-22,f2a1db6,detailed route (stopped),,,,,115651,,,every iteration on 10 threads; first iteration 49 minutes with the same 115651 violations as on 14 threads; stopped at 30% of the second (93623); runs/flow_route_r10.rst
