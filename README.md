@@ -32,8 +32,8 @@ although M3 holds the most wire (712 mm of 2,221 mm).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that produced it. The block is **not signed
-off**: the whole sign-off has not run, and the open items are listed in
-`signoff/pending`.
+off**: the whole sign-off of the first, dirty route gives SIGNOFF FAIL, and
+the open items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -52,14 +52,15 @@ off**: the whole sign-off has not run, and the open items are listed in
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
 | Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops; the shift simulation passes through all 33,314 flops of the tree's netlist | `flow_cts_r7`, bf0b070 |
 | Global route | no overflow | 0 overflow at an adjustment of 0.15 in 38 minutes, M2 41.7% used; M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours | `flow_route_r9`, bf0b070 |
-| Detailed route | no violation | first iteration only: 115,651 violations (54,267 markers), 34 minutes, 48 GB resident and about 14 GB in swap; the full route has not run | `flow_route_r9`, bf0b070 |
-| DRC | no violation | 96,778 deck violations on the first-iteration route (via enclosure on V2 to V6, M1, LIG and M4 spacing) | `flow_route_r9`, bf0b070 |
-| IR drop | 3% per rail | not measured: the sign-off run on the first-iteration route had not reached it at hand-in | none |
+| Detailed route | no violation | first iteration only: 115,651 violations (54,267 markers), 34 minutes, 48 GB resident and about 14 GB in swap; the same count on 10 threads; the sign-off reads 0 open nets and 17,949 shorts; the full route with snapshots was running at hand-in | `flow_route_r9`, `flow_route_r10`, bf0b070 |
+| DRC | no violation | 3,798 judged markers on 168 of 840 windows of the first-iteration route, mostly M4 bends and spacing; 92,980 more in rules that stock blocks break too | `flow_route_r10`, bf0b070 |
+| LVS | no short or open | 5,485 shorts (one VDD to VSS), 0 opens, on the first-iteration route | `flow_route_r10`, bf0b070 |
+| IR drop | 3% per rail | 10.9% on VDD and 10.7% on VSS, at the macros and the rows below them (average 2.0 mV): the planned grid has no via above M5 over the macros; 159.7 mW at the power workload | `flow_route_r10`, bf0b070 |
 | Bench coverage | 90% lines and branches | 100% of 481 lines and 168 branches | `signoff run --only coverage`, bf0b070 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught | `signoff run --only mutants`, 43c1868 |
 | Logic checks on the final netlist | pass | equivalence, RTL comparison (1 of 102,797 points on random cycles), gate simulation, structure and crossings pass | `flow_route_r9`, bf0b070 |
 | Own checks on the final design | pass | scan shift and four-state reset pass; floorplan rules pass; clock report fails (2 of 8 macro clocks late at SS) | `flow_route_r9`, bf0b070 |
-| Sign-off | SIGNOFF PASS | a whole run on the GDS of the first-iteration route started; at hand-in lock, bench, design, coverage, mutants, antenna, grid, macros, placement, structure, equiv, gatesim, crossings, rtl, parasitics and corners pass; size, drc, slack and electrical are open; power, IR, LVS and routing had not ended | `flow_route_r9`, bf0b070 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run of the first-iteration route (3 h 14 min): 19 checks pass; size, routing, ir, drc, lvs, slack, clocks and electrical are open; power failed only on its stale pending row, since removed | `flow_route_r10`, bf0b070 |
 
 ## Status
 
@@ -71,14 +72,16 @@ pass (section 12 of the specification). The flow runs from synthesis through
 scan stitching, the clock tree (`runs/flow_cts_r7.rst`), global routing and
 the first iteration of detailed routing to a GDS (`runs/flow_route_r9.rst`).
 That route is a first, dirty one: the router stopped after its first
-iteration with 115,651 violations, and extraction and the ECO stages did not
-run. Its detailed route, fill and GDS were run by hand in a scratch build
-folder with the stage scripts and the settings of
-`make gds FLOW_DRT_END_ITER=0 FLOW_ECO=0`, which has not yet run end to end
-through `make`. A whole sign-off run started on that GDS, and the checks
-that had ended at hand-in are in the table above and in
-`runs/flow_route_r9.rst`; power, IR drop, LVS and the routing check had not
-ended. The block is **not signed off**.
+iteration with 115,651 violations. Its detailed route, fill and GDS were
+run by hand in a scratch build folder with the stage scripts and the
+settings of `make gds FLOW_DRT_END_ITER=0 FLOW_ECO=0`, which has not yet run
+end to end through `make`. The whole sign-off has run on that GDS
+(`runs/flow_route_r10.rst`): every check has a figure, and the verdict is
+SIGNOFF FAIL. The ECO stage has run as a trial on the same route (setup
+-160.2 to -41.2 ps at SS, not rerouted). A full detailed route, which takes
+longer than a session here, now leaves a snapshot after each iteration and
+can be taken up again from one (`FLOW_DRT_SNAPSHOTS`, `FLOW_DRT_RESUME`).
+The block is **not signed off**.
 
 Open items:
 
@@ -91,28 +94,36 @@ Open items:
   of the 4,101 port registers lie more than 30 ps from their mean. The
   remaining skew lies inside the largest gated branches, and the worst setup
   endpoint is a clock gate enable (`runs/flow_cts_r7.rst`).
-- Timing: setup misses by 62 ps at SS on the first global route, on a scan
-  tree path whose capture clock arrives 76 ps before its launch clock. The
-  route stage's electrical repair and incremental route then lose another
-  180 ps on a few slow repair-buffer wires, for a cause not yet traced, and
-  setup repair ends at -153 ps. The route stage now ends after its first
-  route, and every repair is left to the ECO stage on extracted wires, which
-  has not run yet.
+- Timing: on the first-iteration route, sign-off extraction gives setup
+  -160.2 ps at SS (1,622 endpoints), hold -10.4 to -12.7 ps at every corner,
+  1,134 pins over the slew limit and clock slew up to 104.6 ps at TT. The
+  worst path's capture clock arrives 78 ps before its launch clock. The ECO
+  stage, as a trial on that route, repaired setup to -41.2 ps and hold to
+  +3.7 ps on its own estimate; it has not yet run on a finished route.
+- IR drop: 10.9% against 3%. The planned grid has M5 straps alone over the
+  macros and keeps M6 free there, and M5 and M7 straps both run
+  north-south, so no via joins M5 to M7 over the macros and each macro's
+  current runs down M5 to the first M6 strap below the macros. M6 straps
+  over the macros (against the plan's routing budget there) or much wider M5
+  straps would fix it; this needs a floorplan-stage rebuild and is not made.
 - Detailed routing: the router keeps a whole batch of workers until the
   batch ends, so its memory peaks at each batch's end, on any thread count.
   The later batches needed about 62 GB, so the routing stages need 64 GB of
   memory and swap together and stop at once with less. The first iteration
   leaves about 116,000 violations, most on M2 beside the cell pins
-  (end-of-line keep-out, shorts, rechecks), and the later iterations have
-  not run to their end. Holding M2 and M3 back in the global route, to leave
+  (end-of-line keep-out, shorts, rechecks), densest in the middle of the
+  lower band. Each of the first three iterations takes 40 to 65 minutes here,
+  and the later iterations have not run to their end. A route taken up
+  again from a routed database stopped with DRT-1231 on two routed pins;
+  the stage now reroutes the nets of such pins and tries again. Holding M2 and M3 back in the global route, to leave
   M2 to pin access, made the global route run past 3 hours without ending
   (`runs/flow_route_r9.rst`), so the adjustment stays at 0.15.
 - Murphi: the pipeline model finds a queue overflow only when the whole
   throttle is removed, since two lanes make for short traffic, and credits
   can exceed `WQ_DEPTH` by one uncharged first pass, which section 6.3 does
   not state (section 12.4 of the specification).
-- Not run yet: the later router iterations, extraction, the ECO stage and
-  its route, and the hand-off views.
+- Not run yet: the later router iterations, the ECO stage on a finished
+  route and its reroute, and the hand-off views.
 
 ## RTL freeze
 
@@ -148,7 +159,7 @@ and FF, final netlist, SPEF) are not built yet.
 | `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification and review table |
-| `runs/` | table of runs and a record of each run that decided something |
+| `runs/` | table of runs, a record of each run that decided something, and `signoff.csv`, the main figures of the last whole sign-off, written by `signoff run --record` |
 
 ## Tools
 
@@ -177,6 +188,8 @@ views of another build folder than `build/flow`.
 | `make cts` | scan stitching and the clock tree |
 | `make route`, `make final`, `make gds` | global and detailed routing, extraction, ECO and its reroute, filled database and netlist, GDS |
 | `make gds FLOW_DRT_END_ITER=0 FLOW_ECO=0` | a first, dirty route: the router's first iteration only, no ECO, then fill and GDS |
+| `make route FLOW_DRT_SNAPSHOTS=DIR` | the router writes its database after each iteration into DIR (`drt_iterN.odb`) |
+| `make route FLOW_DRT_RESUME=DIR/drt_iterN.odb` | takes the detailed route up again from a snapshot, in place of the global route |
 | `make route-picture` | picture of the routed GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan rules |
 | `make scan-shift`, `make reset-sim`, `make clock-report` | the project's own simulations and clock report |
