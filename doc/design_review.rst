@@ -109,8 +109,9 @@ The findings of the first review are listed in the following table.
        bank 3 carries 1,344, and about 2,550 in all with the scan tree in the
        central column (111% of usable tracks).
      - high
-     - The scan tree lies in lane order along the band, M6 carries no straps
-       over the macros, and the cuts under banks 2 to 5 set the routing
+     - The scan tree lies in lane order along the band, M6 carries only one
+       strap pair every 21.6 um over the macros (the supply's way from M5
+       to M7 there), and the cuts under banks 2 to 5 set the routing
        budget.
      - Run record ``flow_placement_16`` (global route estimate, overflow 84,
        M4 35% and M6 33% used, congestion beside banks 3 and 4). The

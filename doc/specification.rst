@@ -432,10 +432,14 @@ macro pairs, next to the 35 control pins, and are sized from the synthesized
 netlist.
 
 Signals use M1 to M7, and M8 and M9 carry the top's grid. The grid has M1 and
-M2 rails, M5 and M6 straps over the logic and M5 straps alone over the macros,
-whose supply pins are M4 stripes, so M6 stays free for signals over the
-macros. Static drop must stay within 3% per rail at the workload's power,
-counting each macro at 3 mW. LVT is unrestricted and SLVT is limited to 28% of
+M2 rails, M5 and M6 straps over the logic and M5 straps over the macros,
+whose supply pins are M4 stripes. Over the macros M6 stays free for signals
+but for one M6 strap pair every 21.6 um (about 3% of M6 there), which joins
+the M5 straps to the M7 straps above them: M5 and M7 both run north-south,
+and with M6 wholly free the macros' current ran down M5 to the logic below
+and the static drop reached 10.9% (run record ``flow_route_r10``). Static
+drop must stay within 3% per rail at the workload's power, counting each
+macro at 3 mW. LVT is unrestricted and SLVT is limited to 28% of
 cells.
 
 11. Derived sizes and margins

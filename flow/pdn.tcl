@@ -43,17 +43,31 @@ add_pdn_connect -grid macro -layers {M4 M5}
 # ------------------------------------------------------------------------------
 # Grid
 # ------------------------------------------------------------------------------
-# M6 must stay free over the macros for the network's horizontal wires.
+# M6 stays mostly free over the macros for the network's horizontal wires.
 # pdngen has no per-layer keep-out, so M6 obstructions stand over the macros
 # while it runs and are removed afterwards. The M5 straps at a macro's edge
 # then end without an M6 via (PDN-0110), which is expected.
+#
+# With M6 kept out over the whole macro, the M5 straps there had no via
+# upward (M5 and M7 both run north-south), each macro's current ran down M5
+# to the first M6 strap below the macros, and the sign-off read 10.9% of
+# static drop at the macros (flow_route_r10). The obstructions therefore
+# stop short every 21.6 um and leave a 5.4 um gap, one core M6 strap pitch,
+# so that one M6 strap pair crosses each macro every 21.6 um (about 3% of M6
+# over the macros) and joins its M5 straps to the M7 straps above.
 set block     [ord::get_db_block]
 set m6        [[ord::get_db_tech] findLayer M6]
+set dbu       [$block getDbUnitsPerMicron]
+set band      [expr {round(21.6 * $dbu)}]
+set gap       [expr {round(5.4 * $dbu)}]
 set keep_outs {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    lappend keep_outs [odb::dbObstruction_create $block $m6 [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $band} {
+        set top [expr {min($y + $band - $gap, [$box yMax])}]
+        lappend keep_outs [odb::dbObstruction_create $block $m6 [$box xMin] $y [$box xMax] $top]
+    }
 }
 
 suppress_message PDN 110

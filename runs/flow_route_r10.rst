@@ -179,6 +179,41 @@ the 156 scan flops there, 32 of bank control). Why the router crowds there
 has not been traced further. The judged DRC classes of section 1 (M4 bends
 and spacing) lie in the same place.
 
+6. Static drop: probe and grid change
+-------------------------------------
+
+Section 1 traced the 10.9% drop to the grid over the macros. A probe with
+OpenROAD's own drop analysis (not the sign-off's: the placed database
+``3_3_detail_place.odb`` without the tree, Liberty at SS, default activity,
+sources along the M7 straps, 0.63 V; 108 mW) compared the grid as built
+with M6 strap pairs added over each macro by odb, with vias copied from the
+grid's own to every M5 and M7 strap of the same net that they cross:
+
+==========================================  ===========  =============
+Grid over the macros                        Worst drop   At the macros
+==========================================  ===========  =============
+as built (M5 only)                          5.26%        33.2 mV
+an M6 strap pair every 21.6 um              1.31%        3.6 mV
+an M6 strap pair every 10.8 um              1.31%        3.6 mV
+==========================================  ===========  =============
+
+With the straps every 21.6 um the worst cell reads 8.3 mV (14.8 mV before)
+and no cell is over 10 mV. The probe's absolute figures are not the
+sign-off's (it reads 5.3% where the sign-off read 10.9%), only the
+comparison is. Redrawing the grid with pdngen on the placed database did
+not end (it recursed in its channel repair for over 10 minutes and was
+stopped), so the probe drew the straps itself.
+
+``flow/pdn.tcl`` now leaves a 5.4 um gap every 21.6 um in the M6 keep-out
+over each macro, so that one core M6 strap pair crosses it there. On the
+taps database of the r9 build the grid stage took 9 s and put 96 M5-M6 and
+48 M6-M7 vias on VDD over the macros (none before). M6 supply then covers
+2.7% of each macro; the floorplan check now allows up to 5% (it read 11.0%
+and failed on a grid drawn without the keep-out, and 0.0% on the old one).
+The specification's floorplan section says the same. The layout has not
+been rebuilt with this grid: every layout figure in this record is of the
+old one.
+
 7. The full route at hand-in
 ----------------------------
 

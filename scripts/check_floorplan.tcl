@@ -105,7 +105,9 @@ dict for {bank inst} $banks {
 # ------------------------------------------------------------------------------
 # Keep-outs
 # ------------------------------------------------------------------------------
-# No cell within 1 um of a macro, and no M6 supply strap over one.
+# No cell within 1 um of a macro, and M6 supply over a macro only as the
+# sparse strap pairs that join its M5 straps to M7: at most 5% of the
+# macro's area (the grid leaves one pair every 21.6 um, about 3%).
 set halo [expr {round(1.0 * $dbu)}]
 set intruders 0
 foreach inst [$block getInsts] {
@@ -116,20 +118,31 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$intruders == 0}] "macro halo" "$intruders cells within 1 um of a macro"
 
-set straps 0
+set m6_area [dict create]
 foreach net {VDD VSS} {
     set supply [$block findNet $net]
     if {$supply eq "NULL"} { error "check_floorplan: no net $net" }
     foreach swire [$supply getSWires] {
         foreach box [$swire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
-            foreach macro [dict values $banks] {
-                if {[overlaps $box [$macro getBBox] 0]} { incr straps }
+            dict for {bank macro} $banks {
+                set m [$macro getBBox]
+                set dx [expr {min([$box xMax], [$m xMax]) - max([$box xMin], [$m xMin])}]
+                set dy [expr {min([$box yMax], [$m yMax]) - max([$box yMin], [$m yMin])}]
+                if {$dx > 0 && $dy > 0} { dict incr m6_area $bank [expr {wide($dx) * $dy}] }
             }
         }
     }
 }
-verdict [expr {$straps == 0}] "M6 over macros" "$straps M6 supply shapes over a macro"
+set worst_share 0.0
+set worst_bank  none
+dict for {bank macro} $banks {
+    set m [$macro getBBox]
+    set area [expr {wide([$m getDX]) * [$m getDY]}]
+    set share [expr {[dict exists $m6_area $bank] ? 100.0 * [dict get $m6_area $bank] / $area : 0.0}]
+    if {$share > $worst_share} { set worst_share $share; set worst_bank $bank }
+}
+verdict [expr {$worst_share <= 5.0}] "M6 over macros" [format "M6 supply covers at most %.1f%% of a macro (bank %s), 5%% allowed" $worst_share $worst_bank]
 
 # ------------------------------------------------------------------------------
 # Pins

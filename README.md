@@ -55,7 +55,7 @@ the open items are listed in `signoff/pending`.
 | Detailed route | no violation | first iteration only: 115,651 violations (54,267 markers), 34 minutes, 48 GB resident and about 14 GB in swap; the same count on 10 threads; the sign-off reads 0 open nets and 17,949 shorts; the full route with snapshots was running at hand-in | `flow_route_r9`, `flow_route_r10`, bf0b070 |
 | DRC | no violation | 3,798 judged markers on 168 of 840 windows of the first-iteration route, mostly M4 bends and spacing; 92,980 more in rules that stock blocks break too | `flow_route_r10`, bf0b070 |
 | LVS | no short or open | 5,485 shorts (one VDD to VSS), 0 opens, on the first-iteration route | `flow_route_r10`, bf0b070 |
-| IR drop | 3% per rail | 10.9% on VDD and 10.7% on VSS, at the macros and the rows below them (average 2.0 mV): the planned grid has no via above M5 over the macros; 159.7 mW at the power workload | `flow_route_r10`, bf0b070 |
+| IR drop | 3% per rail | 10.9% on VDD and 10.7% on VSS, at the macros and the rows below them (average 2.0 mV): that grid had no via above M5 over the macros, since changed (not yet rebuilt); 159.7 mW at the power workload | `flow_route_r10`, bf0b070 |
 | Bench coverage | 90% lines and branches | 100% of 481 lines and 168 branches | `signoff run --only coverage`, bf0b070 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught | `signoff run --only mutants`, 43c1868 |
 | Logic checks on the final netlist | pass | equivalence, RTL comparison (1 of 102,797 points on random cycles), gate simulation, structure and crossings pass | `flow_route_r9`, bf0b070 |
@@ -100,12 +100,16 @@ Open items:
   worst path's capture clock arrives 78 ps before its launch clock. The ECO
   stage, as a trial on that route, repaired setup to -41.2 ps and hold to
   +3.7 ps on its own estimate; it has not yet run on a finished route.
-- IR drop: 10.9% against 3%. The planned grid has M5 straps alone over the
-  macros and keeps M6 free there, and M5 and M7 straps both run
-  north-south, so no via joins M5 to M7 over the macros and each macro's
-  current runs down M5 to the first M6 strap below the macros. M6 straps
-  over the macros (against the plan's routing budget there) or much wider M5
-  straps would fix it; this needs a floorplan-stage rebuild and is not made.
+- IR drop: 10.9% against 3% on the first-iteration route. The grid then
+  had M5 straps alone over the macros and kept M6 free there, and M5 and M7
+  straps both run north-south, so no via joined M5 to M7 over the macros and
+  each macro's current ran down M5 to the first M6 strap below the macros.
+  The grid now leaves one M6 strap pair every 21.6 um over the macros
+  (about 3% of M6 there; section 10 of the specification). A probe with
+  OpenROAD's own drop analysis on the placed database read 33 mV at the
+  macros with the old grid and 3.6 mV with such straps
+  (`runs/flow_route_r10.rst`, section 6). The layout has not been rebuilt
+  with the new grid, so every layout figure in the table is of the old one.
 - Detailed routing: the router keeps a whole batch of workers until the
   batch ends, so its memory peaks at each batch's end, on any thread count.
   The later batches needed about 62 GB, so the routing stages need 64 GB of
