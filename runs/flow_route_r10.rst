@@ -153,17 +153,28 @@ route of ``flow_route_r9``:
   93,623 after 20 minutes and 30% of the die, about an hour an iteration;
   the run was stopped to start again with snapshots.
 - 14 threads, with a snapshot after each iteration (``FLOW_DRT_SNAPSHOTS``):
-  the first iteration took 41.5 minutes (peak 45.3 GB resident, the rest
-  in swap) with the same 115,651 violations, and wrote ``drt_iter0.odb``
-  (367 MB). The second iteration stood at 93,623 at 40% of the die after
-  27 minutes. Section 7 gives where it stood at hand-in.
+  three iterations, then stopped by hand (section 7).
 
-Each of the first three iterations reroutes every clip, and each takes
-40 to 65 minutes with the machine's 48 GB and the rest in swap. The later
-iterations reroute only the clips with markers. At this rate the whole
-route does not fit a session beside the sign-off, which is why the
-snapshots exist: the next session takes the route up from the last one
-(``FLOW_DRT_RESUME``).
+On 14 threads, with the machine's 48 GB and the rest in swap:
+
+=========  ==========  ===========  ===========  ==================
+Iteration  Wall time   Peak so far  Violations   Snapshot
+=========  ==========  ===========  ===========  ==================
+0          41.5 min    45.3 GB      115,651      ``drt_iter0.odb``
+1          62.0 min    45.3 GB      37,577       ``drt_iter1.odb``
+2          46.4 min    47.7 GB      33,154       ``drt_iter2.odb``
+=========  ==========  ===========  ===========  ==================
+
+After the third iteration the largest classes are end-of-line keep-out
+(14,887; 6,918 on M2 and 4,489 on M4), shorts (6,172) and metal spacing
+(5,631; 3,380 on M3); total wire length is 2,216,887 um.
+
+The first iteration routes every clip; the next two reroute every clip
+that holds a marker, which after the first is nearly all of them, and take
+as long. The later iterations rework only the markers. At 40 to 65 minutes
+an iteration the whole route does not fit a session beside the sign-off,
+which is why the snapshots exist: a route that a session cannot finish is
+taken up again in the next (``FLOW_DRT_RESUME``).
 
 5. Where the markers lie
 ------------------------
@@ -217,12 +228,21 @@ old one.
 7. The full route at hand-in
 ----------------------------
 
-DRT_F_HANDIN
+The route was stopped at the start of its fourth iteration (the first
+that reroutes only the clips with markers), to free the machine for the
+rebuild with the new grid (section 6): the router's state belongs to the
+old grid. Its three snapshots stay in the scratch build folder of the run
+(``drt_snapshots``), and ``FLOW_DRT_RESUME`` can take the old layout's
+route up from the last one. The second and third iterations cut the count
+by two thirds and then by 12%, so the later iterations, not the first,
+decide how long a whole route takes; that has not been measured.
 
 8. Not done
 ------------
 
 The full detailed route, the ECO on its extracted wires and the ECO route
-did not end in this session; the IR fix, the clock-tree changes for the
-macro clocks and skew, and the size are open as listed in
-``signoff/pending``.
+did not end in this session. The new grid is drawn only up to its own
+stage and the floorplan check; placement, tree, route and sign-off with it
+have not run (a rebuild with it was started at the end of the session).
+The clock-tree changes for the macro clocks and skew, and the size, are
+open as listed in ``signoff/pending``.
