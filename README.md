@@ -52,7 +52,7 @@ the open items are listed in `signoff/pending`.
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
 | Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops; the shift simulation passes through all 33,314 flops of the tree's netlist | `flow_cts_r7`, bf0b070 |
 | Global route | no overflow | 0 overflow at an adjustment of 0.15 in 38 minutes, M2 41.7% used; M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours | `flow_route_r9`, bf0b070 |
-| Detailed route | no violation | first iteration only: 115,651 violations (54,267 markers), 34 minutes, 48 GB resident and about 14 GB in swap; the same count on 10 threads; the sign-off reads 0 open nets and 17,949 shorts; the full route with snapshots was running at hand-in | `flow_route_r9`, `flow_route_r10`, bf0b070 |
+| Detailed route | no violation | first iteration only: 115,651 violations (54,267 markers), 34 minutes, 48 GB resident and about 14 GB in swap; the same count on 10 threads; the sign-off reads 0 open nets and 17,949 shorts. Every iteration, with snapshots: 115,651, 37,577 and 33,154 violations after the first three (41.5, 62.0, 46.4 minutes), then stopped | `flow_route_r9`, `flow_route_r10`, bf0b070 |
 | DRC | no violation | 3,798 judged markers on 168 of 840 windows of the first-iteration route, mostly M4 bends and spacing; 92,980 more in rules that stock blocks break too | `flow_route_r10`, bf0b070 |
 | LVS | no short or open | 5,485 shorts (one VDD to VSS), 0 opens, on the first-iteration route | `flow_route_r10`, bf0b070 |
 | IR drop | 3% per rail | 10.9% on VDD and 10.7% on VSS, at the macros and the rows below them (average 2.0 mV): that grid had no via above M5 over the macros, since changed (not yet rebuilt); 159.7 mW at the power workload | `flow_route_r10`, bf0b070 |
