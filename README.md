@@ -78,7 +78,10 @@ settings of `make gds FLOW_DRT_END_ITER=0 FLOW_ECO=0`, which has not yet run
 end to end through `make`. The whole sign-off has run on that GDS
 (`runs/flow_route_r10.rst`): every check has a figure, and the verdict is
 SIGNOFF FAIL. The ECO stage has run as a trial on the same route (setup
--160.2 to -41.2 ps at SS, not rerouted). A full detailed route, which takes
+-160.2 to -41.2 ps at SS, not rerouted). The sign-off's static drop of
+10.9% led to a change of the grid over the macros; every layout figure in
+the table is of the grid before that change, and the layout has not yet
+been rebuilt with it. A full detailed route, which takes
 longer than a session here, now leaves a snapshot after each iteration and
 can be taken up again from one (`FLOW_DRT_SNAPSHOTS`, `FLOW_DRT_RESUME`).
 The block is **not signed off**.
