@@ -221,9 +221,17 @@ taps database of the r9 build the grid stage took 9 s and put 96 M5-M6 and
 48 M6-M7 vias on VDD over the macros (none before). M6 supply then covers
 2.7% of each macro; the floorplan check now allows up to 5% (it read 11.0%
 and failed on a grid drawn without the keep-out, and 0.0% on the old one).
-The specification's floorplan section says the same. The layout has not
-been rebuilt with this grid: every layout figure in this record is of the
-old one.
+The specification's floorplan section says the same.
+
+``make`` then rebuilt the block from the grid stage with the new grid, on
+14 threads (synthesis and the stages before the grid were kept by their
+input hashes). Placement and the tree gave the old grid's figures again:
+placed setup +12.5 ps at SS with an ideal clock; after the tree -57.6 ps at
+SS (TNS -8.2 ns) and +79.3 ps at FF, hold +8.3 and -4.1 ps. Global
+placement took 7.6 minutes, repair 3.9, detailed placement 0.8, scan
+stitching 2.3 and the tree 27.2 (3.8 GB). The global route was running at
+hand-in; the new grid has not been routed or signed off, so every layout
+figure from the route on in this record is of the old one.
 
 7. The full route at hand-in
 ----------------------------
@@ -241,8 +249,7 @@ decide how long a whole route takes; that has not been measured.
 ------------
 
 The full detailed route, the ECO on its extracted wires and the ECO route
-did not end in this session. The new grid is drawn only up to its own
-stage and the floorplan check; placement, tree, route and sign-off with it
-have not run (a rebuild with it was started at the end of the session).
+did not end in this session. The new grid has been carried through
+placement and the tree; its route and sign-off have not run.
 The clock-tree changes for the macro clocks and skew, and the size, are
 open as listed in ``signoff/pending``.

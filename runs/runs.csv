@@ -33,3 +33,4 @@ flow_route_r10_resume,2026-12-21,f2a1db6,detailed route (failed),,,,,,,,taken up
 flow_route_r10_drt10,2026-12-22,f2a1db6,detailed route (stopped),,,,,115651,,,every iteration on 10 threads; first iteration 49 minutes with the same 115651 violations as on 14 threads; stopped at 30% of the second (93623); runs/flow_route_r10.rst
 ir_probe_r10,2026-12-22,606f0f5,drop probe (own),,,,,,,,OpenROAD drop analysis on the placed r6-r9 database: 5.26% (33.2 mV at the macros) with M5 alone over the macros; 1.31% (3.6 mV) with an M6 strap pair every 21.6 um; not the sign-off's setting; runs/flow_route_r10.rst
 flow_route_r10_drt,2026-12-22,606f0f5,detailed route (stopped),,,,,33154,,,every iteration on 14 threads with snapshots; 115651 / 37577 / 33154 violations after iterations 0 to 2 (41.5 / 62.0 / 46.4 minutes); stopped at the fourth for the rebuild with the new grid; runs/flow_route_r10.rst
+flow_cts_r11,2026-12-22,7f2d7c0,clock tree,-0.0576,-8.2,-0.0041,,,,,rebuilt from the grid stage with an M6 strap pair every 21.6 um over the macros; placed +12.5 ps and every tree figure as flow_cts_r7; tree 27 minutes; runs/flow_route_r10.rst
