@@ -79,9 +79,9 @@ end to end through `make`. The whole sign-off has run on that GDS
 (`runs/flow_route_r10.rst`): every check has a figure, and the verdict is
 SIGNOFF FAIL. The ECO stage has run as a trial on the same route (setup
 -160.2 to -41.2 ps at SS, not rerouted). The sign-off's static drop of
-10.9% led to a change of the grid over the macros; every layout figure in
-the table is of the grid before that change, and the layout has not yet
-been rebuilt with it. A full detailed route, which takes
+10.9% led to a change of the grid over the macros; the rebuild with the new
+grid has reached the clock tree with the same figures, and every route
+figure in the table is of the grid before that change. A full detailed route, which takes
 longer than a session here, now leaves a snapshot after each iteration and
 can be taken up again from one (`FLOW_DRT_SNAPSHOTS`, `FLOW_DRT_RESUME`).
 The block is **not signed off**.
@@ -111,8 +111,10 @@ Open items:
   (about 3% of M6 there; section 10 of the specification). A probe with
   OpenROAD's own drop analysis on the placed database read 33 mV at the
   macros with the old grid and 3.6 mV with such straps
-  (`runs/flow_route_r10.rst`, section 6). The layout has not been rebuilt
-  with the new grid, so every layout figure in the table is of the old one.
+  (`runs/flow_route_r10.rst`, section 6). Rebuilt with the new grid,
+  placement and the tree repeat their figures (`flow_cts_r11`); its route
+  and sign-off have not run, so the route figures in the table are of the
+  old grid.
 - Detailed routing: the router keeps a whole batch of workers until the
   batch ends, so its memory peaks at each batch's end, on any thread count.
   The later batches needed about 62 GB, so the routing stages need 64 GB of
