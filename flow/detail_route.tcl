@@ -10,8 +10,15 @@ set ::clock_tree_built 1
 # by itself, 0 stops it after the first iteration for a first, dirty route.
 # The input is the global route, or with FLOW_DRT_RESUME a snapshot of an
 # earlier route of it, whose wires the router then keeps and repairs.
-if {![info exists ::env(FLOW_DRT_END_ITER)] || ![string is integer -strict $::env(FLOW_DRT_END_ITER)]} {
-    error "detail_route: FLOW_DRT_END_ITER is missing or not an integer"
+# -1 routes nothing: the stage takes the snapshot's wires as they are
+# (flow.mk allows -1 only with FLOW_DRT_RESUME). Their markers are not
+# counted here: the router's own checker (drt::check_drc) over the whole die
+# held 46 GB after ten minutes on two threads and was stopped. The count of
+# the snapshot's iteration is in the log of the route that wrote it, and the
+# sign-off's routing check counts the markers of the final database.
+if {![info exists ::env(FLOW_DRT_END_ITER)] || ![string is integer -strict $::env(FLOW_DRT_END_ITER)]
+    || $::env(FLOW_DRT_END_ITER) < -1} {
+    error "detail_route: FLOW_DRT_END_ITER is missing, not an integer or below -1"
 }
 open_stage
 
@@ -49,7 +56,7 @@ set route_args [list -droute_end_iter $::env(FLOW_DRT_END_ITER) \
 # DRT-1231 that names no pin stops the stage.
 set block [ord::get_db_block]
 set attempt 1
-while {1} {
+while {$::env(FLOW_DRT_END_ITER) >= 0} {
     set route_log $reports/detail_route_attempt$attempt.log
     if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
         break
@@ -85,19 +92,26 @@ while {1} {
 # ------------------------------------------------------------------------------
 # The router writes the marker file even when it is empty, so a missing file
 # stops the stage rather than reading as no markers.
-if {![file exists $reports/detail_route_drc.rpt]} {
-    error "detail_route: the router wrote no marker file $reports/detail_route_drc.rpt"
+if {$::env(FLOW_DRT_END_ITER) == -1} {
+    set count [open $reports/detail_route_markers.txt w]
+    puts $count "detail_route: markers not counted; the route is the snapshot $::env(STAGE_IN), taken as it is (FLOW_DRT_END_ITER -1)"
+    close $count
+    puts "detail_route: FLOW_DRT_END_ITER -1, the wires of $::env(STAGE_IN) are taken as the route; markers not counted"
+} else {
+    if {![file exists $reports/detail_route_drc.rpt]} {
+        error "detail_route: the router wrote no marker file $reports/detail_route_drc.rpt"
+    }
+    set markers 0
+    set file [open $reports/detail_route_drc.rpt]
+    while {[gets $file line] >= 0} {
+        if {[string match "violation type:*" [string trim $line]]} { incr markers }
+    }
+    close $file
+    set count [open $reports/detail_route_markers.txt w]
+    puts $count "detail_route: $markers DRC markers after the last iteration"
+    close $count
+    puts "detail_route: $markers DRC markers after the last iteration"
 }
-set markers 0
-set file [open $reports/detail_route_drc.rpt]
-while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} { incr markers }
-}
-close $file
-set count [open $reports/detail_route_markers.txt w]
-puts $count "detail_route: $markers DRC markers after the last iteration"
-close $count
-puts "detail_route: $markers DRC markers after the last iteration"
 
 check_antennas -report_file $reports/antenna_detail_route.txt
 

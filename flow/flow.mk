@@ -51,8 +51,15 @@ FLOW_DRT_SNAPSHOTS ?=
 # empty for none. It is the stage's input, so it is hashed like one. The
 # router then starts its schedule again from the first iteration, working
 # incrementally on the wires it finds, so the result differs from an
-# unbroken route's.
+# unbroken route's. With FLOW_DRT_END_ITER=-1 the router does not run: the
+# snapshot's wires are taken as the route and only counted, so that a route
+# that a session could not finish still reaches the final views.
 FLOW_DRT_RESUME ?=
+ifeq ($(FLOW_DRT_END_ITER),-1)
+ifeq ($(FLOW_DRT_RESUME),)
+$(error FLOW_DRT_END_ITER=-1 takes a snapshot as the route and needs FLOW_DRT_RESUME)
+endif
+endif
 
 FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) FLOW_DRT_SNAPSHOTS=$(FLOW_DRT_SNAPSHOTS)
 
