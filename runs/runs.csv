@@ -11,7 +11,7 @@ flow_placement_r3,2026-12-20,f2040fa,detailed placement,-0.479,-428.0,,,,26385,1
 flow_placement_r4,2026-12-20,f1d96a8,detailed placement,-0.211,-283.0,,,,,179763,pair relations in D and earlier path logic; 33118 flops; die 397.44 x 200.88 um; runs/flow_placement_r4.rst
 flow_placement_r5,2026-12-21,43c1868,detailed placement,-0.122,-0.27,,,,,,per-pair scan selects and replicated flags; 33314 flops; runs/flow_placement_r6.rst
 flow_placement_r6,2026-12-21,bf0b070,detailed placement,0.0125,0.0,,186,,25840,176890,replay decided from pending pairs; 172671 synthesized cells; runs/flow_placement_r6.rst
-flow_cts_r3,2026-12-21,f2040fa,clock tree,-0.456,-705.6,-0.091,,,,238556,first stitch and tree on the r3 placement; FF setup -118.8 ps, FF hold -102.0 ps; skew 250 ps; runs/flow_cts_r3.rst
+flow_cts_r3,2026-12-21,f2040fa,clock tree,-0.456,-705.6,-0.091,,,,238556,first stitch and tree on the r3 placement; FF setup -118.8 ps; FF hold -102.0 ps; skew 250 ps; runs/flow_cts_r3.rst
 flow_cts_r6,2026-12-21,bf0b070,clock tree,-0.080,-7.0,-0.008,,,,221399,tree on the r6 placement; FF setup +73.3 ps; SS hold +5.4 ps; skew 166 ps at SS; runs/flow_cts_r6.rst
 flow_cts_r7,2026-12-21,bf0b070,clock tree,-0.0576,-8.2,-0.0041,,,,219570,gated branches balanced; skew 126 ps at SS; 140 port registers beyond 30 ps; 36664 hold buffers; runs/flow_cts_r7.rst
 flow_route_r6,2026-12-21,bf0b070,global route (stopped),-0.122,-75.0,-0.0887,0,,,,adjustment 0.15 cleared the 186 overflow; stopped in hold repair after 2 h 29 min; runs/flow_route_r6.rst
@@ -34,3 +34,6 @@ flow_route_r10_drt10,2026-12-22,f2a1db6,detailed route (stopped),,,,,115651,,,ev
 ir_probe_r10,2026-12-22,606f0f5,drop probe (own),,,,,,,,OpenROAD drop analysis on the placed r6-r9 database: 5.26% (33.2 mV at the macros) with M5 alone over the macros; 1.31% (3.6 mV) with an M6 strap pair every 21.6 um; not the sign-off's setting; runs/flow_route_r10.rst
 flow_route_r10_drt,2026-12-22,606f0f5,detailed route (stopped),,,,,33154,,,every iteration on 14 threads with snapshots; 115651 / 37577 / 33154 violations after iterations 0 to 2 (41.5 / 62.0 / 46.4 minutes); stopped at the fourth for the rebuild with the new grid; runs/flow_route_r10.rst
 flow_cts_r11,2026-12-22,7f2d7c0,clock tree,-0.0576,-8.2,-0.0041,,,,,rebuilt from the grid stage with an M6 strap pair every 21.6 um over the macros; placed +12.5 ps and every tree figure as flow_cts_r7; tree 27 minutes; runs/flow_route_r10.rst
+flow_route_r11,2026-12-22,bfba698,global route,-0.0606,-16.2,-0.0081,0,,,,new grid (M6 strap pairs over the macros); 14 threads; 31.8 minutes; 5.0 GB; FF setup +194.8 ps; 32.5% of the route resource used; runs/flow_route_r11.rst
+flow_route_r11_take0,2026-12-22,0e631ba,sign-off (ir grid macros drc lvs),,,,,4035,,,snapshot after the first router iteration of flow_route_r11 taken as the route (FLOW_DRT_END_ITER=-1 FLOW_ECO=0); signoff --only ir/grid/macros/drc/lvs on 2 threads in 70 minutes; IR 1.21% VDD and 2.45% VSS (pass); 5492 shorts; grid and macros pass; runs/flow_route_r11.rst
+clock_slew_probe_r10,2026-12-22,0e631ba,ECO clock slew step (trial),,,-0.0475,,,,,twins and upsizes on the extracted first-iteration route of flow_route_r10: 349 clock pins over 60 ps at SS on 60 nets; 52 twins and 8 upsizes; hold then read -47.5 ps at SS on the stage's parasitics (changed nets unextracted); not in the flow; runs/flow_route_r11.rst
