@@ -51,16 +51,16 @@ the open items are listed in `signoff/pending`.
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
 | Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops; the shift simulation passes through all 33,314 flops of the tree's netlist | `flow_cts_r7`, bf0b070 |
-| Global route | no overflow | 0 overflow at an adjustment of 0.15 in 38 minutes, M2 41.7% used; M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours | `flow_route_r9`, bf0b070 |
-| Detailed route | no violation | first iteration only: 115,651 violations (54,267 markers), 34 minutes, 48 GB resident and about 14 GB in swap; the same count on 10 threads; the sign-off reads 0 open nets and 17,949 shorts. Every iteration, with snapshots: 115,651, 37,577 and 33,154 violations after the first three (41.5, 62.0, 46.4 minutes), then stopped | `flow_route_r9`, `flow_route_r10`, bf0b070 |
-| DRC | no violation | 3,798 judged markers on 168 of 840 windows of the first-iteration route, mostly M4 bends and spacing; 92,980 more in rules that stock blocks break too | `flow_route_r10`, bf0b070 |
-| LVS | no short or open | 5,485 shorts (one VDD to VSS), 0 opens, on the first-iteration route | `flow_route_r10`, bf0b070 |
-| IR drop | 3% per rail | 10.9% on VDD and 10.7% on VSS, at the macros and the rows below them (average 2.0 mV): that grid had no via above M5 over the macros, since changed (not yet rebuilt); 159.7 mW at the power workload | `flow_route_r10`, bf0b070 |
+| Global route | no overflow | 0 overflow at an adjustment of 0.15 in 38 minutes, M2 41.7% used; M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours. New grid: 0 overflow in 32 minutes, setup -60.6 ps at SS on the stage's estimate | `flow_route_r9`, bf0b070; `flow_route_r11`, bfba698 |
+| Detailed route | no violation | first iteration only: 115,651 violations (54,267 markers), 34 minutes, 48 GB resident and about 14 GB in swap; the same count on 10 threads; the sign-off reads 0 open nets and 17,949 shorts. Every iteration, with snapshots: 115,651, 37,577 and 33,154 violations after the first three (41.5, 62.0, 46.4 minutes), then stopped. New grid: 117,598 and 37,200 after the first two (41.4, 61.5 minutes); running at hand-in | `flow_route_r9`, `flow_route_r10`, bf0b070; `flow_route_r11`, 0e631ba |
+| DRC | no violation | 4,035 judged markers on 168 of 840 windows of the new grid's first-iteration route (3,798 on the old grid's), mostly M4 bends and spacing; 93,458 more in rules that stock blocks break too | `flow_route_r11`, 0e631ba; `flow_route_r10`, bf0b070 |
+| LVS | no short or open | 5,492 shorts (one group joins VDD, VSS and two signal nets), 0 opens, on the new grid's first-iteration route; 5,485 on the old grid's | `flow_route_r11`, 0e631ba; `flow_route_r10`, bf0b070 |
+| IR drop | 3% per rail | passes: 1.21% on VDD (at the macros) and 2.45% on VSS, with the M6 strap pairs over the macros, on the new grid's first-iteration route (`signoff run --only ir,...`). The old grid read 10.9% and 10.7%; 159.7 mW at the power workload | `flow_route_r11`, 0e631ba; `flow_route_r10`, bf0b070 |
 | Bench coverage | 90% lines and branches | 100% of 481 lines and 168 branches | `signoff run --only coverage`, bf0b070 |
 | Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught | `signoff run --only mutants`, 43c1868 |
 | Logic checks on the final netlist | pass | equivalence, RTL comparison (1 of 102,797 points on random cycles), gate simulation, structure and crossings pass | `flow_route_r9`, bf0b070 |
 | Own checks on the final design | pass | scan shift and four-state reset pass; floorplan rules pass; clock report fails (2 of 8 macro clocks late at SS) | `flow_route_r9`, bf0b070 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run of the first-iteration route (3 h 14 min): 19 checks pass; size, routing, ir, drc, lvs, slack, clocks and electrical are open; power failed only on its stale pending row, since removed | `flow_route_r10`, bf0b070 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run of the first-iteration route (3 h 14 min): 19 checks pass; size, routing, ir, drc, lvs, slack, clocks and electrical are open; power failed only on its stale pending row, since removed. New grid, `--only ir,grid,macros,drc,lvs`: ir, grid and macros pass, drc and lvs open | `flow_route_r10`, bf0b070; `flow_route_r11`, 0e631ba |
 
 ## Status
 
@@ -79,11 +79,16 @@ end to end through `make`. The whole sign-off has run on that GDS
 (`runs/flow_route_r10.rst`): every check has a figure, and the verdict is
 SIGNOFF FAIL. The ECO stage has run as a trial on the same route (setup
 -160.2 to -41.2 ps at SS, not rerouted). The sign-off's static drop of
-10.9% led to a change of the grid over the macros; the rebuild with the new
-grid has reached the clock tree with the same figures, and every route
-figure in the table is of the grid before that change. A full detailed route, which takes
-longer than a session here, now leaves a snapshot after each iteration and
-can be taken up again from one (`FLOW_DRT_SNAPSHOTS`, `FLOW_DRT_RESUME`).
+10.9% led to a change of the grid over the macros. The rebuild with the new
+grid repeats the placement and tree figures, and its global route and the
+first two router iterations have run (`runs/flow_route_r11.rst`); with the
+snapshot after the first iteration taken as the route, the drop check
+passes (1.21% and 2.45%), and DRC and LVS read as on the old grid. The
+slack, clock and electrical figures in the table are of the old grid's
+route. A full detailed route, which takes longer than a session here,
+leaves a snapshot after each iteration and can be taken up again from one
+(`FLOW_DRT_SNAPSHOTS`, `FLOW_DRT_RESUME`), or taken as the route as it
+stands (`FLOW_DRT_END_ITER=-1`).
 The block is **not signed off**.
 
 Open items:
@@ -103,18 +108,15 @@ Open items:
   worst path's capture clock arrives 78 ps before its launch clock. The ECO
   stage, as a trial on that route, repaired setup to -41.2 ps and hold to
   +3.7 ps on its own estimate; it has not yet run on a finished route.
-- IR drop: 10.9% against 3% on the first-iteration route. The grid then
-  had M5 straps alone over the macros and kept M6 free there, and M5 and M7
-  straps both run north-south, so no via joined M5 to M7 over the macros and
-  each macro's current ran down M5 to the first M6 strap below the macros.
-  The grid now leaves one M6 strap pair every 21.6 um over the macros
-  (about 3% of M6 there; section 10 of the specification). A probe with
-  OpenROAD's own drop analysis on the placed database read 33 mV at the
-  macros with the old grid and 3.6 mV with such straps
-  (`runs/flow_route_r10.rst`, section 6). Rebuilt with the new grid,
-  placement and the tree repeat their figures (`flow_cts_r11`); its route
-  and sign-off have not run, so the route figures in the table are of the
-  old grid.
+- Clock slew: 349 clock pins are over 60 ps at SS on the first-iteration
+  route, on 60 nets of the tree: the eight macro clock drivers and 52 leaf
+  nets whose loads spread over tens of microns (the tree's own database
+  already shows it). A repair step in the ECO stage (twins of the leaf
+  buffers) was tried and left out of the flow, since the stage has no
+  parasitics for the nets that it changes and read hold 37 ps lower after
+  the step, a figure that hold repair would have acted on. The fix
+  belongs in the tree stage, at the next rebuild
+  (`runs/flow_route_r11.rst`, section 4).
 - Detailed routing: the router keeps a whole batch of workers until the
   batch ends, so its memory peaks at each batch's end, on any thread count.
   The later batches needed about 62 GB, so the routing stages need 64 GB of
@@ -199,6 +201,7 @@ views of another build folder than `build/flow`.
 | `make gds FLOW_DRT_END_ITER=0 FLOW_ECO=0` | a first, dirty route: the router's first iteration only, no ECO, then fill and GDS |
 | `make route FLOW_DRT_SNAPSHOTS=DIR` | the router writes its database after each iteration into DIR (`drt_iterN.odb`) |
 | `make route FLOW_DRT_RESUME=DIR/drt_iterN.odb` | takes the detailed route up again from a snapshot, in place of the global route |
+| `make gds FLOW_DRT_RESUME=DIR/drt_iterN.odb FLOW_DRT_END_ITER=-1 FLOW_ECO=0` | takes a snapshot's wires as the route without routing, then fill and GDS (in a build folder of its own) |
 | `make route-picture` | picture of the routed GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan rules |
 | `make scan-shift`, `make reset-sim`, `make clock-report` | the project's own simulations and clock report |
