@@ -43,6 +43,7 @@ Iteration  Violations   Minutes    Note
 =========  ===========  =========  ============================================
 0          117,598      41.4       peak 47.8 GB; 115,651 on the old grid
 1          37,200       61.5       37,577 on the old grid
+2          34,577       44.0       33,154 on the old grid
 =========  ===========  =========  ============================================
 
 After the first iteration the largest classes were end-of-line keep-out
@@ -121,10 +122,32 @@ nothing, and the resizer then stopped on EST-0104 (inconsistent parasitics
 state). Hold repair on those figures would add buffers for misses that the
 route would not have, so the step is not in the flow.
 
+Upsizing alone, measured the same way on the sign-off's parasitics (which
+stay valid when only the driver changes), is not enough: with every one of
+the 60 drivers made a BUFx16f, 207 pins stay over 60 ps at SS, and with
+BUFx24, 181 (worst 102 ps). The leaf wires, not the drivers, set the slew.
+
 The place for the fix is the tree stage, where the placement estimate is
-valid after every edit and the post-tree repair sees the result. A change
-to the tree stage reruns the global and detailed route, so it waits for the
-next rebuild rather than discard the route in progress.
+valid after every edit and the post-tree repair sees the result. The same
+step, run three times on the tree's database with the placement estimate
+re-made after each pass (scratch run, limit 55 ps at SS, detailed placement
+after each pass):
+
+=======  ======  =========================  ===============  ===============
+Pass     Twins   Clock pins over 55 ps SS   Setup SS (TNS)   Hold SS / FF
+=======  ======  =========================  ===============  ===============
+before   0       687, worst 161.5 ps        -57.6 (-8.2 ns)  +8.3 / -2.0 ps
+1        129     123, worst 120.9 ps        -56.7 (-16.8)    -13.6 / -19.9
+2        185     28, worst 77.8 ps          -56.6 (-16.9)    -13.6 / -23.7
+3        198     11, worst 73.7 ps          -56.6 (-16.9)    -13.6 / -28.0
+=======  ======  =========================  ===============  ===============
+
+The hold misses that the twins make are for the post-tree repair that
+follows in the tree stage. A change to the tree stage reruns the global
+and detailed route, so it waits for the next rebuild rather than discard
+the route in progress; the route also shows how the tree's clock
+figures look on finished wires, which the first-iteration route could not
+(its skew read 180 ps at SS against 126 ps on the estimate).
 
 5. The VDD to VSS short in LVS
 ------------------------------
