@@ -37,3 +37,6 @@ flow_cts_r11,2026-12-22,7f2d7c0,clock tree,-0.0576,-8.2,-0.0041,,,,,rebuilt from
 flow_route_r11,2026-12-22,bfba698,global route,-0.0606,-16.2,-0.0081,0,,,,new grid (M6 strap pairs over the macros); 14 threads; 31.8 minutes; 5.0 GB; FF setup +194.8 ps; 32.5% of the route resource used; runs/flow_route_r11.rst
 flow_route_r11_take0,2026-12-22,0e631ba,sign-off (ir grid macros drc lvs),,,,,4035,,,snapshot after the first router iteration of flow_route_r11 taken as the route (FLOW_DRT_END_ITER=-1 FLOW_ECO=0); signoff --only ir/grid/macros/drc/lvs on 2 threads in 70 minutes; IR 1.21% VDD and 2.45% VSS (pass); 5492 shorts; grid and macros pass; runs/flow_route_r11.rst
 clock_slew_probe_r10,2026-12-22,0e631ba,ECO clock slew step (trial),,,-0.0475,,,,,twins and upsizes on the extracted first-iteration route of flow_route_r10: 349 clock pins over 60 ps at SS on 60 nets; 52 twins and 8 upsizes; hold then read -47.5 ps at SS on the stage's parasitics (changed nets unextracted); not in the flow; runs/flow_route_r11.rst
+flow_placement_r12,2026-12-22,0ac0556,detailed placement,0.0125,0.0,,,,,,rebuilt from a clean build folder on a new machine; 14 threads; synthesis 267 s; floorplan to placement 10 minutes; as flow_placement_r6; runs/flow_cts_r12.rst
+flow_cts_r12,2026-12-22,0ac0556,clock tree,-0.0576,-8.2,-0.0041,,,,,rebuilt on a new machine; tree stage 26.5 minutes; every figure as flow_cts_r7; runs/flow_cts_r12.rst
+clock_slew_r12,2026-12-22,0ac0556,clock slew stage (trial),-0.348,-98.5,0.0051,,,,,twins and upsizes after the tree; 860 to 265 clock pins over 55 ps at SS then stuck; port net 256 ps; setup SS -348 ps after shift hold repair; not in the flow; runs/flow_cts_r12.rst

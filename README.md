@@ -88,7 +88,10 @@ slack, clock and electrical figures in the table are of the old grid's
 route. A full detailed route, which takes longer than a session here,
 leaves a snapshot after each iteration and can be taken up again from one
 (`FLOW_DRT_SNAPSHOTS`, `FLOW_DRT_RESUME`), or taken as the route as it
-stands (`FLOW_DRT_END_ITER=-1`).
+stands (`FLOW_DRT_END_ITER=-1`). The build folder and the route in
+progress were lost with a machine change; the rebuild from a clean folder
+repeats every placement and tree figure (`runs/flow_cts_r12.rst`), and the
+detailed route has not run again since.
 The block is **not signed off**.
 
 Open items:
@@ -116,7 +119,11 @@ Open items:
   parasitics for the nets that it changes and read hold 37 ps lower after
   the step, a figure that hold repair would have acted on. The fix
   belongs in the tree stage, at the next rebuild
-  (`runs/flow_route_r11.rst`, section 4).
+  (`runs/flow_route_r11.rst`, section 4). A first stage of that kind after
+  the tree (run `clock_slew_r12`) took the pins over 55 ps at SS from 860 to
+  265 and no further, loaded the clock port's own net to 256 ps, and left
+  setup at -348 ps at SS after its shift-mode hold repair; it is not in the
+  flow (`runs/flow_cts_r12.rst`).
 - Detailed routing: the router keeps a whole batch of workers until the
   batch ends, so its memory peaks at each batch's end, on any thread count.
   The later batches needed about 62 GB, so the routing stages need 64 GB of
