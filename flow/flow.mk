@@ -178,7 +178,12 @@ $(eval $(call flow_step,scan_stitch,$(FLOW_BUILD)/3_3_detail_place.odb,$(FLOW_BU
 # the tree stage found no clock arrival at a macro clock pin in two of four
 # runs (flow_cts_r13). Run them by hand with this target.
 $(eval $(call flow_step,control_trees,$(FLOW_BUILD)/4_1_scan_stitch.odb,$(FLOW_BUILD)/4_2_control_trees.odb,$(BACKEND_TCL) $(SCAN_SDC)))
-$(eval $(call flow_step,cts,$(FLOW_BUILD)/4_1_scan_stitch.odb,$(FLOW_BUILD)/4_3_cts.odb,$(BACKEND_TCL) $(SCAN_SDC) $(SHIFT_SDC)))
+# The tree stage runs in two sessions: cts_tree builds the tree and puts
+# each scan chain's flops on one clock leaf together (rewriting
+# scan_chains.txt), and cts repairs on it. In one session, repair_timing
+# stopped after the scan hops had been edited in the database.
+$(eval $(call flow_step,cts_tree,$(FLOW_BUILD)/4_1_scan_stitch.odb,$(FLOW_BUILD)/4_2_tree.odb,$(BACKEND_TCL) $(SCAN_SDC)))
+$(eval $(call flow_step,cts,$(FLOW_BUILD)/4_2_tree.odb,$(FLOW_BUILD)/4_3_cts.odb,$(BACKEND_TCL) $(SCAN_SDC) $(SHIFT_SDC)))
 
 # Clock arrivals at the port registers and macros, after the tree and on
 # the final database.
