@@ -448,7 +448,9 @@ Every register group with an enable sits behind ``rsu_clock_gate`` (an ASAP7
 ICG with its test enable on ``scan_en``). Wide stages have one gate per bank
 slice of four lanes, placed with its registers, and each macro has its own
 gate. Every flop is a scan flop, stitched after placement into 16 chains by
-location, and each chain ends on a register that the reset clears. The macro
+location and reordered after the clock tree so that each chain takes the
+flops of one clock leaf together (section 9.1); each chain ends on a
+register that the reset clears. The macro
 clock pins are on their own branch of the clock tree, balanced to arrive ahead
 of the bank registers, which covers the macros' 50 ps hold requirement. The
 clock, reset and scan pins are on the west edge.
@@ -487,14 +489,23 @@ capture clock is at most about 10 ps later than its launch clock. The 5%
 early and late derates on the clock paths below the last buffer that two
 registers share take more than that whenever the registers sit on
 different leaves, whatever the nominal skew. The SI checks are timed in
-``func`` as well, because the case on ``scan_en`` does not reach them. The
-chains are stitched by location before the tree, so most hops cross leaves,
-and hold repair adds about 27,500 buffers in ``func`` and 9,200 in
-``shift`` (run record ``flow_cts_r7``). The targets for skew and hold
-buffers are therefore not met. A tree with gates at their registers, small
-leaf clusters, leaf delays and a scan order set after the tree was tried
-and missed them too (run record ``flow_cts_r13``). An order that keeps each
-chain on one leaf as long as it can is the next step.
+``func`` as well, because the case on ``scan_en`` does not reach them; a hop
+holds in ``func`` exactly when it holds in ``shift``, since hold does not
+depend on the clock period.
+
+The chains are therefore stitched by location before the tree and reordered
+after it (``flow/cts_tree.tcl``): each chain takes all its flops on one
+clock net together, in their stitch order, where it first reaches that net.
+The first and last flop of each chain keep their places beside the scan
+pins, and every chain keeps its flops and its length. On the same placement
+this cut the hops between clock nets from 24,737 to 5,341 and the hold
+buffers from 27,506 to 18,957 in ``func`` and from 9,158 to 300 in
+``shift``, for 8 ps of setup at SS (run record ``flow_cts_r14``). Of the
+9,586 endpoints within the 10 ps repair margin at FF in ``func`` after the
+reorder, 6,858 are D pins and 2,728 SI pins, so the remaining buffers sit
+mostly on data paths, and the hold-buffer and skew targets are still not
+met. A tree with gates at their registers, small leaf clusters and leaf
+delays was tried and missed them as well (run record ``flow_cts_r13``).
 
 9.2 Scan enable and reset trees
 -------------------------------

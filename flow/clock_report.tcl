@@ -24,11 +24,15 @@ proc clock_arrival {scene pin} {
 }
 
 # Clock pins of the registers among the given pins. Ports among them are
-# skipped.
+# skipped, and so are clock gates: a gate's enable is timed from the ports
+# too, but its clock pin sees only the latency above the gate and is not a
+# register's (the response stage's gates on rsp_ready read 363 to 446 ps at
+# SS against a register mean of 530 ps, flow_cts_r14).
 proc clock_pins_of {pins} {
     set clock_pins {}
     foreach pin $pins {
         if {[catch {get_cells -of_objects $pin} inst] || [llength $inst] == 0} continue
+        if {[string match ICG* [get_property $inst ref_name]]} continue
         set clock_pin [get_pins -quiet [get_full_name $inst]/CLK]
         if {[llength $clock_pin]} {
             lappend clock_pins [get_full_name $clock_pin]

@@ -1,0 +1,139 @@
+..
+   ==========================================================================
+   flow_cts_r14.rst
+   Scan order by clock leaf, global route and detailed route
+   ==========================================================================
+
+Scan order by clock leaf, global route and detailed route
+=========================================================
+
+The build folder ``build/flow`` held the flow of commit 28721e2 rebuilt
+through scan stitching (``flow_placement_r13r``, setup +12.5 ps at SS on the
+placement). Both tree runs below start from that stitched database. Timing
+is on placement parasitics, SS with the slow scene and FF with the fast one,
+5% derates and 10% on the macros.
+
+1. Scan order by clock leaf
+---------------------------
+
+A scan hop is QN straight into SI. At FF it holds with about 10 ps to
+spare, and the 5% derates on the clock paths below the last buffer that the
+two flops share take more than that whenever the flops sit on different
+clock leaves (``flow_cts_r13``, section 5). The stitch orders each chain by
+location before the tree exists, so most hops crossed leaves.
+
+The tree stage now runs in two sessions (commit 6d45797):
+
+* ``flow/cts_tree.tcl`` builds the tree, balances the gated branches and
+  sets the macro clock offset as before, then reorders each chain so that
+  all its flops on one clock net come together, in their stitch order,
+  where the chain first reaches that net. The first and last flop keep
+  their places beside the scan pins; every chain keeps its flops and its
+  length (2,082 or 2,083). It rewrites ``scan_chains.txt``.
+* ``flow/cts.tcl`` reads that database in a new session and repairs as
+  before. In the session that edited the scan hops, ``repair_timing`` had
+  stopped on an empty journal (``flow_cts_r13``, run B).
+
+The committed flow's tree stage ran beside it on 8 threads as the before
+figure; the new one ran on 6 threads in a scratch folder, and its output
+was taken into ``build/flow`` with stage hashes written for the committed
+scripts.
+
+==========================================  ====================  ====================
+Figure                                      stitch order          order by clock leaf
+==========================================  ====================  ====================
+Scan hops between clock nets                24,737                5,341
+Chain buffers left driving nothing          none                  14, removed
+Hold endpoints found, ``func``              21,032                9,588
+Hold buffers, ``func``                      27,506                18,957
+Hold endpoints found, ``shift``             5,810                 197
+Hold buffers, ``shift``                     9,158                 300
+Setup WNS / TNS at SS after the stage       -57.6 ps / -8.2 ns    -66.0 ps / -9.6 ns
+Setup WNS at FF                             +79.3 ps              +79.2 ps
+Hold WNS at SS / FF after the stage         +8.3 / -4.1 ps        +8.2 / -2.8 ps
+Stage time                                  28.0 min (8 threads)  8.0 + 14.8 min
+                                                                  (6 threads)
+Peak memory                                 3.8 GB                3.6 and 3.7 GB
+==========================================  ====================  ====================
+
+The before column repeats ``flow_cts_r7`` and ``flow_cts_r12`` to the
+buffer. The hold buffers fall from 36,664 to 19,257, and the block loses
+17,400 cells. Setup at SS loses 8.4 ps, the cost of the tree's repair on a
+different netlist; the worst endpoints are the same gate enables.
+
+2. What the remaining hold buffers are for
+------------------------------------------
+
+A probe on the reordered tree database before repair
+(``find_timing_paths -path_delay min -slack_max 10``, one path per
+endpoint) counted the endpoints that repair sees with its 10 ps margin:
+
+=========  ======  =================  ===============  ==================
+Mode       Scene   Endpoints < 10 ps  SI pins (< 0)    D pins (< 0)
+=========  ======  =================  ===============  ==================
+func       fast    9,586              2,728 (1,430)    6,858 (4,408)
+func       slow    4,888              1,205 (722)      3,683 (2,775)
+shift      fast    9,484              2,728 (1,428)    6,756 (4,144)
+shift      slow    4,320              1,203 (721)      3,117 (2,179)
+=========  ======  =================  ===============  ==================
+
+Hold does not depend on the period, so ``func`` and ``shift`` see the same
+SI hops, and the ``func`` pass repairs them first. After the reorder, 72% of
+the endpoints are D pins: data paths between registers whose clocks differ,
+which only the tree itself can take away. The repair margin of 10 ps adds
+3,748 endpoints to the 5,838 with negative slack at FF.
+
+3. Clock figures after the tree
+-------------------------------
+
+``flow/clock_report.tcl`` on the new tree database
+(``reports/clock_cts.txt``); the reorder does not change the tree. The
+report first counted clock gates among the request registers: the response
+stage's gates, whose enables come from ``rsp_ready``, read 363 to 446 ps at
+SS against a register mean of 530 ps and set the request group's spread to
+205.7 ps. A gate's clock pin sees only the latency above the gate and is
+not a register's, so the report now leaves gates out (3,055 -> 3,037
+request registers).
+
+=================================  ==================  ==================
+Figure                             SS                  FF
+=================================  ==================  ==================
+Latency, macro clock to register   404.9 to 602.6 ps   249.2 to 381.6 ps
+Request registers (3,037)          mean 530.7, 470.1   mean 328.1, 288.5
+                                   to 569.0 ps (60.6   to 367.4 ps (39.6
+                                   from the mean)      from the mean)
+Response registers (1,082)         mean 533.3, within  mean 327.6, within
+                                   40.4 ps             19.9 ps
+Macro clocks ahead of launch       109.5 to 130.9 ps   66.1 to 80.5 ps
+=================================  ==================  ==================
+
+The port-register target (within 30 ps of the mean) is missed on both
+sides at SS.
+
+4. Global route
+---------------
+
+``make build/flow/5_1_global_route.odb FLOW_THREADS=14``: 34.1 minutes
+(the router 31.8), 6.2 GB, 0 overflow.
+
+=======  ==========  ==========  ========
+Layer    Resource    Demand      Usage
+=======  ==========  ==========  ========
+M2       1,940,951   838,804     43.22%
+M3       2,588,344   1,178,965   45.55%
+M4       2,034,743   698,384     34.32%
+M5       2,103,168   448,291     21.32%
+M6       1,512,389   569,148     37.63%
+M7       1,503,426   141,948     9.44%
+Total    11,683,021  3,875,540   33.17%
+=======  ==========  ==========  ========
+
+204,740 nets, 2,641,330 um of wire. On the stage's global-route estimate:
+setup -63.1 ps (TNS -19.7 ns) at SS and +227.1 ps at FF; hold -7.5 ps at SS
+and -4.7 ps at FF. ``flow_route_r11`` read 32.5% used and -60.6 ps at SS
+with the stitch order.
+
+5. Detailed route
+-----------------
+
+NOT_DONE
