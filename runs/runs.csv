@@ -49,3 +49,6 @@ flow_cts_r13b,2026-12-22,6a3ee95,clock tree (failed),,,,,,,,run B: scan order by
 flow_cts_r13c,2026-12-22,bd27daa,clock tree (failed),,,,,,,,run A's form through make on the control tree database; 4 threads; stopped at the macro clock offset with no clock arrival at g_bank[0] macro clk (as run B); the control tree stage is taken out of the flow; runs/flow_cts_r13.rst
 detail_route_r13a_iter0,2026-12-22,c14b03c,detailed route (first iteration),,,,,143192,,,router's first iteration on the global route of run A (2 overflow); 14 threads; 47 minutes; 47.8 GB peak; against 117598 in flow_route_r11; placement and tree changes reverted; runs/flow_cts_r13.rst
 flow_placement_r13r,2026-12-22,28721e2,detailed placement,0.0125,0.0,,,,,,rebuilt after the revert to the flow of flow_cts_r12; 6 threads beside a CI rehearsal; repeats flow_placement_r12; runs/flow_cts_r13.rst
+flow_cts_r14base,2026-12-22,28721e2,clock tree,-0.0576,-8.2,-0.0041,,,,,committed flow of flow_cts_r12 on the rebuilt placement; 8 threads; 28.0 minutes; 27506 and 9158 hold buffers (func and shift) as flow_cts_r7; runs/flow_cts_r14.rst
+flow_cts_r14,2026-12-22,6d45797,clock tree,-0.0660,-9.6,-0.0028,,,,,tree stage in two sessions with the scan chains ordered by clock leaf; hops between clock nets 24737 -> 5341; 18957 and 300 hold buffers; 6 threads; 8.0 + 14.8 minutes; runs/flow_cts_r14.rst
+global_route_r14,2026-12-22,6d45797,global route,-0.0631,-19.7,-0.0075,0,,,,14 threads; 34.1 minutes; 33.17% used; 6.2 GB; runs/flow_cts_r14.rst
