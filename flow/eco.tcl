@@ -36,7 +36,12 @@ proc instance_state {block} {
 # Parasitics come from the platform's extraction rules on the routed wires,
 # extracted by extract.tcl in a session of its own, since extraction drops
 # the router's patch wires from the database that this stage writes.
-read_spef $flow_build/5_2_extract.spef
+# The one SPEF is read for each scene. The sign-off tool's notes on closing
+# report that one read left the fast corner's hold 6 ps off its own figure,
+# and read per corner equal to it.
+foreach scene [sta::get_scenes *] {
+    read_spef -corner $scene $flow_build/5_2_extract.spef
+}
 report_corner_slack eco_before
 
 set before [instance_state $block]

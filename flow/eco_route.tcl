@@ -96,5 +96,7 @@ write_db $::env(STAGE_OUT)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
 write_spef $flow_build/5_4_eco_route.spef
-read_spef $flow_build/5_4_eco_route.spef
+foreach scene [sta::get_scenes *] {
+    read_spef -corner $scene $flow_build/5_4_eco_route.spef
+}
 report_corner_slack eco_route
