@@ -39,11 +39,11 @@ dirty route gave SIGNOFF FAIL, and the open items are listed in
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS +12.5 ps, TNS 0 at SS, ideal clock | `flow_placement_r6`, bf0b070 |
-| Clock after the tree | as above, propagated clock | setup -57.6 ps (TNS -8.2 ns) at SS, +79.3 ps at FF, placement parasitics | `flow_cts_r7`, bf0b070 |
-| Clock on the global route | as above | setup -62.0 ps (TNS -16.4 ns) at SS, +218.3 ps at FF, on the first route | `flow_route_r7`, bf0b070 |
+| Clock after the tree | as above, propagated clock | setup -66.0 ps (TNS -9.6 ns) at SS, +79.2 ps at FF, placement parasitics | `flow_cts_r14`, 6d45797 |
+| Clock on the global route | as above | setup -63.1 ps (TNS -19.7 ns) at SS, +227.1 ps at FF, on the global route's estimate | `global_route_r14`, 6d45797 |
 | Clock on the finished route | as above, extracted by the sign-off | not measured: no route has finished | none |
-| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | 27,506 hold buffers in `func` and 9,158 in `shift`; +8.3 ps at SS, -4.1 ps at FF after the tree; -8.8 and -8.3 ps on the global route | `flow_cts_r7`, `flow_route_r7`, bf0b070 |
-| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS, port registers -58 to +41 ps (140 of 4,101 beyond 30 ps); every macro clock ahead of its launch registers | `flow_cts_r7`, bf0b070 |
+| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | 18,957 hold buffers in `func` and 300 in `shift` (27,506 and 9,158 before the scan order by leaf); +8.2 ps at SS, -2.8 ps at FF after the tree; -7.5 and -4.7 ps on the global route | `flow_cts_r14`, `global_route_r14`, 6d45797 |
+| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of its launch registers at SS | `flow_cts_r14`, 6d45797 |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
@@ -52,7 +52,7 @@ dirty route gave SIGNOFF FAIL, and the open items are listed in
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
 | Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops; the shift simulation passes through all 33,314 flops of the tree's netlist | `flow_cts_r7`, bf0b070 |
-| Global route | no overflow | 0 overflow at an adjustment of 0.15 in 38 minutes, M2 41.7% used; M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours. New grid: 0 overflow in 32 minutes, setup -60.6 ps at SS on the stage's estimate | `flow_route_r9`, bf0b070; `flow_route_r11`, bfba698 |
+| Global route | no overflow | 0 overflow at an adjustment of 0.15 in 34 minutes on 14 threads, 33.2% used (M2 43.2%, M3 45.6%); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`) | `global_route_r14`, 6d45797 |
 | Detailed route | no violation, within about two hours on 14 threads | not measured: no route has finished | none |
 | DRC | no class beyond a stock block's | not measured on a finished route | none |
 | LVS | no short or open | not measured on a finished route | none |
@@ -106,17 +106,26 @@ latency below each gate behind the worst setup endpoint, a gate enable. A
 stage with designed trees for `scan_en` and `rst_q` (worst slew 110 ps at
 SS, was 0.84 ns) is written and has run, but it is not in the flow, since
 the tree stage after it lost a macro clock arrival in two of four runs.
-The flow as committed is the one of `flow_cts_r12`.
-The block is **not signed off**.
+Placement and the tree builder are those of `flow_cts_r12`.
+
+The tree stage now runs in two sessions and reorders the scan chains after
+the tree, so that each chain takes the flops of one clock leaf together
+(`runs/flow_cts_r14.rst`): scan hops between clock nets fell from 24,737 to
+5,341 and hold buffers from 27,506 and 9,158 to 18,957 and 300 (`func` and
+`shift`), for 8 ps of setup at SS (-66.0 ps after the tree). The global
+route on it has 0 overflow (33.2% used, 34 minutes on 14 threads), and its
+detailed route was running at hand-in, with a snapshot after every
+iteration. The block is **not signed off**.
 
 Open items:
 
-- Clock tree: skew 126 ps at SS, 27,506 and 9,158 hold buffers, setup
-  -57.6 ps at SS (`flow_cts_r7`, repeated by `flow_cts_r12`); clock slew at
-  TT 104.6 ps on the first route. The designed forms of `flow_cts_r13`
-  missed as well (skew 125 ps, 29,093 and 9,948 hold buffers, -136.1 ps),
-  and the scan order by clock leaf, which should take most scan hops off
-  hold repair, has not run to its end.
+- Clock tree: skew 126 ps at SS (`flow_cts_r7`); 18,957 and 300 hold
+  buffers with the scan order by clock leaf, 72% of the `func` endpoints
+  now on D pins, setup -66.0 ps at SS (`flow_cts_r14`); request registers
+  up to 60.6 ps and response registers up to 40.4 ps from their mean at SS
+  against 30 ps; clock slew at TT 104.6 ps on the first route. The designed
+  forms of `flow_cts_r13` missed as well (skew 125 ps, 29,093 and 9,948
+  hold buffers, -136.1 ps).
 - Timing: on the first-iteration route, sign-off extraction gave setup
   -160.2 ps at SS and hold -10.4 to -12.7 ps at every corner
   (`flow_route_r10`); the ECO stage has run on that route only as a trial.
@@ -208,7 +217,7 @@ views of another build folder than `build/flow`.
 | `make synth` | synthesizes the RTL (ORFS, slow corner) |
 | `make place-ci` | floorplan through global placement, with the CI failure checks |
 | `make place` | floorplan through detailed placement |
-| `make cts` | scan stitching and the clock tree |
+| `make cts` | scan stitching, the clock tree with the scan order by clock leaf, and the post-tree repair |
 | `make $PWD/build/flow/4_2_control_trees.odb` | the `scan_en` and reset trees on the stitched database, by hand (not yet in the flow; the target takes the absolute path) |
 | `make route`, `make final`, `make gds` | global and detailed routing, extraction, ECO and its reroute, filled database and netlist, GDS |
 | `make gds FLOW_DRT_END_ITER=0 FLOW_ECO=0` | a first, dirty route: the router's first iteration only, no ECO, then fill and GDS |
