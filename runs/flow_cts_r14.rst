@@ -83,6 +83,10 @@ the endpoints are D pins: data paths between registers whose clocks differ,
 which only the tree itself can take away. The repair margin of 10 ps adds
 3,748 endpoints to the 5,838 with negative slack at FF.
 
+The shift simulation (``make scan-shift`` on the netlist of
+``4_3_cts.odb`` and the rewritten ``scan_chains.txt``) passes: 16 chains,
+33,314 of 33,314 flops right after the shift, 2,147 bits shifted, 901 s.
+
 3. Clock figures after the tree
 -------------------------------
 

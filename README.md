@@ -51,7 +51,7 @@ dirty route gave SIGNOFF FAIL, and the open items are listed in
 | Outline | about 2:1 at 46% | 397.44 x 200.88 um (1.98:1), 46.0% at the floorplan | `flow_placement_r6`, bf0b070 |
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
-| Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops; the shift simulation passes through all 33,314 flops of the tree's netlist | `flow_cts_r7`, bf0b070 |
+| Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops, ordered by clock leaf after the tree; the shift simulation passes through all 33,314 flops of the tree's netlist (901 s) | `flow_cts_r14`, 6d45797 |
 | Global route | no overflow | 0 overflow at an adjustment of 0.15 in 34 minutes on 14 threads, 33.2% used (M2 43.2%, M3 45.6%); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`) | `global_route_r14`, 6d45797 |
 | Detailed route | no violation, within about two hours on 14 threads | not measured: no route has finished | none |
 | DRC | no class beyond a stock block's | not measured on a finished route | none |
