@@ -58,6 +58,11 @@ report_corner_slack eco_setup
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_shift_sdc
 unset_case_analysis [get_ports scan_en]
+# The case on scan_en in func hides the net from repair_design, and its pins
+# on the scan tree's clock gates read 0.84 ns against the 0.32 ns limit in
+# the sign-off (flow_route_r10). With the case lifted the net is repaired
+# like any other.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_func_sdc
 
