@@ -502,9 +502,14 @@ this cut the hops between clock nets from 24,737 to 5,341 and the hold
 buffers from 27,506 to 18,957 in ``func`` and from 9,158 to 300 in
 ``shift``, for 8 ps of setup at SS (run record ``flow_cts_r14``). Of the
 9,586 endpoints within the 10 ps repair margin at FF in ``func`` after the
-reorder, 6,858 are D pins and 2,728 SI pins, so the remaining buffers sit
-mostly on data paths, and the hold-buffer and skew targets are still not
-met. A tree with gates at their registers, small leaf clusters and leaf
+reorder, 6,858 are D pins and 2,728 SI pins, and all but three of the D
+pins are on paths between registers under different clock gates. The gates
+hang close to the root, so two gated branches share little more than the
+root buffer, and the 5% derates on the rest of the latency (about 300 ps at
+FF) take about 30 ps between launch and capture before any nominal skew.
+The hold-buffer and skew targets are therefore still not met; a tree whose
+gated branches share a trunk down to near their registers is the next
+step. A tree with gates at their registers, small leaf clusters and leaf
 delays was tried and missed them as well (run record ``flow_cts_r13``).
 
 9.2 Scan enable and reset trees

@@ -79,9 +79,30 @@ shift      slow    4,320              1,203 (721)      3,117 (2,179)
 
 Hold does not depend on the period, so ``func`` and ``shift`` see the same
 SI hops, and the ``func`` pass repairs them first. After the reorder, 72% of
-the endpoints are D pins: data paths between registers whose clocks differ,
-which only the tree itself can take away. The repair margin of 10 ps adds
-3,748 endpoints to the 5,838 with negative slack at FF.
+the endpoints are D pins. The repair margin of 10 ps adds 3,748 endpoints to
+the 5,838 with negative slack at FF.
+
+A second probe traced the clock of both ends of each D-pin path at FF
+(``func``, within 10 ps): 6,855 of the 6,858 run between registers under
+different clock gates (or a gate and the root net), 3 under one gate, none
+on one leaf. Their slack at FF:
+
+===========  =====  =====  =====  =====  =====  =====  =====
+Slack (ps)   -60    -50    -40    -30    -20    -10    0 to
+             to     to     to     to     to     to     +10
+             -50    -40    -30    -20    -10    0
+===========  =====  =====  =====  =====  =====  =====  =====
+Endpoints    147    395    821    703    959    1,383  2,450
+===========  =====  =====  =====  =====  =====  =====  =====
+
+The 162 register gates hang close to the root (166 sinks on the root net),
+so two gated branches share little more than the root buffer, and the 5%
+early and late derates act on nearly the whole latency below it: about
+300 ps at FF, or about 30 ps between launch and capture before any nominal
+skew. A short path from one pipeline stage to the next, behind another
+gate, then needs hold buffers. Taking these away needs a tree whose gated
+branches share a trunk down to near their registers, which is the next
+step for the tree.
 
 The shift simulation (``make scan-shift`` on the netlist of
 ``4_3_cts.odb`` and the rewritten ``scan_chains.txt``) passes: 16 chains,
