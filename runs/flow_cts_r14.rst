@@ -135,6 +135,38 @@ Macro clocks ahead of launch       109.5 to 130.9 ps   66.1 to 80.5 ps
 The port-register target (within 30 ps of the mean) is missed on both
 sides at SS.
 
+3a. Trial: register gates split by location (rejected)
+------------------------------------------------------
+
+To give neighbouring gated branches a longer common clock path, a trial
+tree stage (scratch folder, 2 threads, not committed) split every register
+gate with more than 32 loads into twins on the same enable, test enable and
+clock, one for each group of up to 32 of its registers found by halving
+along the longer side, each placed at its group's centre; the tree builder
+then ran on the twins. The rest of the stage was as committed.
+
+==========================================  ====================  ====================
+Figure                                      committed (leaf       gate twins of 32
+                                            order)
+==========================================  ====================  ====================
+Register gates split, twins                 none                  144, 1,270
+Gated register arrival, SS, after balance   473.3 to 606.2 ps     531.6 to 640.2 ps
+Macro clock lead after the offset, SS       55.9 to 82.4 ps       down to -41.8 ps
+                                                                  (late)
+Setup WNS at SS right after the tree        -317.8 ps             -1,470.2 ps
+Hold endpoints / buffers, ``func``          9,588 / 18,957        8,508 / 21,636
+Hold endpoints / buffers, ``shift``         197 / 300             303 / 819
+Setup WNS / TNS at SS after the stage       -66.0 ps / -9.6 ns    -110.8 ps / -23.5 ns
+Stage time                                  8.0 + 14.8 min        14.2 + 18.8 min
+                                            (6 threads)           (2 threads)
+==========================================  ====================  ====================
+
+The twins deepen the tree (median gated arrival 532 -> 602 ps at SS), so
+the derates act on more latency, the hold buffers rise, and the enable
+nets, now spread over many twins, cost 45 ps of setup after repair; the
+offset step adds delay only, so it cannot bring the macro clocks ahead
+again. Rejected. A shared trunk has to come without more latency.
+
 4. Global route
 ---------------
 
