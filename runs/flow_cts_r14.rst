@@ -167,6 +167,30 @@ nets, now spread over many twins, cost 45 ps of setup after repair; the
 offset step adds delay only, so it cannot bring the macro clocks ahead
 again. Rejected. A shared trunk has to come without more latency.
 
+3b. Trial: hold repair margin 5 ps at the tree
+-----------------------------------------------
+
+The tree stage repairs hold with a 10 ps margin for extraction, and that
+margin adds 3,748 endpoints at FF (section 2). The repair session alone was
+run again on the committed tree database with a 5 ps margin in both modes
+(scratch folder, 2 threads, 18.1 minutes); the ECO stage repairs hold on the
+extracted route with its own 5 ps margin.
+
+==========================================  ====================  ====================
+Figure                                      margin 10 ps          margin 5 ps
+                                            (committed)
+==========================================  ====================  ====================
+Hold endpoints / buffers, ``func``          9,588 / 18,957        7,400 / 14,592
+Hold endpoints / buffers, ``shift``         197 / 300             0 / 0
+Setup WNS / TNS at SS after the stage       -66.0 ps / -9.6 ns    -66.0 ps / -9.6 ns
+Hold WNS at SS / FF after the stage         +8.2 / -2.8 ps        +5.8 / +0.7 ps
+==========================================  ====================  ====================
+
+The 5 ps margin saves 4,665 buffers at no setup cost. It is not in the flow
+yet: a change to the tree stage now would discard the detailed route in
+progress, so it waits for the next change of that stage, and the hold left
+after the route is then for the ECO stage.
+
 4. Global route
 ---------------
 
