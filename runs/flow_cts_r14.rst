@@ -217,4 +217,43 @@ with the stitch order.
 5. Detailed route
 -----------------
 
-NOT_DONE
+``make build/flow/5_2_detail_route.odb FLOW_THREADS=14 FLOW_TIMEOUT=7h
+FLOW_DRT_SNAPSHOTS=build/flow/drt_snapshots``, started at 00:01. The
+router's count after each iteration, from its log:
+
+=========  ===========  =========  =========================================
+Iteration  Violations   Minutes    Note
+=========  ===========  =========  =========================================
+0          121,490      39.7       peak 47.8 GB; 117,598 in flow_route_r11
+1          40,061       54.0       37,200 in flow_route_r11
+2          37,195       42.5       34,577 in flow_route_r11
+3          8,663        25.5       first iteration on markers only
+4          5,330        11.1
+5          3,758        6.6
+6          3,159        6.6
+7          2,798        7.3
+=========  ===========  =========  =========================================
+
+The 17,400 fewer hold buffers do not lower the first iterations, which
+rework the whole die. From the fourth iteration on, the router works on its
+markers only, and the count falls quickly.
+
+Where the violations are. The marker file after iteration 5
+(``detail_route_drc.rpt-5.rpt``, 3,758 markers) puts 2,269 in one 40 x
+20 um window (x 160 to 200 um, y 60 to 80 um), and nearly all the rest
+beside it; the north half of the die and the east and west thirds have
+none. In 5 um bins the worst lie at x 165 to 180 um, y 60 to 75 um, just
+west of the die's centre line (198.7 um). By type: end-of-line keep-out
+1,542 (810 on M2), shorts 1,025 (617 on M2), metal spacing 407, end-of-line
+spacing 382, via spacing 170; 68 and 44 of the markers there name VSS and
+VDD as one source. A probe of the placed cells in that window finds 37 to
+43% of the area used and 350 to 430 signal pins in each 25 um2 bin, no more
+than in the bins around it, so the cells there do not crowd their pins.
+The global route's only overflowing gcells during its congestion
+iterations lay in the same column (x 162 to 165 um, at y 35 and 106 um),
+carrying ``u_forward.crossing`` nets among others: the hot spot is wire
+demand where the lane network crosses the centre, which the global route
+at an adjustment of 0.15 rates as fitting. The fix to try at the global
+route is a tighter capacity for that window (a region adjustment), so that
+the global route spreads the crossing wires before the router sees them.
+
