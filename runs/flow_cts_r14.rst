@@ -227,7 +227,7 @@ Iteration  Violations   Minutes    Note
 0          121,490      39.7       peak 47.8 GB; 117,598 in flow_route_r11
 1          40,061       54.0       37,200 in flow_route_r11
 2          37,195       42.5       34,577 in flow_route_r11
-3          8,663        25.5       first iteration on markers only
+3          8,663        25.5
 4          5,330        11.1
 5          3,758        6.6
 6          3,159        6.6
@@ -235,8 +235,8 @@ Iteration  Violations   Minutes    Note
 =========  ===========  =========  =========================================
 
 The 17,400 fewer hold buffers do not lower the first iterations, which
-rework the whole die. From the fourth iteration on, the router works on its
-markers only, and the count falls quickly.
+took 40 to 54 minutes each. From the fourth iteration on, the count falls
+quickly and each iteration takes less time.
 
 Where the violations are. The marker file after iteration 5
 (``detail_route_drc.rpt-5.rpt``, 3,758 markers) puts 2,269 in one 40 x
