@@ -229,9 +229,11 @@ Iteration  Violations   Minutes    Note
 2          37,195       42.5       34,577 in flow_route_r11
 3          8,663        25.5
 4          5,330        11.1
-5          3,758        6.6
+5          3,758        7.6
 6          3,159        6.6
 7          2,798        7.3
+8          2,431        8.6
+9          1,952        10.8
 =========  ===========  =========  =========================================
 
 The 17,400 fewer hold buffers do not lower the first iterations, which
