@@ -115,7 +115,9 @@ the tree, so that each chain takes the flops of one clock leaf together
 `shift`), for 8 ps of setup at SS (-66.0 ps after the tree). The global
 route on it has 0 overflow (33.2% used, 34 minutes on 14 threads), and its
 detailed route was running at hand-in, with a snapshot after every
-iteration. The block is **not signed off**.
+iteration: 121,490 violations after the first iteration, 1,952 after the
+tenth, about 4 h 35 min in (`runs/flow_cts_r14.rst`, section 5). The block
+is **not signed off**.
 
 Open items:
 
@@ -132,6 +134,14 @@ Open items:
   `u_bank_ctrl.m_data[301]` (0.87 ns there) is a 112 um data wire across the
   centre that reads 131 ps on the placement estimate, left to the ECO stage
   on extracted wires.
+- Detailed routing, this session's route (`flow_cts_r14`): 121,490,
+  40,061 and 37,195 violations after the first three iterations (40 to 54
+  minutes each), then 8,663 and down to 1,952 after the tenth (7 to 26
+  minutes each). From the sixth iteration on, nearly every marker lies in
+  one window just west of the centre (x 160 to 200 um, y 60 to 80 um), at
+  normal cell and pin density, where the lane network's wires cross; the
+  global route rates it as fitting. A tighter global-route capacity there is
+  the next step.
 - Detailed routing: the router keeps a whole batch of workers until the
   batch ends, so its memory peaks at each batch's end, on any thread count.
   The later batches needed about 62 GB, so the routing stages need 64 GB of
