@@ -137,9 +137,10 @@ Open items:
 - Detailed routing, this session's route (`flow_cts_r14`): 121,490,
   40,061 and 37,195 violations after the first three iterations (40 to 54
   minutes each), then 8,663 and down to 1,952 after the tenth (7 to 26
-  minutes each). From the sixth iteration on, nearly every marker lies in
-  one window just west of the centre (x 160 to 200 um, y 60 to 80 um), at
-  normal cell and pin density, where the lane network's wires cross; the
+  minutes each). After the sixth iteration, 60% of the markers lie in one
+  window just west of the centre (x 160 to 200 um, y 60 to 80 um) and the
+  rest beside it, at normal cell and pin density, where the lane network's
+  wires cross; the
   global route rates it as fitting. A tighter global-route capacity there is
   the next step.
 - Detailed routing: the router keeps a whole batch of workers until the
