@@ -234,6 +234,8 @@ Iteration  Violations   Minutes    Note
 7          2,798        7.3
 8          2,431        8.6
 9          1,952        10.8
+10         1,457        14.5
+11         1,097        16.3
 =========  ===========  =========  =========================================
 
 The 17,400 fewer hold buffers do not lower the first iterations, which
@@ -258,4 +260,10 @@ demand where the lane network crosses the centre, which the global route
 at an adjustment of 0.15 rates as fitting. The fix to try at the global
 route is a tighter capacity for that window (a region adjustment), so that
 the global route spreads the crossing wires before the router sees them.
+
+The count falls by about a quarter an iteration while each iteration takes
+longer (7 to 16 minutes from the sixth on), since the router keeps working
+the same window. At that rate the route would need several more hours, so
+it did not end in this session; the snapshots in ``build/flow/drt_snapshots``
+let ``FLOW_DRT_RESUME`` take it up again.
 
