@@ -236,6 +236,7 @@ Iteration  Violations   Minutes    Note
 9          1,952        10.8
 10         1,457        14.5
 11         1,097        16.3
+12         927          18.6
 =========  ===========  =========  =========================================
 
 The 17,400 fewer hold buffers do not lower the first iterations, which
@@ -262,7 +263,7 @@ route is a tighter capacity for that window (a region adjustment), so that
 the global route spreads the crossing wires before the router sees them.
 
 The count falls by about a quarter an iteration while each iteration takes
-longer (7 to 16 minutes from the sixth on), since the router keeps working
+longer (7 to 19 minutes from the sixth on), since the router keeps working
 the same window. At that rate the route would need several more hours, so
 it did not end in this session; the snapshots in ``build/flow/drt_snapshots``
 let ``FLOW_DRT_RESUME`` take it up again.

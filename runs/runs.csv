@@ -54,4 +54,4 @@ flow_cts_r14,2026-12-22,6d45797,clock tree,-0.0660,-9.6,-0.0028,,,,,tree stage i
 global_route_r14,2026-12-22,6d45797,global route,-0.0631,-19.7,-0.0075,0,,,,14 threads; 34.1 minutes; 33.17% used; 6.2 GB; runs/flow_cts_r14.rst
 flow_cts_r14twins,2026-12-23,e203f31,clock tree (rejected),-0.1108,-23.5,0.0061,,,,,trial: register gates over 32 loads split into 1270 twins by location before the tree; 21636 and 819 hold buffers; macro clocks up to 41.8 ps late at SS; scratch folder, 2 threads, not committed; runs/flow_cts_r14.rst
 flow_cts_r14m5,2026-12-23,e203f31,clock tree repair (trial),-0.0660,-9.6,0.0007,,,,,trial: repair session of the committed tree with a 5 ps hold margin; 14592 and 0 hold buffers (18957 and 300 at 10 ps); scratch folder, 2 threads, 18.1 minutes; waits for the next tree change; runs/flow_cts_r14.rst
-detail_route_r14,2026-12-23,6d45797,detailed route (unfinished),,,,,1097,,,14 threads with snapshots; 121490 40061 37195 8663 5330 3758 3159 2798 2431 1952 1457 1097 violations after iterations 0 to 11 (39.7 54.0 42.5 25.5 11.1 7.6 6.6 7.3 8.6 10.8 14.5 16.3 minutes); peak 47.8 GB; markers in one window west of the centre; still running at hand-in; runs/flow_cts_r14.rst
+detail_route_r14,2026-12-23,6d45797,detailed route (unfinished),,,,,927,,,14 threads with snapshots; 121490 40061 37195 8663 5330 3758 3159 2798 2431 1952 1457 1097 927 violations after iterations 0 to 12 (39.7 54.0 42.5 25.5 11.1 7.6 6.6 7.3 8.6 10.8 14.5 16.3 18.6 minutes); peak 47.8 GB; markers in one window west of the centre; still running at hand-in; runs/flow_cts_r14.rst

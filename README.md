@@ -115,8 +115,8 @@ the tree, so that each chain takes the flops of one clock leaf together
 `shift`), for 8 ps of setup at SS (-66.0 ps after the tree). The global
 route on it has 0 overflow (33.2% used, 34 minutes on 14 threads), and its
 detailed route was running at hand-in, with a snapshot after every
-iteration: 121,490 violations after the first iteration, 1,097 after the
-twelfth, about 4 h 10 min in (`runs/flow_cts_r14.rst`, section 5). The block
+iteration: 121,490 violations after the first iteration, 927 after the
+thirteenth, about 4 h 30 min in (`runs/flow_cts_r14.rst`, section 5). The block
 is **not signed off**.
 
 Open items:
@@ -136,7 +136,7 @@ Open items:
   on extracted wires.
 - Detailed routing, this session's route (`flow_cts_r14`): 121,490,
   40,061 and 37,195 violations after the first three iterations (40 to 54
-  minutes each), then 8,663 and down to 1,097 after the twelfth (7 to 26
+  minutes each), then 8,663 and down to 927 after the thirteenth (7 to 26
   minutes each, rising again after the sixth). After the sixth iteration, 60% of the markers lie in one
   window just west of the centre (x 160 to 200 um, y 60 to 80 um) and the
   rest beside it, at normal cell and pin density, where the lane network's
