@@ -49,19 +49,53 @@ set route_args [list -droute_end_iter $::env(FLOW_DRT_END_ITER) \
     -verbose 1]
 
 # A route taken up again from a snapshot (FLOW_DRT_RESUME in flow.mk) works
-# incrementally on the wires it finds, and it stopped there with DRT-1231 (a
-# pin without an access point) on two pins whose nets were already routed.
-# The router's messages are kept in a file (tee); the nets of the pins that
-# they name lose their wires and the route runs again, up to three times. A
-# DRT-1231 that names no pin stops the stage.
+# incrementally on the wires it finds: its first three iterations rip up
+# only what they must, and a worker that meets a routed pin none of whose
+# access points lies inside its box stops the router with DRT-1231 (a pin
+# without an access point). The resumed route of flow_cts_r14 met it on the
+# SE pins of three scan flops, one per attempt: 10 and 40% into the first
+# pass and 90% into the second. The router's messages are kept in a file
+# (tee); the nets of the pins
+# that they name lose their wires and the route runs again, up to eight
+# times. A DRT-1231 that names no pin stops the stage.
+# FLOW_DRT_RIPUP_TERMS (flow.mk) names cell terminals (SE, for one): every
+# signal net on a pin of that name loses its wires before the first attempt,
+# so that the router builds those nets anew from their guides. The three
+# DRT-1231 stops of the resumed route of flow_cts_r14 were all on SE pins of
+# scan flops (5% of the block's pins), so the scan enable nets as read back
+# from a snapshot are the suspects; a resumed route can leave them to be
+# routed afresh rather than meet them one attempt at a time.
 set block [ord::get_db_block]
+if {[info exists ::env(FLOW_DRT_RIPUP_TERMS)] && [string trim $::env(FLOW_DRT_RIPUP_TERMS)] ne ""} {
+    set terms $::env(FLOW_DRT_RIPUP_TERMS)
+    set ripped [dict create]
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[[$iterm getMTerm] getName] ni $terms} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            dict set ripped [$net getName] $net
+        }
+    }
+    if {[dict size $ripped] == 0} {
+        error "detail_route: FLOW_DRT_RIPUP_TERMS ($terms) names no terminal with a signal net"
+    }
+    set destroyed 0
+    dict for {net_name net} $ripped {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr destroyed
+        }
+    }
+    puts "detail_route: FLOW_DRT_RIPUP_TERMS ($terms): wires of $destroyed of [dict size $ripped] nets destroyed before the route"
+}
 set attempt 1
 while {$::env(FLOW_DRT_END_ITER) >= 0} {
     set route_log $reports/detail_route_attempt$attempt.log
     if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} message]} {
         break
     }
-    if {![string match "*DRT-1231*" $message] || $attempt >= 3} {
+    if {![string match "*DRT-1231*" $message] || $attempt >= 8} {
         error $message
     }
     set file [open $route_log]

@@ -55,13 +55,18 @@ FLOW_DRT_SNAPSHOTS ?=
 # snapshot's wires are taken as the route and only counted, so that a route
 # that a session could not finish still reaches the final views.
 FLOW_DRT_RESUME ?=
+# Cell terminal names (SE, for one) whose nets the detailed route strips of
+# their wires before it starts, empty for none: for a resumed route whose
+# earlier run stopped with DRT-1231 on routed pins (detail_route.tcl). A
+# stage setting, so it reruns what it changes.
+FLOW_DRT_RIPUP_TERMS ?=
 ifeq ($(FLOW_DRT_END_ITER),-1)
 ifeq ($(FLOW_DRT_RESUME),)
 $(error FLOW_DRT_END_ITER=-1 takes a snapshot as the route and needs FLOW_DRT_RESUME)
 endif
 endif
 
-FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) FLOW_DRT_SNAPSHOTS=$(FLOW_DRT_SNAPSHOTS)
+FLOW_ENV = FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(FLOW_ROOT) FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) FLOW_DRT_END_ITER=$(FLOW_DRT_END_ITER) FLOW_DRT_SNAPSHOTS=$(FLOW_DRT_SNAPSHOTS) FLOW_DRT_RIPUP_TERMS="$(FLOW_DRT_RIPUP_TERMS)"
 
 # $(1) stage, $(2) input files, $(3) settings that count as inputs
 define flow_inputs
@@ -196,7 +201,7 @@ cts: $(FLOW_BUILD)/4_3_cts.odb $(FLOW_BUILD)/reports/clock_cts.txt
 # Routing and ECO
 # ------------------------------------------------------------------------------
 $(eval $(call flow_step,global_route,$(FLOW_BUILD)/4_3_cts.odb,$(FLOW_BUILD)/5_1_global_route.odb,$(BACKEND_TCL) $(SCAN_SDC) $(SHIFT_SDC)))
-$(eval $(call flow_step,detail_route,$(if $(FLOW_DRT_RESUME),$(FLOW_DRT_RESUME),$(FLOW_BUILD)/5_1_global_route.odb),$(FLOW_BUILD)/5_2_detail_route.odb,$(BACKEND_TCL) $(SCAN_SDC),droute_end_iter=$(FLOW_DRT_END_ITER)))
+$(eval $(call flow_step,detail_route,$(if $(FLOW_DRT_RESUME),$(FLOW_DRT_RESUME),$(FLOW_BUILD)/5_1_global_route.odb),$(FLOW_BUILD)/5_2_detail_route.odb,$(BACKEND_TCL) $(SCAN_SDC),droute_end_iter=$(FLOW_DRT_END_ITER)$(if $(FLOW_DRT_RIPUP_TERMS), ripup_terms=$(FLOW_DRT_RIPUP_TERMS))))
 # Extraction runs in a session of its own, since it drops the router's
 # patch wires from the database in memory. The ECO stage repairs on those
 # parasitics and routes the changed nets globally; eco_route routes them in

@@ -268,3 +268,54 @@ the same window. At that rate the route would need several more hours, so
 it did not end in this session; the snapshots in ``build/flow/drt_snapshots``
 let ``FLOW_DRT_RESUME`` take it up again.
 
+
+6. The route taken up again from its last snapshot
+--------------------------------------------------
+
+The session ended with the route above at its thirteenth iteration. The
+next one took it up from ``drt_iter12.odb`` (927 violations)::
+
+    make build/flow/5_2_detail_route.odb FLOW_THREADS=14 FLOW_TIMEOUT=7h \
+      FLOW_DRT_RESUME=build/flow/drt_snapshots/drt_iter12.odb \
+      FLOW_DRT_SNAPSHOTS=build/flow/drt_snapshots13
+
+A route read back from a database runs the router's schedule again from
+its first iteration, and its first three iterations rip up incrementally
+(the router's INCR mode: the nets keep their wires, and every worker
+still builds its whole grid, so memory rose to 44 GB as in a fresh
+route). Pin access and track assignment ran again with the same counts as
+the fresh route (835 unique instances, no pin without an access point).
+
+==========  ======================================================  ============
+Attempt     What happened                                           Minutes
+==========  ======================================================  ============
+1           DRT-1231 on ``u_bank_ctrl.p_pair_load[143]`` SE, 10      9
+            to 20% into the first iteration
+2           net of that pin stripped; DRT-1231 on                   18
+            ``g_bank[2].u_bank.entry_row[5][4]`` SE, 30 to 40%
+            into the first iteration
+3           net stripped; first iteration ends with 3,873           86
+            violations (33.9 min; 927 before); DRT-1231 on
+            ``u_bank_ctrl.m_own[5]`` SE 80 to 90% into the second
+            iteration; the stage stops after its third attempt
+==========  ======================================================  ============
+
+The first iteration of the resumed route raised the count from 927 to
+3,873 at an unchanged wire length (2,262,040 um): metal spacing on M1 went
+from 3 to 971 and on M2 from 32 to 1,377, end-of-line keep-out from 426 to
+725. The resume therefore loses what the fresh route's later iterations
+had reached, before the DRT-1231 stops count at all.
+
+DRT-1231 is raised in a worker that finds a routed pin none of whose access
+points lies inside its box. The fresh route never met it, in any of its
+thirteen iterations, and the route taken up from the first iteration of
+``flow_route_r10`` met it on a D and an SI pin (``flow_route_r10.rst``,
+section 3), so it comes with a route read back from a database, not with
+one kind of pin. The three pins here were all SE pins of scan flops (about
+5% of the block's pins).
+
+The stage now allows eight attempts instead of three, and
+``FLOW_DRT_RIPUP_TERMS`` strips the nets on the named cell terminals of
+their wires before the first attempt, so that they are routed afresh from
+their guides. A second resume from ``drt_iter12.odb`` with
+``FLOW_DRT_RIPUP_TERMS=SE`` on 12 threads stripped 1,294 nets.
