@@ -208,6 +208,8 @@ $(eval $(call flow_step,detail_route,$(if $(FLOW_DRT_RESUME),$(FLOW_DRT_RESUME),
 # detail and extracts again.
 $(eval $(call flow_step,extract,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_2_extract.spef,$(BACKEND_TCL)))
 $(eval $(call flow_step,eco,$(FLOW_BUILD)/5_2_detail_route.odb,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_2_extract.spef $(BACKEND_TCL) $(SCAN_SDC) $(SHIFT_SDC)))
+# The SPEF is hashed as an input, so it is made before the input list.
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/5_2_extract.spef
 $(FLOW_BUILD)/5_3_eco.odb: $(FLOW_BUILD)/5_2_extract.spef
 $(eval $(call flow_step,eco_route,$(FLOW_BUILD)/5_3_eco.odb,$(FLOW_BUILD)/5_4_eco_route.odb,$(BACKEND_TCL) $(SCAN_SDC)))
 
