@@ -21,12 +21,16 @@ draws it again from a placed database.
 
 ![Routed layout](doc/layout_routed.png)
 
-The second picture is the GDS of run `flow_route_r9` (commit bf0b070 RTL,
-first router iteration only), drawn by `make route-picture` with only the
-signal metals shown: M2 blue, M3 green, M4 orange, M5 red, M6 purple and the
-M7 supply straps black. Upper layers are drawn over lower ones, so the
-middle of the block, where the lane network crosses it, shows mostly M6,
-although M3 holds the most wire (712 mm of 2,221 mm).
+The second picture is the GDS of run `route_r14s` (flow of commit
+6d45797, `runs/flow_cts_r14.rst`, section 7): the detailed route of
+`flow_cts_r14` as it stood after its thirteenth router iteration, with 927
+router violations left and no ECO, taken as the route by
+`FLOW_DRT_END_ITER=-1`. `make route-picture` draws it with only the signal
+metals shown: M2 blue, M3 green, M4 orange, M5 red, M6 purple and M7 black
+(the supply straps and, in the middle, the lane network's long vertical
+wires). Upper layers are drawn over lower ones, so the middle of the block,
+where the lane network crosses it, shows mostly M6 and M7, although M3
+holds the most wire (702 mm of 2,262 mm).
 
 ## Targets and results
 
