@@ -319,3 +319,121 @@ The stage now allows eight attempts instead of three, and
 their wires before the first attempt, so that they are routed afresh from
 their guides. A second resume from ``drt_iter12.odb`` with
 ``FLOW_DRT_RIPUP_TERMS=SE`` on 12 threads stripped 1,294 nets.
+
+A second attempt at the resume (``FLOW_DRT_RIPUP_TERMS=SE``, 12 threads,
+snapshots in ``build/flow/drt_snapshots13b``) stripped 1,294 nets and
+rebuilt them in the first iteration, which stood at 11,136 violations 80%
+of the way through, after 38 minutes. With the first three iterations of
+any resume at 35 to 45 minutes each and the count above the fresh route's
+at its fourth iteration, it could not end within the session, and it was
+stopped by hand to free the machine for the measurements of section 7.
+Taking a route up again is therefore not a way to finish one here: the
+route has to end in one run.
+
+7. The route after its thirteenth iteration, taken as it stands
+---------------------------------------------------------------
+
+Run ``route_r14s``: in a build folder of its own, the snapshot after the
+thirteenth iteration (``drt_iter12.odb``, 927 router violations) was taken
+as the route with ``FLOW_DRT_END_ITER=-1 FLOW_ECO=0``, filled and streamed
+(``make gds``, 5 min 28 s on 2 threads; the GDS check reads 2,767,130 vias
+in the DEF's signal nets and 2,912,765 via instances in the GDS, pass).
+The sign-off then ran on it in two parts, each with its own ``--out``, and
+the project's own checks and views after it (commit 2abee9e scripts).
+
+``signoff run --only slack,electrical,clocks,parasitics -j 3`` and
+``--only routing,lvs,drc,ir,power,grid,antenna -j 2``:
+
+============  ========  ====================================================
+Check         Result    Figures
+============  ========  ====================================================
+parasitics    pass      3 of 3
+slack         open      ``func`` SS setup -205.8 ps (1,782 of 67,905
+                        endpoints, -68.15 ns); hold -6.6, -7.5 and -6.8 ps
+                        at SS, TT and FF (6, 9 and 24 endpoints), the same
+                        in ``shift``; ``shift`` setup passes
+electrical    open      slew over 0.32 ns on 1,320, 601 and 481 pins at SS,
+                        TT and FF, worst 1.118 ns on the SE pins of the
+                        scan tree's cloned clock gates
+                        (``clone_1_u_scan_tree.u_m_control_gate.u_icg``);
+                        capacitance over on 2 pins (51.6 fF on
+                        ``u_bank_ctrl.m_select[35]`` QN against 46.08)
+grid          pass      7 of 7
+power         pass      3 of 3
+ir            pass      worst drop 8.46 mV (1.21%) on VDD and 17.7 mV
+                        (2.53%) on VSS, against 3%
+lvs           open      96 short groups, 0 opens; 6 of 7 items pass. No
+                        group joins VDD and VSS: VSS touches three signal
+                        nets (``_015734_``, ``_082117_``, ``_086522_``) and
+                        VDD three others (``_047877_``, ``_085567_``,
+                        ``_086424_``)
+antenna       n/a       the kit has no antenna rules
+============  ========  ====================================================
+
+The worst setup path at SS runs from ``u_decode.d_pend[19]`` to
+``u_bank_ctrl.bank_row[61]`` D: two x1 AND gates drive 27.4 and 17.5 fF
+of routed wire (173 and 159 ps, slews 350 and 210 ps), and the capture
+clock arrives 78 ps before the launch clock (0.434 against 0.513 ns), the
+gated-branch latency difference of section 2. The worst slack fell from
+-63.1 ps on the global route's estimate to -205.8 ps on extracted wires,
+mostly where weak gates drive long routed wires.
+
+**Supply shorts (finding 4).** On the first-iteration routes one short
+group joined VDD, VSS and two signal nets. On this route, 927 router
+violations later, VDD and VSS lie in separate groups, each joined only to
+signal nets through router shorts; 68 and 44 of the router's markers in the
+hot spot named VSS and VDD (section 5). The supply-to-supply short of the
+first routes was therefore made by the router's unfinished wires, not by
+the grid, a pin or a macro obstruction; the remaining supply-to-signal
+shorts are router markers that a finished route has to clear.
+
+**ECO on the extracted wires** (``make 5_3_eco.odb`` in the same folder,
+4 threads, no reroute):
+
+===========================  =====================  =======================
+Step                         Setup at SS            Hold at SS / FF
+===========================  =====================  =======================
+before (equals the sign-off) -205.8 ps (-68.2 ns)   -6.6 / -6.8 ps
+``repair_design``            786 slew and 7 capacitance violations, 655
+                             buffers, 24 resized
+``repair_timing -setup``     -69.0 ps (-4.8 ns)     -6.6 / -6.8 ps
+``repair_timing -hold``      215 endpoints, 232 hold buffers
+``shift`` ``repair_design``  325 slew violations found, 2 buffers
+===========================  =====================  =======================
+
+Setup repair resized 2,261 cells (1,888 of them Vt swaps), swapped pins on
+113, cloned 14 and split 12 loads; in all 2,843 cells were added or
+resized and the wires of 5,479 nets destroyed for the reroute. The ECO
+route (``eco_route.tcl``) has not run: it is an incremental route of the
+whole block, with the same three rewinding iterations and the same
+DRT-1231 risk as section 6. In ``shift`` the repair found the scan enable
+slews but placed only 2 buffers on 325 nets, so the SE pins of the scan
+tree's clock gates stay at about 1.1 ns; that repair does not work on
+these nets and needs a designed ``scan_en`` tree in the flow (finding 3).
+
+**Own checks** (``make own-checks`` on the folder): scan shift passes (16
+chains, 33,314 flops, 2,147 bits, 880 s); the four-state reset simulation
+passes on ``synth.v`` (23 s) and on the final netlist (42 s); every
+floorplan, pin and scan rule passes, with the SLVT share at 3.9% of
+202,201 cells. The clock report fails: at SS (no derates) banks 3 and 6
+get their clock 12.9 and 0.3 ps after their earliest launch register, and
+bank 3 by 3.6 ps at FF; skew over the registers 180.1 ps at SS and 111.1
+ps at FF; port registers within 129.9 ps of their mean at SS (837 of 4,101
+beyond 30 ps) and 81.9 ps at FF (5 beyond). These equal the figures of
+``flow_route_r9`` to 0.1 ps: the tree builder and the placement are the
+same, and the scan reorder comes after the tree. The tree stage's report
+in section 3 read every macro 109.5 to 130.9 ps ahead, but it measures
+against the mean late arrival of the launch registers with derates, not
+against the earliest register; by the own check's measure the macro
+branch does not lead for banks 3 and 6, and section 3's sentence is not
+the target met.
+
+**Views** (run ``handoff_r14s``, ``make handoff handoff-check
+HANDOFF_DB=FOLDER/6_final.odb``, 4 threads, 17 min 52 s, 4.2 GB): all
+six kinds of view were built from this route, and the 27 view checks
+pass: GDS 356 MB, LEF 0.39 MB (2,598 pins, 37 VDD and 37 VSS shapes on
+M7), Liberty at SS and FF 2.0 MB each (6,056 setup and hold values measured
+with derates), netlist 26.7 MB and 52.9 MB with physical cells, SPEF
+480 MB, SDC 4.5 and 4.4 kB. The small top's port timing agrees with the
+block's own within 5.5 ps for setup at SS and FF (tolerance 10 ps) and
+within 18.7 ps for response hold (tolerance 30 ps).

@@ -37,8 +37,9 @@ holds the most wire (702 mm of 2,262 mm).
 The table gives each target of the specification against the latest
 measured figure, with the run that produced it. The block is **not signed
 off**: no detailed route has finished, the whole sign-off of the first,
-dirty route gave SIGNOFF FAIL, and the open items are listed in
-`signoff/pending`.
+dirty route gave SIGNOFF FAIL, the checks run on the route after its
+thirteenth iteration leave slack, electrical and LVS open, and the open
+items are listed in `signoff/pending`.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -47,7 +48,7 @@ dirty route gave SIGNOFF FAIL, and the open items are listed in
 | Clock on the global route | as above | setup -63.1 ps (TNS -19.7 ns) at SS, +227.1 ps at FF, on the global route's estimate | `global_route_r14`, 6d45797 |
 | Clock on the finished route | as above, extracted by the sign-off | not measured: no route has finished | none |
 | Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | 18,957 hold buffers in `func` and 300 in `shift` (27,506 and 9,158 before the scan order by leaf); +8.2 ps at SS, -2.8 ps at FF after the tree; -7.5 and -4.7 ps on the global route | `flow_cts_r14`, `global_route_r14`, 6d45797 |
-| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of its launch registers at SS | `flow_cts_r14`, 6d45797 |
+| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of the mean late arrival of its launch registers at SS. Measured on the route after thirteen iterations by the own clock report (no derates): skew 180.1 ps at SS, port registers within 129.9 ps, and banks 3 and 6 not ahead of their earliest launch register (12.9 and 0.3 ps late) | `flow_cts_r14`, 6d45797; `route_r14s`, 2abee9e |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
@@ -69,22 +70,58 @@ dirty route gave SIGNOFF FAIL, and the open items are listed in
 
 The table above carries figures of finished routes only. No detailed route
 has finished yet, so the routing, DRC, LVS, drop and sign-off rows are not
-measured. The first-iteration routes, taken as the route with the router
-stopped after its first iteration or from a snapshot
-(`FLOW_DRT_END_ITER=-1`), are diagnostics; the following table keeps their
-figures apart, since a route with about 116,000 violations says little about
-the finished block.
+measured there. Unfinished routes are diagnostics, and the following table
+keeps their figures apart: the route of `flow_cts_r14` as it stood after
+its thirteenth router iteration (927 violations), taken as the route
+(`FLOW_DRT_END_ITER=-1`) in run `route_r14s`, and the first-iteration routes
+before it (about 116,000 violations), which say little about the finished
+block.
 
-| Diagnostic (first-iteration route) | Specification | Measured | Run, commit |
+| Diagnostic (unfinished route) | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock on the first detailed route | as above, extracted by the sign-off | setup -160.2 ps in `func` at SS (1,622 endpoints); hold -10.4, -11.3 and -12.7 ps at SS, TT and FF; 1,134 pins over the slew limit at SS, worst 0.87 ns; no repair on extracted wires yet | `flow_route_r9`, bf0b070 |
-| Detailed route | no violation | first iteration only: 115,651 violations (54,267 markers), 34 minutes, 48 GB resident and about 14 GB in swap; the same count on 10 threads; the sign-off reads 0 open nets and 17,949 shorts. Every iteration, with snapshots: 115,651, 37,577 and 33,154 violations after the first three (41.5, 62.0, 46.4 minutes), then stopped. New grid: 117,598 and 37,200 after the first two (41.4, 61.5 minutes); running at hand-in | `flow_route_r9`, `flow_route_r10`, bf0b070; `flow_route_r11`, 0e631ba |
-| DRC | no violation | 4,035 judged markers on 168 of 840 windows of the new grid's first-iteration route (3,798 on the old grid's), mostly M4 bends and spacing; 93,458 more in rules that stock blocks break too | `flow_route_r11`, 0e631ba; `flow_route_r10`, bf0b070 |
-| LVS | no short or open | 5,492 shorts (one group joins VDD, VSS and two signal nets), 0 opens, on the new grid's first-iteration route; 5,485 on the old grid's | `flow_route_r11`, 0e631ba; `flow_route_r10`, bf0b070 |
-| IR drop | 3% per rail | passes: 1.21% on VDD (at the macros) and 2.45% on VSS, with the M6 strap pairs over the macros, on the new grid's first-iteration route (`signoff run --only ir,...`). The old grid read 10.9% and 10.7%; 159.7 mW at the power workload | `flow_route_r11`, 0e631ba; `flow_route_r10`, bf0b070 |
-| Logic checks on the final netlist | pass | equivalence, RTL comparison (1 of 102,797 points on random cycles), gate simulation, structure and crossings pass | `flow_route_r9`, bf0b070 |
-| Own checks on the final design | pass | scan shift and four-state reset pass; floorplan rules pass; clock report fails (2 of 8 macro clocks late at SS) | `flow_route_r9`, bf0b070 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run of the first-iteration route (3 h 14 min): 19 checks pass; size, routing, ir, drc, lvs, slack, clocks and electrical are open; power failed only on its stale pending row, since removed. New grid, `--only ir,grid,macros,drc,lvs`: ir, grid and macros pass, drc and lvs open | `flow_route_r10`, bf0b070; `flow_route_r11`, 0e631ba |
+| Clock on the route after 13 iterations | as above, extracted by the sign-off | setup -205.8 ps in `func` at SS (1,782 endpoints, -68.15 ns); hold -6.6, -7.5 and -6.8 ps at SS, TT and FF; `shift` setup passes. The ECO stage on these wires reaches -69.0 ps (TNS -4.8 ns) and repairs hold with 232 buffers; its reroute has not run | `route_r14s`, `eco_r14s`, 2abee9e |
+| Electrical on that route | slew 0.32 ns, Liberty's capacitance | 1,320, 601 and 481 pins over the slew limit at SS, TT and FF, worst 1.118 ns on the scan tree's clock gate SE pins; 2 pins over capacitance | `route_r14s`, 2abee9e |
+| Detailed route | no violation, within about two hours on 14 threads | 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231 | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4 |
+| LVS | no short or open | 96 short groups, 0 opens; no group joins VDD and VSS (each supply touches three signal nets through router shorts); on the first-iteration routes 5,492 shorts with one VDD-VSS group | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
+| IR drop | 3% per rail | passes: 1.21% on VDD and 2.53% on VSS | `route_r14s`, 2abee9e |
+| DRC | no violation | not yet read on the route after 13 iterations; 4,035 judged markers on the first-iteration route of the new grid | `flow_route_r11`, 0e631ba |
+| Logic checks on the final netlist | pass | equivalence, RTL comparison (1 of 102,797 points on random cycles), gate simulation, structure and crossings pass on the first-iteration route; not run on `route_r14s` | `flow_route_r9`, bf0b070 |
+| Own checks on the final design | pass | on `route_r14s`: scan shift (880 s), four-state reset on both netlists, floorplan, pin and scan rules and the SLVT share (3.9%) pass; the clock report fails (banks 3 and 6 at SS, bank 3 at FF) | `route_r14s`, 2abee9e |
+| Hand-off views | all six kinds, view checks pass | built from `route_r14s`; 27 of 27 view checks pass | `handoff_r14s`, 2abee9e |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run of the first-iteration route (3 h 14 min). On `route_r14s`, `--only` in two parts: parasitics, grid, power and ir pass; slack, electrical and lvs open | `flow_route_r10`, bf0b070; `route_r14s`, 2abee9e |
+
+## Release 1.0
+
+Release 1.0 has not been made: the block is **not signed off**, and the
+release run (`make signoff` from a clean checkout, then `signoff run
+signoff/skipper_rsu.toml --release` and `make handoff`) has not been run,
+since the flow cannot yet reach a finished route in one session. The
+detailed route of `flow_cts_r14` reached 927 violations after its
+thirteenth iteration in 4 h 32 min and did not end; taking a route up
+again from a snapshot rewinds it (927 to 3,873 violations in the first
+resumed iteration) and stops on DRT-1231 (`runs/flow_cts_r14.rst`,
+section 6). The aim of a 6-hour release run, with the router within about
+two hours, is not met.
+
+What the top can have now, and how it is built:
+
+- The views come from the best routed database, the route of
+  `flow_cts_r14` taken as it stood after its thirteenth iteration (927
+  router violations, no ECO): `make handoff
+  HANDOFF_DB=FOLDER/6_final.odb` after `make gds
+  FLOW_DRT_RESUME=build/flow/drt_snapshots/drt_iter12.odb
+  FLOW_DRT_END_ITER=-1 FLOW_ECO=0` in a build folder of its own
+  (`FLOW_BUILD=FOLDER`). GDS, LEF, Liberty at SS and FF, netlists with and
+  without physical cells, SPEF and the SDC of both modes: every view check
+  of `make handoff-check` passes on them (27 of 27, run `handoff_r14s`).
+  They are views of an unfinished route and carry its open items.
+- Signed off: nothing as a whole. On that route the sign-off's grid,
+  power, IR drop and parasitics checks pass; see the targets table and
+  `signoff/pending` for the rest.
+- Open, each with its best figure and cause: `signoff/pending`.
+
+`signoff` is the project's sign-off tool; only `SIGNOFF PASS` from it is
+signed off.
 
 ## Status
 
@@ -97,68 +134,78 @@ and `make handoff` builds the views for the top. No detailed route has run
 to its end. The whole sign-off has run once, on a first-iteration route
 (`runs/flow_route_r10.rst`), and gave SIGNOFF FAIL.
 
-A rebuild this session (`runs/flow_cts_r13.rst`) tried a spread placement
-(target density 0.55, one site of padding kept through every legalization)
-and a tree with the clock gates at their registers, leaf clusters sized
-for the slew limit, leaf delays and a scan order set after the tree. Both
-came out worse and are not in the flow: setup at SS after the tree -136.1
-ps against -57.6, hold buffers 29,093 and 9,948 against 27,506 and 9,158,
-the global route 2 overflow, and the router's first iteration 143,192
-violations against 117,598. The record finds the clock derates below the
-last common buffer, not the nominal skew, behind the hold buffers, and the
-latency below each gate behind the worst setup endpoint, a gate enable. A
-stage with designed trees for `scan_en` and `rst_q` (worst slew 110 ps at
-SS, was 0.84 ns) is written and has run, but it is not in the flow, since
-the tree stage after it lost a macro clock arrival in two of four runs.
-Placement and the tree builder are those of `flow_cts_r12`.
+A rebuild (`runs/flow_cts_r13.rst`) tried a spread placement (target
+density 0.55, one site of padding kept through every legalization) and a
+tree with the clock gates at their registers, leaf clusters sized for the
+slew limit, leaf delays and a scan order set after the tree. Both came out
+worse and are not in the flow: setup at SS after the tree -136.1 ps against
+-57.6, hold buffers 29,093 and 9,948 against 27,506 and 9,158, the global
+route 2 overflow, and the router's first iteration 143,192 violations
+against 117,598. A stage with designed trees for `scan_en` and `rst_q`
+(worst slew 110 ps at SS, was 0.84 ns) is written and has run, but it is
+not in the flow, since the tree stage after it lost a macro clock arrival
+in two of four runs. Placement and the tree builder are those of
+`flow_cts_r12`.
 
-The tree stage now runs in two sessions and reorders the scan chains after
-the tree, so that each chain takes the flops of one clock leaf together
+The tree stage runs in two sessions and reorders the scan chains after the
+tree, so that each chain takes the flops of one clock leaf together
 (`runs/flow_cts_r14.rst`): scan hops between clock nets fell from 24,737 to
 5,341 and hold buffers from 27,506 and 9,158 to 18,957 and 300 (`func` and
 `shift`), for 8 ps of setup at SS (-66.0 ps after the tree). The global
-route on it has 0 overflow (33.2% used, 34 minutes on 14 threads), and its
-detailed route was running at hand-in, with a snapshot after every
-iteration: 121,490 violations after the first iteration, 927 after the
-thirteenth, about 4 h 30 min in (`runs/flow_cts_r14.rst`, section 5). The block
-is **not signed off**.
+route on it has 0 overflow (33.2% used, 34 minutes on 14 threads). Its
+detailed route reached 927 violations after the thirteenth iteration (4 h
+32 min) and did not end in that session. Taking it up again from that
+snapshot did not work: a route read back from a database runs the router's
+first three iterations again in its incremental mode, which raised the
+count to 3,873 in the first of them and then stopped on DRT-1231 (a routed
+pin without an access point in the worker's box) three times, each time
+on the SE pin of a scan flop; stripping all 1,294 scan enable nets first
+only made the first iteration longer (section 6 of the record). A route
+therefore has to end in one run.
+
+The route after its thirteenth iteration was taken as it stands
+(`route_r14s`, section 7 of the record) and judged in part: IR drop
+(1.21% and 2.53%), grid, power and parasitics pass; setup at SS is -205.8
+ps on the extracted wires, and the ECO stage on them reaches -69.0 ps and
+clears hold (its reroute has not run); LVS has 96 short groups and, unlike
+the first-iteration routes, no group joining VDD and VSS. The hand-off
+views were built from it and pass their 27 checks. The block is **not
+signed off**.
 
 Open items:
 
-- Clock tree: skew 126 ps at SS (`flow_cts_r7`); 18,957 and 300 hold
-  buffers with the scan order by clock leaf, 72% of the `func` endpoints
-  now on D pins, setup -66.0 ps at SS (`flow_cts_r14`); request registers
-  up to 60.6 ps and response registers up to 40.4 ps from their mean at SS
-  against 30 ps; clock slew at TT 104.6 ps on the first route. The designed
-  forms of `flow_cts_r13` missed as well (skew 125 ps, 29,093 and 9,948
-  hold buffers, -136.1 ps).
-- Timing: on the first-iteration route, sign-off extraction gave setup
-  -160.2 ps at SS and hold -10.4 to -12.7 ps at every corner
-  (`flow_route_r10`); the ECO stage has run on that route only as a trial.
-  `u_bank_ctrl.m_data[301]` (0.87 ns there) is a 112 um data wire across the
-  centre that reads 131 ps on the placement estimate, left to the ECO stage
-  on extracted wires.
-- Detailed routing, this session's route (`flow_cts_r14`): 121,490,
-  40,061 and 37,195 violations after the first three iterations (40 to 54
-  minutes each), then 8,663 and down to 927 after the thirteenth (7 to 26
-  minutes each, rising again after the sixth). After the sixth iteration, 60% of the markers lie in one
-  window just west of the centre (x 160 to 200 um, y 60 to 80 um) and the
-  rest beside it, at normal cell and pin density, where the lane network's
-  wires cross; the
-  global route rates it as fitting. A tighter global-route capacity there is
-  the next step.
-- Detailed routing: the router keeps a whole batch of workers until the
-  batch ends, so its memory peaks at each batch's end, on any thread count.
-  The later batches needed about 62 GB, so the routing stages need 64 GB of
-  memory and swap together and stop at once with less. The first iteration
-  leaves about 116,000 violations, most on M2 beside the cell pins
-  (end-of-line keep-out, shorts, rechecks), densest in the middle of the
-  lower band. Each of the first three iterations takes 40 to 65 minutes here,
-  and the later iterations have not run to their end. A route taken up
-  again from a routed database stopped with DRT-1231 on two routed pins;
-  the stage now reroutes the nets of such pins and tries again. Holding M2 and M3 back in the global route, to leave
-  M2 to pin access, made the global route run past 3 hours without ending
-  (`runs/flow_route_r9.rst`), so the adjustment stays at 0.15.
+- Detailed routing: no route ends within a session. The fresh route needs
+  40 to 54 minutes for each of its first three iterations (121,490 to
+  37,195 violations, most on M2 beside the cell pins), then falls to 927
+  after thirteen iterations while each iteration takes longer (7 to 19
+  minutes from the sixth on), since 60% of the markers after the sixth lie
+  in one window just west of the centre (x 160 to 200 um, y 60 to 80 um),
+  where the lane network's wires cross and the global route rates the
+  demand as fitting. A tighter global-route capacity for that window is
+  the next step, judged at the router's fifth iteration. The router keeps
+  a whole batch of workers until the batch ends, so the routing stages
+  need 64 GB of memory and swap together.
+- Timing: setup -205.8 ps at SS on the route after 13 iterations, -69.0 ps
+  after the ECO stage on those wires; the worst paths have x1 gates driving
+  long routed wires and a capture clock behind a different clock gate,
+  78 ps early. Hold -6.6 to -7.5 ps before the ECO.
+- Clock tree: skew 180.1 ps at SS on the route (aim 50 ps); port registers
+  within 129.9 ps of their mean (aim 30 ps); banks 3 and 6 get their clock
+  after their earliest launch register; 18,957 and 300 hold buffers with
+  the scan order by clock leaf (aim: a few thousand). The designed forms of
+  `flow_cts_r13` missed as well (skew 125 ps, 29,093 and 9,948 hold
+  buffers, -136.1 ps). The tree stage's own report measures the macro lead
+  against the mean late arrival of the launch registers and reads 109.5 to
+  130.9 ps; the own check's measure (earliest register, no derates) is the
+  one that fails.
+- Electrical: 1,320 pins over the slew limit at SS on the route, worst
+  1.118 ns on the scan tree's clock gate SE pins; repair in `shift` with
+  the case on `scan_en` lifted placed only 2 buffers on 325 such nets, so
+  the designed `scan_en` tree has to join the flow.
+- LVS: 96 short groups on the unfinished route, all router shorts; DRC not
+  yet read on it.
+- Flow time: the release run (`make signoff` from a clean checkout, aim 6
+  hours) cannot end while the router alone takes more than a session.
 - Murphi: the pipeline model finds a queue overflow only when the whole
   throttle is removed, since two lanes make for short traffic. Credits can
   exceed `WQ_DEPTH` by one first pass; section 6.3 of the specification
@@ -166,9 +213,6 @@ Open items:
   drives that case at a full queue. The case of a late store held in D
   behind a replay or a freeze rests on the pipeline model alone, at two
   lanes.
-- Not run yet: a detailed route to its end, the ECO stage on a finished
-  route and its reroute, the hand-off views on a routed database, the trace
-  of the supply short group on a finished route, and the release run.
 
 ## RTL freeze
 
@@ -189,8 +233,10 @@ in lane slices, lane 0 at the west corner, alternating M5 and M7 at double
 pitch, and the 35 shared control pins between lanes 15 and 16. It is offered
 for acceptance with RTL freeze. `make handoff` builds the views (GDS, LEF,
 Liberty at SS and FF, netlists, SPEF, SDC by mode) and `doc/integration.rst`
-gives what the top needs. The views and their checks have run on a tree
-database only (27 of 27 checks pass there), since no route has finished.
+gives what the top needs. The views have been built from the best routed
+database so far, the route after thirteen router iterations (`route_r14s`,
+927 violations left, no ECO), and all 27 view checks pass on them
+(`handoff_r14s`); they carry that route's open items.
 
 ## Layout of the repository
 
@@ -238,6 +284,7 @@ views of another build folder than `build/flow`.
 | `make gds FLOW_DRT_END_ITER=0 FLOW_ECO=0` | a first, dirty route: the router's first iteration only, no ECO, then fill and GDS |
 | `make route FLOW_DRT_SNAPSHOTS=DIR` | the router writes its database after each iteration into DIR (`drt_iterN.odb`) |
 | `make route FLOW_DRT_RESUME=DIR/drt_iterN.odb` | takes the detailed route up again from a snapshot, in place of the global route |
+| `make route FLOW_DRT_RESUME=DIR/drt_iterN.odb FLOW_DRT_RIPUP_TERMS=SE` | as above, with the nets on the named cell terminals stripped of their wires first (for a resume that stopped on DRT-1231; it did not help on `flow_cts_r14`) |
 | `make gds FLOW_DRT_RESUME=DIR/drt_iterN.odb FLOW_DRT_END_ITER=-1 FLOW_ECO=0` | takes a snapshot's wires as the route without routing, then fill and GDS (in a build folder of its own) |
 | `make route-picture` | picture of the routed GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan rules |
