@@ -348,6 +348,11 @@ the project's own checks and views after it (commit 2abee9e scripts).
 Check         Result    Figures
 ============  ========  ====================================================
 parasitics    pass      3 of 3
+clocks        open      clock slew at TT 112.56 ps against 60 ps on 227 of
+                        33,314 clock pins (``u_request.r_data[403]``
+                        worst), both modes; port skew passes: 49.8 ps at
+                        SS against 50 ps, 0 of 4,127 port registers over
+                        (34.8 ps at TT, 29.3 ps at FF); 7,803 s
 slack         open      ``func`` SS setup -205.8 ps (1,782 of 67,905
                         endpoints, -68.15 ns); hold -6.6, -7.5 and -6.8 ps
                         at SS, TT and FF (6, 9 and 24 endpoints), the same
@@ -399,7 +404,11 @@ before (equals the sign-off) -205.8 ps (-68.2 ns)   -6.6 / -6.8 ps
 ``repair_timing -setup``     -69.0 ps (-4.8 ns)     -6.6 / -6.8 ps
 ``repair_timing -hold``      215 endpoints, 232 hold buffers
 ``shift`` ``repair_design``  325 slew violations found, 2 buffers
+after placement              -69.0 ps (-4.8 ns)     +9.3 / +2.4 ps
 ===========================  =====================  =======================
+
+The stage took 1 h 17 min 39 s on 4 threads (8.3 GB), about 55 minutes of
+it in the incremental global route of the 5,479 stripped nets.
 
 Setup repair resized 2,261 cells (1,888 of them Vt swaps), swapped pins on
 113, cloned 14 and split 12 loads; in all 2,843 cells were added or

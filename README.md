@@ -48,7 +48,7 @@ items are listed in `signoff/pending`.
 | Clock on the global route | as above | setup -63.1 ps (TNS -19.7 ns) at SS, +227.1 ps at FF, on the global route's estimate | `global_route_r14`, 6d45797 |
 | Clock on the finished route | as above, extracted by the sign-off | not measured: no route has finished | none |
 | Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | 18,957 hold buffers in `func` and 300 in `shift` (27,506 and 9,158 before the scan order by leaf); +8.2 ps at SS, -2.8 ps at FF after the tree; -7.5 and -4.7 ps on the global route | `flow_cts_r14`, `global_route_r14`, 6d45797 |
-| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of the mean late arrival of its launch registers at SS. Measured on the route after thirteen iterations by the own clock report (no derates): skew 180.1 ps at SS, port registers within 129.9 ps, and banks 3 and 6 not ahead of their earliest launch register (12.9 and 0.3 ps late) | `flow_cts_r14`, 6d45797; `route_r14s`, 2abee9e |
+| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of the mean late arrival of its launch registers at SS. On the route after thirteen iterations the sign-off reads port skew 49.8 ps at SS against its 50 ps limit (0 of 4,127 port registers over) and clock slew at TT 112.56 ps on 227 pins; the own clock report (no derates) reads skew 180.1 ps at SS and banks 3 and 6 not ahead of their earliest launch register (12.9 and 0.3 ps late) | `flow_cts_r14`, 6d45797; `route_r14s`, 2abee9e |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
@@ -88,7 +88,7 @@ block.
 | Logic checks on the final netlist | pass | equivalence, RTL comparison (1 of 102,797 points on random cycles), gate simulation, structure and crossings pass on the first-iteration route; not run on `route_r14s` | `flow_route_r9`, bf0b070 |
 | Own checks on the final design | pass | on `route_r14s`: scan shift (880 s), four-state reset on both netlists, floorplan, pin and scan rules and the SLVT share (3.9%) pass; the clock report fails (banks 3 and 6 at SS, bank 3 at FF) | `route_r14s`, 2abee9e |
 | Hand-off views | all six kinds, view checks pass | built from `route_r14s`; 27 of 27 view checks pass | `handoff_r14s`, 2abee9e |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run of the first-iteration route (3 h 14 min). On `route_r14s`, `--only` in two parts: parasitics, grid, power and ir pass; slack, electrical and lvs open | `flow_route_r10`, bf0b070; `route_r14s`, 2abee9e |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run of the first-iteration route (3 h 14 min). On `route_r14s`, `--only` in two parts: parasitics, grid, power and ir pass; slack, electrical, clocks (slew at TT) and lvs open | `flow_route_r10`, bf0b070; `route_r14s`, 2abee9e |
 
 ## Release 1.0
 
@@ -189,8 +189,11 @@ Open items:
   after the ECO stage on those wires; the worst paths have x1 gates driving
   long routed wires and a capture clock behind a different clock gate,
   78 ps early. Hold -6.6 to -7.5 ps before the ECO.
-- Clock tree: skew 180.1 ps at SS on the route (aim 50 ps); port registers
-  within 129.9 ps of their mean (aim 30 ps); banks 3 and 6 get their clock
+- Clock tree: skew 180.1 ps at SS on the route (aim 50 ps); clock slew at
+  TT 112.56 ps on 227 pins (limit 60 ps); port registers within 49.8 ps of
+  their mean by the sign-off's measure (its limit 50 ps passes), and 837
+  of 4,101 beyond the specification's 30 ps by the own report, whose set
+  includes the reset register (441 ps); banks 3 and 6 get their clock
   after their earliest launch register; 18,957 and 300 hold buffers with
   the scan order by clock leaf (aim: a few thousand). The designed forms of
   `flow_cts_r13` missed as well (skew 125 ps, 29,093 and 9,948 hold
