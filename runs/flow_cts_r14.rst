@@ -372,8 +372,23 @@ lvs           open      96 short groups, 0 opens; 6 of 7 items pass. No
                         nets (``_015734_``, ``_082117_``, ``_086522_``) and
                         VDD three others (``_047877_``, ``_085567_``,
                         ``_086424_``)
+routing       open      0 of 204,741 signal nets open; 205 shorts; 913
+                        rule markers in 26 items (end-of-line keep-out
+                        426, shorts 215, metal spacing 115, end-of-line
+                        spacing 105, cut spacing 43, cut shorts 9), nearly
+                        all in the hot spot of section 5; 6,019 s
+drc           open      27 judged markers in 7 rules on 168 of 840 windows
+                        (M4.S.2 16, V4.S 3, M4.AUX.3 2, M4.S.1 2, M5.S.2 2,
+                        V5.S 1, V6.S 1), in the hot spot and on one clock
+                        via; 103,140 markers in 15 rules that stock blocks
+                        break too, not judged; 7,332 s
 antenna       n/a       the kit has no antenna rules
 ============  ========  ====================================================
+
+Power at the workload: 158.2 mW (internal 85.1, switching 47.7, leakage
+1.4; clock 28.8, macros 47.1). The layout part took 2 h 2 min on
+``-j 2`` and the timing part 2 h 10 min on ``-j 3``; the clock check
+alone took 7,803 s, nearly all of it in the clock and constraint audits.
 
 The worst setup path at SS runs from ``u_decode.d_pend[19]`` to
 ``u_bank_ctrl.bank_row[61]`` D: two x1 AND gates drive 27.4 and 17.5 fF
