@@ -18,10 +18,13 @@ Specification, and the block's design in the Skipper-RSU Specification.
 These notes give what the top needs to place, power, clock and time the
 block.
 
-The block is not signed off. The whole sign-off has run on a first, dirty
-route only, and its open items are listed in ``signoff/pending``. Every
-figure below names the run that made it, and figures that need the final
-route are marked as not yet measured.
+The block is not signed off. No detailed route has ended. The whole
+sign-off has run on a first, dirty route, and most of its checks on the
+route after thirteen router iterations (run ``route_r14s``: 927 router
+violations left, no ECO), whose database is the best routed one so far;
+the open items are listed in ``signoff/pending``. Every figure below names
+the run that made it, and figures that need the final route are marked as
+not yet measured.
 
 2. Views
 ========
@@ -170,16 +173,18 @@ table.
 =================================  ============  ===========================
 Figure                             Value         Run
 =================================  ============  ===========================
-power at the sustained workload    159.7 mW      ``flow_route_r10``
-static drop, ``VDD``               1.21%         ``flow_route_r11``
-static drop, ``VSS``               2.45%         ``flow_route_r11``
+power at the sustained workload    158.2 mW      ``route_r14s``
+static drop, ``VDD``               1.21%         ``route_r14s``
+static drop, ``VSS``               2.53%         ``route_r14s``
 =================================  ============  ===========================
 
-The power was measured on a first-iteration route (the router's first pass
-only, with its violations), on the grid before the M6 strap pairs over the
-macros, at the typical corner (0.7 V). It is about 228 mA a rail, and 81.8 W
-for the 512 instances. The drop figures are of the first-iteration route
-with the current grid. Both are to be measured again on the final route.
+The power was measured on the route after thirteen router iterations (927
+violations left, no ECO), at the typical corner (0.7 V): internal 85.1 mW,
+switching 47.7 mW, leakage 1.4 mW, of which the clock takes 28.8 mW and
+the macros 47.1 mW. It is about 226 mA a rail, and 81.0 W for the 512
+instances. The first-iteration route read 159.7 mW (``flow_route_r10``).
+The drop figures are of the same route with the current grid. Both are to
+be measured again on the final route.
 
 6. Clock
 ========
@@ -203,20 +208,26 @@ to late, with the derates of the constraints.
 =====================================  ===============  ===============  =================================
 Figure                                 SS               FF               Database
 =====================================  ===============  ===============  =================================
-register arrival, earliest to latest   261 to 441 ps    154 to 265 ps    first-iteration route of
-                                                                         ``flow_route_r9``, extracted
+register arrival, earliest to latest   261 to 441 ps    154 to 265 ps    route after 13 iterations
+                                                                         (``route_r14s``), extracted,
+                                                                         no derates
 port register arrival, mean            702.7 ps         419.9 ps         tree of run A of
                                                                          ``flow_cts_r13``, placement
                                                                          estimate
 reference register arrival             618.8 to         370.5 to         as above
                                        702.4 ps         419.5 ps
 model insertion delay, min to max      555 to 785 ps    333 to 483 ps    as above
-``clk`` pin capacitance                14.6 fF          15.1 fF          as above
+model insertion delay, min to max      373 to 567 ps    232 to 340 ps    views of ``route_r14s``
+``clk`` pin capacitance                14.6 fF          15.1 fF          tree of run A of
+                                                                         ``flow_cts_r13``
+``clk`` pin capacitance                15.4 fF          15.9 fF          views of ``route_r14s``
 =====================================  ===============  ===============  =================================
 
 The tree of run A of ``flow_cts_r13`` is a database before routing, so its
-figures are estimates, and its tree has since changed. The figures of the
-final route are not yet measured.
+figures are estimates, and its tree has since changed. The views of
+``route_r14s`` hold the tree of the flow as it is, on wires that still have
+927 router violations; the figures of the final route are not yet
+measured.
 
 7. Reset
 ========
@@ -353,8 +364,12 @@ response outputs, hold   30 ps        +25.8 ps, +16.4 ps
 =======================  ===========  ====================================
 
 The differences were measured on views of the tree database (section 6), on
-which every check of the table passes. A positive difference means that the
-top reads more slack than the block.
+which every check of the table passes. On the views of ``route_r14s``
+(run ``handoff_r14s``) every check passes as well, with largest
+differences of +1.4 and +2.6 ps (request setup, SS and FF), +2.2 and
+-2.2 ps (request hold), +5.5 and +0.6 ps (response setup) and +18.7 and
++12.7 ps (response hold). A positive difference means that the top reads
+more slack than the block.
 
 Each check was seen to fail once on a bad input: the abstract check on an
 abstract with two pins swapped, with no M7 obstruction and with one
@@ -364,4 +379,6 @@ model whose setup at one input was raised by 100 ps (difference -89.6 ps),
 and on the first models of the tree database, written without the block's
 derates (difference +55.7 ps at SS).
 
-The views of the final route have not been built or checked yet.
+The views of the final route have not been built or checked yet; those of
+``route_r14s``, the best routed database so far, have (27 of 27 checks
+pass, run ``handoff_r14s``).
