@@ -385,6 +385,11 @@ drc           open      27 judged markers in 7 rules on 168 of 840 windows
 antenna       n/a       the kit has no antenna rules
 ============  ========  ====================================================
 
+A third part, ``--only equiv,rtl,structure,crossings,gatesim -j 4``, passes
+on the netlist of this route: structure (76 s), equivalence (216 s),
+crossings (219 s), gate simulation 24 of 24 (394 s) and the RTL comparison
+(1,489 s; 1 of 102,797 compare points on 20,000 random cycles, as before).
+
 Power at the workload: 158.2 mW (internal 85.1, switching 47.7, leakage
 1.4; clock 28.8, macros 47.1). The layout part took 2 h 2 min on
 ``-j 2`` and the timing part 2 h 10 min on ``-j 3``; the clock check

@@ -57,6 +57,6 @@ flow_cts_r14m5,2026-12-23,e203f31,clock tree repair (trial),-0.0660,-9.6,0.0007,
 detail_route_r14,2026-12-23,6d45797,detailed route (unfinished),,,,,927,,,14 threads with snapshots; 121490 40061 37195 8663 5330 3758 3159 2798 2431 1952 1457 1097 927 violations after iterations 0 to 12 (39.7 54.0 42.5 25.5 11.1 7.6 6.6 7.3 8.6 10.8 14.5 16.3 18.6 minutes); peak 47.8 GB; markers in one window west of the centre; still running at hand-in; runs/flow_cts_r14.rst
 detail_route_r14resume,2026-12-23,6b70dd4,detailed route resumed (failed),,,,,3873,,,taken up from the snapshot after iteration 12 (927 violations); 14 threads; DRT-1231 on routed SE pins in three attempts; first resumed iteration 3873 violations in 33.9 minutes; stage stopped after 1 h 53 min; runs/flow_cts_r14.rst
 detail_route_r14resume2,2026-12-23,2abee9e,detailed route resumed (stopped),,,,,11136,,,FLOW_DRT_RIPUP_TERMS=SE stripped 1294 nets; 12 threads; 11136 violations at 80% of the first resumed iteration after 38 minutes; stopped by hand; runs/flow_cts_r14.rst
-route_r14s,2026-12-23,2abee9e,sign-off subset on the snapshot route,-0.2058,-68.15,-0.0075,,927,,,snapshot after iteration 12 taken as the route (FLOW_DRT_END_ITER=-1; no ECO); slack electrical lvs open; ir 1.21%/2.53%; grid power parasitics pass; 96 LVS short groups with no VDD-VSS group; runs/flow_cts_r14.rst
+route_r14s,2026-12-23,2abee9e,sign-off subset on the snapshot route,-0.2058,-68.15,-0.0075,,927,,,snapshot after iteration 12 taken as the route (FLOW_DRT_END_ITER=-1; no ECO); slack clocks electrical routing drc lvs open; ir 1.21%/2.53%; grid power parasitics equiv rtl structure crossings gatesim pass; 205 shorts and 913 rule markers; 27 judged DRC markers; 96 LVS short groups with no VDD-VSS group; runs/flow_cts_r14.rst
 eco_r14s,2026-12-23,2abee9e,ECO on extracted wires (no reroute),-0.0690,-4.8,0.0024,,,,,on route_r14s; 655 buffers from repair_design; 2261 resized; 232 hold buffers; 2843 cells changed; 5479 nets to reroute; 1 h 18 min on 4 threads (55 min in the incremental global route); ECO route not run; runs/flow_cts_r14.rst
 handoff_r14s,2026-12-23,2abee9e,hand-off views,,,,,,,,all six kinds of view from route_r14s; 27 of 27 view checks pass; 17.9 minutes on 4 threads; runs/flow_cts_r14.rst

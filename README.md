@@ -85,10 +85,10 @@ block.
 | LVS | no short or open | 96 short groups, 0 opens; no group joins VDD and VSS (each supply touches three signal nets through router shorts); on the first-iteration routes 5,492 shorts with one VDD-VSS group | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
 | IR drop | 3% per rail | passes: 1.21% on VDD and 2.53% on VSS | `route_r14s`, 2abee9e |
 | Routing and DRC | no violation; no DRC class beyond a stock block's | 0 of 204,741 nets open, 205 shorts and 913 rule markers, nearly all in the hot spot; DRC 27 judged markers in 7 rules on 168 of 840 windows (4,035 on the first-iteration route), 103,140 in rules that stock blocks break too | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
-| Logic checks on the final netlist | pass | equivalence, RTL comparison (1 of 102,797 points on random cycles), gate simulation, structure and crossings pass on the first-iteration route; not run on `route_r14s` | `flow_route_r9`, bf0b070 |
+| Logic checks on the final netlist | pass | equivalence, RTL comparison (1 of 102,797 points on 20,000 random cycles), gate simulation (24 of 24), structure and crossings pass on the netlist of `route_r14s`, as on the first-iteration route | `route_r14s`, 2abee9e; `flow_route_r9`, bf0b070 |
 | Own checks on the final design | pass | on `route_r14s`: scan shift (880 s), four-state reset on both netlists, floorplan, pin and scan rules and the SLVT share (3.9%) pass; the clock report fails (banks 3 and 6 at SS, bank 3 at FF) | `route_r14s`, 2abee9e |
 | Hand-off views | all six kinds, view checks pass | built from `route_r14s`; 27 of 27 view checks pass | `handoff_r14s`, 2abee9e |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run of the first-iteration route (3 h 14 min). On `route_r14s`, `--only` in three parts: parasitics, grid, power (158.2 mW), ir, structure, equiv, crossings and gatesim pass; slack, electrical, clocks (slew at TT), routing, drc and lvs open | `flow_route_r10`, bf0b070; `route_r14s`, 2abee9e |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL on the whole run of the first-iteration route (3 h 14 min). On `route_r14s`, `--only` in three parts: parasitics, grid, power (158.2 mW), ir, structure, equiv, rtl, crossings and gatesim pass; slack, electrical, clocks (slew at TT), routing, drc and lvs open | `flow_route_r10`, bf0b070; `route_r14s`, 2abee9e |
 
 ## Release 1.0
 
