@@ -466,3 +466,18 @@ with derates), netlist 26.7 MB and 52.9 MB with physical cells, SPEF
 480 MB, SDC 4.5 and 4.4 kB. The small top's port timing agrees with the
 block's own within 5.5 ps for setup at SS and FF (tolerance 10 ps) and
 within 18.7 ps for response hold (tolerance 30 ps).
+
+8. Global route with the hot spot held back (trial)
+---------------------------------------------------
+
+From the tree database of this record, a copy of ``global_route.tcl`` that
+also held M2 to M4 back to 0.45 in the window x 155 to 205 um, y 50 to
+90 um (``set_global_routing_region_adjustment``, the rest at 0.15) ran on
+6 threads in a scratch folder. It had not ended after its 100-minute limit
+and was stopped by it (exit 124), against 34.1 minutes for the committed
+global route on 14 threads; its log holds nothing past the start, since the
+stage prints the router's report only at its end. As with the whole-die
+hold-back of M2 and M3 in ``flow_route_r9``, a tighter capacity makes this
+global router run long. Not in the flow; the next trial should hold back
+less (about 0.30) and run on 14 threads before judging it at the detailed
+router's fifth iteration.

@@ -60,3 +60,4 @@ detail_route_r14resume2,2026-12-23,2abee9e,detailed route resumed (stopped),,,,,
 route_r14s,2026-12-23,2abee9e,sign-off subset on the snapshot route,-0.2058,-68.15,-0.0075,,927,,,snapshot after iteration 12 taken as the route (FLOW_DRT_END_ITER=-1; no ECO); slack clocks electrical routing drc lvs open; ir 1.21%/2.53%; grid power parasitics equiv rtl structure crossings gatesim pass; 205 shorts and 913 rule markers; 27 judged DRC markers; 96 LVS short groups with no VDD-VSS group; runs/flow_cts_r14.rst
 eco_r14s,2026-12-23,2abee9e,ECO on extracted wires (no reroute),-0.0690,-4.8,0.0024,,,,,on route_r14s; 655 buffers from repair_design; 2261 resized; 232 hold buffers; 2843 cells changed; 5479 nets to reroute; 1 h 18 min on 4 threads (55 min in the incremental global route); ECO route not run; runs/flow_cts_r14.rst
 handoff_r14s,2026-12-23,2abee9e,hand-off views,,,,,,,,all six kinds of view from route_r14s; 27 of 27 view checks pass; 17.9 minutes on 4 threads; runs/flow_cts_r14.rst
+global_route_r14region,2026-12-23,e837913,global route (trial; stopped),,,,,,,,M2-M4 adjustment 0.45 in x 155-205 y 50-90 um; 6 threads; stopped by its 100-minute limit without ending; not in the flow; runs/flow_cts_r14.rst
