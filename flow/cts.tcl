@@ -28,10 +28,16 @@ report_corner_slack cts_setup
 # ------------------------------------------------------------------------------
 # Hold, functional mode
 # ------------------------------------------------------------------------------
-# Hold is repaired at both corners with 10 ps of margin for extraction.
+# Hold is repaired at both corners with 5 ps of margin for extraction. At
+# 10 ps the repair added 18,957 buffers in func and 300 in shift
+# (flow_cts_r14), a tenth of the block's cells, packed where the router
+# already ran short; at 5 ps it added 14,592 and 0 (flow_cts_r14m5). The
+# ECO stage repairs hold again on the extracted wires (232 buffers on
+# route_r14s), where the last picoseconds are measured rather than
+# estimated.
 # Setup violations are allowed, because the setup misses come from the RTL
 # while a hold miss fails at every frequency.
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 report_corner_slack cts_hold_func
 
 # ------------------------------------------------------------------------------
@@ -44,7 +50,7 @@ report_corner_slack cts_hold_func
 read_shift_sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+repair_timing -hold -hold_margin 5 -allow_setup_violations
 report_corner_slack cts_hold_shift
 
 # ------------------------------------------------------------------------------

@@ -165,6 +165,7 @@ for {set round 0} {$round < 4} {incr round} {
         $round [lindex $arrivals 0] [lindex $arrivals end] $target]
 
     set changes 0
+    set early   {}
     dict for {gate mean} $means {
         set offset [expr {$target - $mean}]
         if {abs($offset) <= 15} continue
@@ -177,16 +178,26 @@ for {set round 0} {$round < 4} {incr round} {
                 incr changes
             }
         } else {
-            set count [expr {int($offset / 20.0 + 0.25)}]
-            lassign [$gate getLocation] x y
-            set gate_name [string map {\\ {}} [$gate getName]]
-            for {set i 0} {$i < $count} {incr i} {
-                insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate_name/CLK] \
-                    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-                    -buffer_name gate_clock_delay_$added -net_name gate_clock_$added
-                incr added
-                incr changes
-            }
+            lappend early $gate $offset
+        }
+    }
+
+    # The bypass edits the database behind the estimator's back, and an
+    # insert_buffer in the same state stopped with EST-0104 (inconsistent
+    # parasitics state), so the estimate is made again in between.
+    if {$changes > 0} {
+        estimate_parasitics -placement
+    }
+    foreach {gate offset} $early {
+        set count [expr {int($offset / 20.0 + 0.25)}]
+        lassign [$gate getLocation] x y
+        set gate_name [string map {\\ {}} [$gate getName]]
+        for {set i 0} {$i < $count} {incr i} {
+            insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $gate_name/CLK] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name gate_clock_delay_$added -net_name gate_clock_$added
+            incr added
+            incr changes
         }
     }
     puts "cts: round $round, $changes changes, $added gate delays added and $removed delaybuf cells removed so far"
