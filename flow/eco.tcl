@@ -58,10 +58,87 @@ report_corner_slack eco_setup
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_shift_sdc
 unset_case_analysis [get_ports scan_en]
-# The case on scan_en in func hides the net from repair_design, and its pins
-# on the scan tree's clock gates read 0.84 ns against the 0.32 ns limit in
-# the sign-off (flow_route_r10). With the case lifted the net is repaired
-# like any other.
+
+# Far scan enable pins
+# The clock gates that the tree stage moves or clones keep the scan_en
+# buffer that scan stitching chose for them, up to 218 um away (1.118 ns of
+# slew at SS on route_r14s). repair_design sees those nets over the limit
+# on the extracted wires but places its buffers on a Steiner estimate with
+# less than half of their resistance, and on route_r14s it added two
+# buffers for 325 nets. Each pin more than 40 um from its driver therefore
+# moves to the nearest scan_en buffer, if that one is at least 20 um
+# nearer, and both nets are routed again.
+proc instance_center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set scan_buffers {}
+set scan_pins    {}
+set pending      [list [[$block findBTerm scan_en] getNet]]
+while {[llength $pending]} {
+    set net     [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            lappend scan_buffers [list $output {*}[instance_center $inst]]
+            lappend pending $output
+        } else {
+            lappend scan_pins $iterm
+        }
+    }
+}
+
+set dbu          [$block getDbUnitsPerMicron]
+set far_limit    [expr {40 * $dbu}]
+set gain_limit   [expr {20 * $dbu}]
+set rewired_nets [dict create]
+set rewired_pins 0
+foreach iterm $scan_pins {
+    set net    [$iterm getNet]
+    set driver NULL
+    foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "NULL"} continue
+    lassign [instance_center [$iterm getInst]] x y
+    lassign [instance_center $driver] driver_x driver_y
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    if {$distance <= $far_limit} continue
+
+    set nearest          NULL
+    set nearest_distance $distance
+    foreach buffer $scan_buffers {
+        lassign $buffer output buffer_x buffer_y
+        set candidate [expr {abs($x - $buffer_x) + abs($y - $buffer_y)}]
+        if {$candidate < $nearest_distance} {
+            set nearest          $output
+            set nearest_distance $candidate
+        }
+    }
+    if {$nearest eq "NULL" || $distance - $nearest_distance < $gain_limit} continue
+
+    $iterm disconnect
+    $iterm connect $nearest
+    dict set rewired_nets [$net getName] 1
+    dict set rewired_nets [$nearest getName] 1
+    incr rewired_pins
+}
+
+# The extracted wires of the rewired nets no longer fit their pins, so they
+# get an estimate until the reroute. The estimate crashed (signal 11) in a
+# session where no repair had run before it.
+foreach name [dict keys $rewired_nets] {
+    est::estimate_parasitic_net [get_nets $name]
+}
+puts "eco: $rewired_pins SE pins moved to a nearer scan_en buffer, [dict size $rewired_nets] nets rewired"
+
+# Repair in shift
+# The case on scan_en in func hides the net from repair_design, so it is
+# repaired here with the case lifted.
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_func_sdc
@@ -81,7 +158,7 @@ dict for {name entry} $before {
 }
 puts "eco: [llength $changed] cells added or resized, [llength $removed] removed"
 
-if {[llength $changed] == 0 && [llength $removed] == 0} {
+if {[llength $changed] == 0 && [llength $removed] == 0 && [dict size $rewired_nets] == 0} {
     global_route -end_incremental
     set list [open $reports/eco_changed.txt w]
     puts $list "# cells added or resized: 0, removed: 0, nets rerouted: 0"
@@ -123,6 +200,9 @@ foreach name $changed {
 }
 foreach name $removed {
     foreach net_name [lindex [dict get $before $name] 3] { dict set dirty $net_name 1 }
+}
+foreach net_name [dict keys $rewired_nets] {
+    dict set dirty $net_name 1
 }
 set destroyed 0
 foreach net_name [dict keys $dirty] {

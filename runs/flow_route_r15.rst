@@ -167,3 +167,38 @@ um of wire against 2,641,330). Setup at SS on the global route's estimate
 reads -52.2 ps (TNS -4.5 ns) against -63.1 ps (-19.7 ns); hold reads
 -18.9 and -14.0 ps against -7.5 and -4.7 ps, which the ECO stage repairs
 on the extracted wires.
+
+6. Scan enable pins in the ECO stage
+------------------------------------
+
+On route_r14s the sign-off's electrical check found 1,320 pins over the
+0.32 ns slew limit at SS, the worst 1.118 ns on the SE pin of a clock gate
+that the tree stage had cloned (``clone_1_u_scan_tree.u_m_control_gate.u_icg``).
+A probe of that database (SPEF read, ``shift`` with the case on
+``scan_en`` lifted) found that only 9 of the 1,320 are SE pins, on two
+nets of the ``scan_en`` buffer tree that scan stitching built. Three of
+them are clones, which kept the net of the gate that they copy: 169 to
+218 um from its driver, against 57 to 65 um for the original gate. The
+extracted resistance from the driver to the worst pin is 12.05 kOhm.
+``repair_design`` in the ECO stage sees the violation on the extracted
+slew, but places its buffers on a Steiner estimate that puts 5.5 kOhm ahead
+of that pin and reads 234 ps there, so it added two buffers at the head of
+the far branches and left the long wire.
+
+``flow/eco.tcl`` now moves each SE pin that lies more than 40 um from its
+driver to the nearest ``scan_en`` buffer, if that buffer is at least 20 um
+nearer, and reroutes both nets. No cell is added or moved. The stage was
+run on route_r14s as a copy that stops after the move (1 thread,
+36 minutes)::
+
+   eco: 92 SE pins moved to a nearer scan_en buffer, 129 nets rewired
+
+At that point (after the ``func`` repairs, before the ``shift``
+``repair_design``) 477 pins read over the limit at SS in ``shift`` and none
+of them is an SE pin (219 A, 91 QN, 66 SI, 57 D and 44 others). The moved
+pins lie 0.6 to 19.2 um from their new drivers. The figures are on the
+Steiner estimate for the 129 nets and the SPEF for the rest; the reroute
+and a new extraction have not run. The other 1,311 pins of the sign-off's
+count are functional pins, which the ``func`` ``repair_design`` repairs on
+the same estimate; whether that estimate under-repairs them too is not
+measured.

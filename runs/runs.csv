@@ -61,3 +61,7 @@ route_r14s,2026-12-23,2abee9e,sign-off subset on the snapshot route,-0.2058,-68.
 eco_r14s,2026-12-23,2abee9e,ECO on extracted wires (no reroute),-0.0690,-4.8,0.0024,,,,,on route_r14s; 655 buffers from repair_design; 2261 resized; 232 hold buffers; 2843 cells changed; 5479 nets to reroute; 1 h 18 min on 4 threads (55 min in the incremental global route); ECO route not run; runs/flow_cts_r14.rst
 handoff_r14s,2026-12-23,2abee9e,hand-off views,,,,,,,,all six kinds of view from route_r14s; 27 of 27 view checks pass; 17.9 minutes on 4 threads; runs/flow_cts_r14.rst
 global_route_r14region,2026-12-23,e837913,global route (trial; stopped),,,,,,,,M2-M4 adjustment 0.45 in x 155-205 y 50-90 um; 6 threads; stopped by its 100-minute limit without ending; not in the flow; runs/flow_cts_r14.rst
+flow_placement_r15,2026-12-23,53ceae6,detailed placement,0.0186,0.0,,,,,,placer rates congestion with M2 0.35 and M3 0.25 held back; routability inflation +3.15% over 12 rounds; hot window cells 3046 -> 1880; HPWL +2.4%; 14 threads; global placement 8.4 min; runs/flow_route_r15.rst
+flow_cts_r15,2026-12-23,53ceae6,clock tree,-0.1006,-4.8,-0.0032,,,,,hold margin 5 ps; 14521 and 0 hold buffers (18957 and 300 in flow_cts_r14); tree 6.4 min and repair 11.5 min on 14 threads; first tree run stopped with EST-0104 in the gated branch balance (fixed); runs/flow_route_r15.rst
+global_route_r15,2026-12-23,53ceae6,global route,-0.0522,-4.5,-0.0189,0,,,,14 threads; 25.2 minutes; 33.62% used; hot window guide demand on M2 and M3 -18%; runs/flow_route_r15.rst
+eco_se_probe_r15,2026-12-23,53ceae6,ECO scan enable move (trial on route_r14s),,,,,,,,eco.tcl copy stopped after the move; 92 SE pins moved to a nearer scan_en buffer and 129 nets rewired; 477 pins over the slew limit at SS in shift after the func repairs and none on SE; 1 thread 36 min; no reroute; runs/flow_route_r15.rst
