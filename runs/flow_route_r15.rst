@@ -202,3 +202,36 @@ and a new extraction have not run. The other 1,311 pins of the sign-off's
 count are functional pins, which the ``func`` ``repair_design`` repairs on
 the same estimate; whether that estimate under-repairs them too is not
 measured.
+
+7. Detailed route
+-----------------
+
+``make build/flow/5_2_detail_route.odb FLOW_THREADS=14 FLOW_TIMEOUT=140m
+FLOW_DRT_SNAPSHOTS=build/flow/drt_snapshots14`` started at 15:56 (a first
+start with ``FLOW_TIMEOUT=4h30m`` was refused by ``timeout``, which takes
+one unit only). The CI rehearsal of this record's commits ran beside its
+first iteration. The router's first iteration, against that of
+``flow_cts_r14``::
+
+   [INFO DRT-0199]   Number of violations = 112821.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0   1182      0    593      0    673      0    668      0
+   EOL                  0   6324      0   1867      0   1108      0    173      0    117      0     23
+   Metal Spacing      439   2923      0   6391      0   2075      0    336      0    979      0    175
+   Recheck             32   9428      0   6884      0   2469      0   1190      0    533      0     75
+   Short                0  11866    472   3414     82   3018    101    557    134   1878     79    425
+   eolKeepOut           0  30531      0   6236      0   5934      0    840      0    522      0     75
+   [INFO DRT-0267] cpu time = 08:11:10, elapsed time = 00:40:01, memory = 4281.08 (MB), peak = 47753.22 (MB)
+
+=========  ==================  ==================
+Iteration  ``flow_cts_r14``    this run
+=========  ==================  ==================
+0          121,490 (39.7 min)  112,821 (40.0 min)
+=========  ==================  ==================
+
+Every class falls a little (shorts on M2 12,950 to 11,866, end-of-line
+keep-out on M2 31,777 to 30,531, on M4 7,046 to 5,934) with 1.2% more wire.
+The router's snapshots hold no rule markers, so where the first
+iteration's markers lie is not known; the hot window is judged by the
+marker file after the sixth iteration, which this route had not reached
+when this record was written.

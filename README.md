@@ -81,7 +81,7 @@ block.
 |---|---|---|---|
 | Clock on the route after 13 iterations | as above, extracted by the sign-off | setup -205.8 ps in `func` at SS (1,782 endpoints, -68.15 ns); hold -6.6, -7.5 and -6.8 ps at SS, TT and FF; `shift` setup passes. The ECO stage on these wires reaches -69.0 ps (TNS -4.8 ns) and repairs hold with 232 buffers; its reroute has not run | `route_r14s`, `eco_r14s`, 2abee9e |
 | Electrical on that route | slew 0.32 ns, Liberty's capacitance | 1,320, 601 and 481 pins over the slew limit at SS, TT and FF, worst 1.118 ns on the scan tree's clock gate SE pins; 2 pins over capacitance | `route_r14s`, 2abee9e |
-| Detailed route | no violation, within about two hours on 14 threads | 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231 | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4 |
+| Detailed route | no violation, within about two hours on 14 threads | 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231. With the hot spot spread at placement: 112,821 after the first iteration (40.0 min), not ended | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4; `detail_route_r15`, 53ceae6 |
 | LVS | no short or open | 96 short groups, 0 opens; no group joins VDD and VSS (each supply touches three signal nets through router shorts); on the first-iteration routes 5,492 shorts with one VDD-VSS group | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
 | IR drop | 3% per rail | passes: 1.21% on VDD and 2.53% on VSS | `route_r14s`, 2abee9e |
 | Routing and DRC | no violation; no DRC class beyond a stock block's | 0 of 204,741 nets open, 205 shorts and 913 rule markers, nearly all in the hot spot; DRC 27 judged markers in 7 rules on 168 of 840 windows (4,035 on the first-iteration route), 103,140 in rules that stock blocks break too | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
@@ -181,8 +181,15 @@ Open items:
   minutes from the sixth on), since 60% of the markers after the sixth lie
   in one window just west of the centre (x 160 to 200 um, y 60 to 80 um),
   where the lane network's wires cross and the global route rates the
-  demand as fitting. A tighter global-route capacity for that window is
-  the next step, judged at the router's fifth iteration. The router keeps
+  demand as fitting. The window is not full of cells (0.39 of its area
+  against 0.55 in the fullest bins) but has the highest wire demand on
+  M2 to M4, which the placer's congestion estimate did not see. Global
+  placement now rates congestion with M2 and M3 held back for pin access
+  (`runs/flow_route_r15.rst`): the window's cells fall from 3,046 to 1,880
+  and its M2 and M3 demand by 18%, the global route takes 25 minutes, and
+  the router's first iteration leaves 112,821 violations (121,490 before).
+  That route was started late in a session and had not ended at its close;
+  the count per iteration is in the record. The router keeps
   a whole batch of workers until the batch ends, so the routing stages
   need 64 GB of memory and swap together.
 - Timing: setup -205.8 ps at SS on the route after 13 iterations, -69.0 ps
@@ -195,16 +202,21 @@ Open items:
   of 4,101 beyond the specification's 30 ps by the own report, whose set
   includes the reset register (441 ps); banks 3 and 6 get their clock
   after their earliest launch register; 18,957 and 300 hold buffers with
-  the scan order by clock leaf (aim: a few thousand). The designed forms of
+  the scan order by clock leaf, 14,521 and 0 with a hold margin of 5 ps
+  (`flow_cts_r15`; aim: a few thousand). The designed forms of
   `flow_cts_r13` missed as well (skew 125 ps, 29,093 and 9,948 hold
   buffers, -136.1 ps). The tree stage's own report measures the macro lead
   against the mean late arrival of the launch registers and reads 109.5 to
   130.9 ps; the own check's measure (earliest register, no derates) is the
   one that fails.
 - Electrical: 1,320 pins over the slew limit at SS on the route, worst
-  1.118 ns on the scan tree's clock gate SE pins; repair in `shift` with
-  the case on `scan_en` lifted placed only 2 buffers on 325 such nets, so
-  the designed `scan_en` tree has to join the flow.
+  1.118 ns on the SE pin of a cloned clock gate. Only 9 are SE pins: the
+  clones kept their original gate's `scan_en` buffer, up to 218 um away,
+  and the ECO's `repair_design` buffers on a Steiner estimate with less
+  than half of the extracted resistance. The ECO stage now moves such pins
+  to the nearest `scan_en` buffer (92 pins on `route_r14s`, none left over
+  on the estimate); the reroute has not run on a finished route, and the
+  other 1,311 pins are not yet traced.
 - LVS: 96 short groups on the unfinished route, all router shorts; DRC not
   yet read on it.
 - Flow time: the release run (`make signoff` from a clean checkout, aim 6
