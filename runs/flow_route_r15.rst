@@ -227,11 +227,28 @@ first iteration. The router's first iteration, against that of
 Iteration  ``flow_cts_r14``    this run
 =========  ==================  ==================
 0          121,490 (39.7 min)  112,821 (40.0 min)
+1          40,061 (54.0 min)   30,438 (54 min)
+2          38,881 at 30%       28,786 at 30%
 =========  ==================  ==================
+
+The second iteration's time is taken from its snapshot (16:41 to 17:35),
+since the stage's log file is written in blocks; the counts come from the
+make output. After the second iteration::
+
+   [INFO DRT-0199]   Number of violations = 30438.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   EOL                  0   1874      0    627      0    713      0     69      0     22      0      0
+   Metal Spacing      193    705      0   3494      0   1044      0     92      0     98      0     34
+   Short                0   2159     98   1152     21   1331     10     77      4     61      2      3
+   eolKeepOut           0   7578      0   2095      0   3482      0    330      0     99      0      3
 
 Every class falls a little (shorts on M2 12,950 to 11,866, end-of-line
 keep-out on M2 31,777 to 30,531, on M4 7,046 to 5,934) with 1.2% more wire.
-The router's snapshots hold no rule markers, so where the first
-iteration's markers lie is not known; the hot window is judged by the
+After the second iteration the count is 24% below that of
+``flow_cts_r14`` (30,438 against 40,061), and the third iteration was
+28,786 at 30% against 38,881. The router's snapshots hold no rule markers,
+so where the markers lie is not known; the hot window is judged by the
 marker file after the sixth iteration, which this route had not reached
-when this record was written.
+when the session closed and ended it. The route did not end, and the
+figures of a finished route (routing, DRC, LVS, slack and electrical
+after the ECO) are not measured.

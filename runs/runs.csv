@@ -65,4 +65,4 @@ flow_placement_r15,2026-12-23,53ceae6,detailed placement,0.0186,0.0,,,,,,placer 
 flow_cts_r15,2026-12-23,53ceae6,clock tree,-0.1006,-4.8,-0.0032,,,,,hold margin 5 ps; 14521 and 0 hold buffers (18957 and 300 in flow_cts_r14); tree 6.4 min and repair 11.5 min on 14 threads; first tree run stopped with EST-0104 in the gated branch balance (fixed); runs/flow_route_r15.rst
 global_route_r15,2026-12-23,53ceae6,global route,-0.0522,-4.5,-0.0189,0,,,,14 threads; 25.2 minutes; 33.62% used; hot window guide demand on M2 and M3 -18%; runs/flow_route_r15.rst
 eco_se_probe_r15,2026-12-23,53ceae6,ECO scan enable move (trial on route_r14s),,,,,,,,eco.tcl copy stopped after the move; 92 SE pins moved to a nearer scan_en buffer and 129 nets rewired; 477 pins over the slew limit at SS in shift after the func repairs and none on SE; 1 thread 36 min; no reroute; runs/flow_route_r15.rst
-detail_route_r15,2026-12-23,53ceae6,detailed route (unfinished),,,,,112821,,,on the spread placement of flow_placement_r15; 14 threads with snapshots; 112821 violations after iteration 0 (40.0 min; 121490 in detail_route_r14); peak 47.8 GB; not ended in the session; runs/flow_route_r15.rst
+detail_route_r15,2026-12-23,53ceae6,detailed route (unfinished),,,,,30438,,,on the spread placement of flow_placement_r15; 14 threads with snapshots; 112821 and 30438 violations after iterations 0 and 1 (40.0 and 54 min; 121490 and 40061 in detail_route_r14); peak 47.8 GB; ended by the session's close during iteration 2; runs/flow_route_r15.rst
