@@ -37,7 +37,21 @@ report_corner_slack cts_setup
 # estimated.
 # Setup violations are allowed, because the setup misses come from the RTL
 # while a hold miss fails at every frequency.
+#
+# Hold repair picks one buffer, the one with the most hold delay per area,
+# from the cells that are not barred. The flow bars every *xp* cell, and so
+# the LVT delay cells HB1xp67 to HB4xp67 too, which leaves only the BUF
+# cells: 14,521 buffers in func on flow_route_r15. The delay cells are freed
+# for the two hold repairs only (LVT, so that the SLVT share does not grow),
+# and barred again after them, so that no other repair picks them. The
+# repair then took HB4xp67 throughout and added 7,497 in func
+# (flow_cts_r16).
+proc free_hold_cells {} {
+    unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
+}
+free_hold_cells
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+set_flow_dont_use
 report_corner_slack cts_hold_func
 
 # ------------------------------------------------------------------------------
@@ -50,7 +64,9 @@ report_corner_slack cts_hold_func
 read_shift_sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
+free_hold_cells
 repair_timing -hold -hold_margin 5 -allow_setup_violations
+set_flow_dont_use
 report_corner_slack cts_hold_shift
 
 # ------------------------------------------------------------------------------
