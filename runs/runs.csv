@@ -66,3 +66,7 @@ flow_cts_r15,2026-12-23,53ceae6,clock tree,-0.1006,-4.8,-0.0032,,,,,hold margin 
 global_route_r15,2026-12-23,53ceae6,global route,-0.0522,-4.5,-0.0189,0,,,,14 threads; 25.2 minutes; 33.62% used; hot window guide demand on M2 and M3 -18%; runs/flow_route_r15.rst
 eco_se_probe_r15,2026-12-23,53ceae6,ECO scan enable move (trial on route_r14s),,,,,,,,eco.tcl copy stopped after the move; 92 SE pins moved to a nearer scan_en buffer and 129 nets rewired; 477 pins over the slew limit at SS in shift after the func repairs and none on SE; 1 thread 36 min; no reroute; runs/flow_route_r15.rst
 detail_route_r15,2026-12-23,53ceae6,detailed route (unfinished),,,,,30438,,,on the spread placement of flow_placement_r15; 14 threads with snapshots; 112821 and 30438 violations after iterations 0 and 1 (40.0 and 54 min; 121490 and 40061 in detail_route_r14); peak 47.8 GB; ended by the session's close during iteration 2; runs/flow_route_r15.rst
+flow_rebuild_r16,2026-12-23,a933f81,synthesis to scan stitching,,,,,,,172671,empty build folder on a slower machine; 14 threads; synthesis 11.0 min; global placement 20.6 min (8.4 in flow_route_r15); repair and detailed placement 8.2 min; scan stitching 6.4 min; same cells and placement wire length as flow_route_r15; runs/flow_cts_r16.rst
+flow_cts_r16,2026-12-23,9d1fe16,clock tree,-0.1006,-6.2,0.0012,,,,191186,hold repair with the LVT delay cells freed; 7497 (all HB4xp67) and 0 hold buffers against 14521 and 0; tree 17.2 min and repair 27.0 min on 14 threads; runs/flow_cts_r16.rst
+flow_cts_r16_cluster,2026-12-23,9d1fe16,clock tree (trial; tree only),,,,,,,,builder given -sink_clustering_size 12 -sink_clustering_max_diameter 30; slice gate nets still not clustered; 603 clock pins over 60 ps at TT on the estimate (worst 219.0 ps) as before; repair stopped; 6 threads; runs/flow_cts_r16.rst
+global_route_r16,2026-12-23,9d1fe16,global route,-0.0770,-7.4,-0.0236,0,,,,14 threads; 51.8 minutes; 33.27% used; wire 2631917 um (-1.2%); M2 and M3 demand -2%; runs/flow_cts_r16.rst

@@ -1,0 +1,163 @@
+..
+   ==========================================================================
+   flow_cts_r16.rst
+   Hold repair with the delay cells, clock slew at TT by leaf, rebuild times
+   ==========================================================================
+
+Hold repair with the delay cells, and the clock slew at TT by leaf
+==================================================================
+
+The build folder of ``flow_route_r15`` was lost with its machine, so this
+run rebuilt every stage from the committed files in an empty build folder
+(``make build/flow/5_1_global_route.odb FLOW_THREADS=14``, commit a933f81
+with the change of section 2 in ``flow/cts.tcl``). Synthesis, placement and
+the tree came out as in ``flow_route_r15`` (172,671 cells, the same
+placement wire length of 1.687e6 um, the same tree stage slack), so those
+stages repeat at 14 threads across machines. Timing is on placement
+parasitics up to the global route, SS with the slow scene and FF with the
+fast one, 5% derates and 10% on the macros.
+
+1. Stage times on this machine
+------------------------------
+
+This machine runs the same stages 1.5 to 2.6 times slower than the one of
+``flow_route_r15`` (GNU time records, 14 threads):
+
+===========================  ==================  ==================
+Stage                        ``flow_route_r15``  this run
+===========================  ==================  ==================
+Synthesis                    4.9 min (r13)       11.0 min
+Global placement             8.4 min             20.6 min
+Repair and detailed place.   \-                  8.2 min
+Scan stitching               \-                  6.4 min
+Tree (``cts_tree``)          6.4 min             17.2 min
+Repair (``cts``)             11.5 min            27.0 min
+===========================  ==================  ==================
+
+At these rates the router's first iteration alone takes about 1 h 40 min,
+so this session does not hold the route beyond its first iterations.
+
+2. Hold repair with the delay cells
+-----------------------------------
+
+``repair_timing -hold`` inserts one kind of buffer, the one with the most
+hold delay per area among the cells that are not barred (OpenROAD's
+``RepairHold::findHoldBuffer``, least leaky threshold voltage first). The
+flow bars every ``*xp*`` cell for the small drive strengths' crowded pins,
+and so also the LVT delay cells ``HB1xp67`` to ``HB4xp67``. ``flow/cts.tcl``
+now frees those four cells for its two hold repairs only and bars them again
+after each, so that no other repair picks them; the ECO stage keeps the old
+set. The tree stage is unchanged, so the repair starts from the same
+database as in ``flow_route_r15``:
+
+==========================================  ====================  ====================
+Figure (repair stage, 14 threads)           ``flow_route_r15``    this run
+==========================================  ====================  ====================
+Endpoints with hold misses, ``func``        \-                    8,394
+Hold buffers, ``func``                      14,521                7,497 (all HB4xp67)
+Hold buffers, ``shift``                     0                     0
+Setup WNS / TNS at SS after the stage       -100.6 ps / -4.8 ns   -100.6 ps / -6.2 ns
+Setup WNS at FF                             +101.1 ps             +101.1 ps
+Hold WNS at SS / FF after the stage         -3.2 / -9.1 ps        +1.2 / -9.6 ps
+Cells after the stage                       \-                    191,186
+==========================================  ====================  ====================
+
+The hold buffers fall by 48%; setup WNS is unchanged and TNS loses 1.4 ns.
+A probe of the stage's database (a scratch script that follows each hold
+buffer's output through any further hold buffers to its first other load)
+finds where the delay goes. Most of it sits behind the scan flops' outputs
+(the inverter that the inverted output needs, and the next flop's scan
+input):
+
+====================================  =================
+First load after the hold buffers     Buffers reaching
+====================================  =================
+``INVx1`` input A                     3,220
+``SDFHx1`` scan input SI              2,175
+``BUFx2`` input A                     1,511
+``SDFHx1`` data input D               651
+other gate pins (16 kinds)            317
+====================================  =================
+
+A buffer whose chain reaches several kinds of load counts once for each.
+
+The SI paths are timed in ``func`` too, since the flop's SI check does not
+depend on ``scan_en``; their buffers serve ``shift`` as well, which then
+needs none.
+
+3. Clock slew at TT: cause
+--------------------------
+
+The sign-off's clock check fails only on the clock-pin slew at TT (route_r14s:
+112.56 ps against 60 ps on 227 of 33,314 clock pins). A scratch probe read
+the tree database (``4_2_tree.odb``) with the TT libraries, the flow's wire
+model (clock wires as M5) and placement parasitics, and listed every clock
+pin (register, gate and macro) over 60 ps with the net that drives it:
+
+* 602 of 33,498 clock pins over 60 ps, worst 219.0 ps
+  (``u_bank_ctrl.p_data[673]``).
+* Nearly all of them hang on the leaf nets of the slice gates' trees
+  (``u_bank_ctrl.g_p_slice``, ``g_a_slice``, ``g_m_slice``,
+  ``u_decode.g_d_slice``, ``u_request.g_r_slice``): a ``BUFx12`` driving 5
+  to 17 registers, with net boxes 40 to 135 um wide.
+* Five nets of buffers that the builder's ``-repair_clock_nets`` put on the
+  root's long wires (``BUFx16f`` SLVT, named ``wire*`` and ``max_length*``)
+  read 108 to 170 ps at their registers and at the next such buffer.
+
+The builder's log gives the reason for the leaves. The slice gates drive
+156 to 184 registers each, spread over a band up to 160 um wide and 49 um
+high, and the builder clusters a net's sinks by location only above some
+200 sinks: for these nets it reports ``Sinks will be clustered based on
+buffer max cap`` and ``Leaf buffers 0``, builds a four-level H-tree of 16
+branches, and shares the registers out among the 16 leaf buffers by count::
+
+   [INFO CTS-0028]  Total number of sinks: 184.
+   [INFO CTS-0090]  Sinks will be clustered based on buffer max cap.
+   [INFO CTS-0025]     Width:  159.9200.
+   [INFO CTS-0026]     Height: 49.2000.
+   [INFO CTS-0032]  Stop criterion found. Max number of sinks is 15.
+   [INFO CTS-0101]  Average sink wire length 119.06 um
+
+Many leaf buffers end up far from their registers: the ten registers of
+``clknet_4_9__leaf_u_request.g_r_slice[3].u_gate.gated_clk`` lie within
+14 um of each other, and their buffer 80 um away.
+
+A first trial (``flow_cts_r16_cluster``, 6 threads) gave the builder
+explicit clustering (``-sink_clustering_size 12 -sink_clustering_max_diameter
+30``). It clustered 28 nets but not the slice gates' nets (still ``Leaf
+buffers 0``), and the probe on its tree read 603 pins over 60 ps, worst
+219.0 ps, as before. It was stopped before its repair stage.
+
+4. Global route with the delay-cell hold repair
+-----------------------------------------------
+
+The global route ran on the repair stage's database of section 2 (14
+threads, 51.8 min, 6.1 GB) with no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1941223        850450           43.81%             0 /  0 /  0
+   M3             2588344       1184234           45.75%             0 /  0 /  0
+   M4             2034743        705889           34.69%             0 /  0 /  0
+   M5             2103168        430004           20.45%             0 /  0 /  0
+   M6             1512389        596892           39.47%             0 /  0 /  0
+   M7             1503426        119425            7.94%             0 /  0 /  0
+   Total         11683293       3886894           33.27%             0 /  0 /  0
+   global_route       slow   setup WNS     -77.0 ps  TNS        -7.4 ns  hold WNS    -23.6 ps  TNS      -0.1 ns
+   global_route       fast   setup WNS     245.2 ps  TNS         0.0 ns  hold WNS    -12.5 ps  TNS      -2.0 ns
+
+=====================================  ====================  ====================
+Figure                                 ``flow_route_r15``    this run
+=====================================  ====================  ====================
+Routed nets                            \-                    193,723
+Wire length                            2,664,487 um          2,631,917 um (-1.2%)
+M2 / M3 demand                         867,278 / 1,202,058   850,450 / 1,184,234
+Resource used                          33.62%                33.27%
+Setup WNS / TNS at SS (estimate)       -52.2 ps / -4.5 ns    -77.0 ps / -7.4 ns
+Hold WNS at SS / FF (estimate)         -18.9 / -14.0 ps      -23.6 / -12.5 ps
+=====================================  ====================  ====================
+
+The 7,024 fewer hold buffers take 2% off the M2 and M3 demand. Setup on
+the route's estimate reads 25 ps worse at SS (the repair stage's figure was
+the same as in ``flow_route_r15``); the worst path of this estimate was not
+traced in this run. The ECO stage repairs setup and hold again on the
+extracted wires.
