@@ -67,6 +67,119 @@ dict for {bank gate} $macro_gates {
 }
 
 # ------------------------------------------------------------------------------
+# Leaf split
+# ------------------------------------------------------------------------------
+# The builder clusters a net's registers by location only above about 200
+# sinks. The slice gates drive 156 to 184 registers each, spread over a band
+# up to 160 um wide, so their H-trees end in 16 leaf buffers whose loads are
+# shared out by count and often lie far from their loads: leaf nets 60 to
+# 135 um wide, and 602 of 33,498 clock pins over 60 ps at TT on the tree's
+# estimate (worst 219 ps, flow_cts_r16). The loads of each buffer-driven
+# clock net that ends at clock pins (register and gate CLK pins, beside any
+# buffer inputs) are cut in two at the median of their longer side until
+# every part fits in leaf_span by leaf_span. The part nearest the buffer
+# stays on it, and the buffer moves to that part's centre if it lies more
+# than half a span away; each other part gets a copy of the buffer at its
+# centre, fed from the buffer's input net, so that the level count, and
+# with it the latency, stays that of the tree. The macro clock gates keep
+# their nets, since their offset is set below.
+set leaf_span 30.0
+
+proc sink_parts {sinks span} {
+    # sinks: list of {iterm x y}; returns a list of lists of sinks
+    set xs {}; set ys {}
+    foreach s $sinks { lappend xs [lindex $s 1]; lappend ys [lindex $s 2] }
+    set xs [lsort -real $xs]; set ys [lsort -real $ys]
+    set w [expr {[lindex $xs end] - [lindex $xs 0]}]
+    set h [expr {[lindex $ys end] - [lindex $ys 0]}]
+    if {($w <= $span && $h <= $span) || [llength $sinks] < 2} {
+        return [list $sinks]
+    }
+    set axis [expr {$w >= $h ? 1 : 2}]
+    set sorted [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [sink_parts [lrange $sorted 0 [expr {$half - 1}]] $span] \
+                   [sink_parts [lrange $sorted $half end] $span]]
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set macro_gate_names [dict create]
+dict for {bank gate} $macro_gates { dict set macro_gate_names [$gate getName] 1 }
+set split_nets 0
+set split_buffers 0
+set moved_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
+    set driver NULL
+    set sinks {}
+    set leaf 1
+    set clock_pins 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+        set master [[$iterm getInst] getMaster]
+        set pin [[$iterm getMTerm] getName]
+        if {[dict exists $macro_gate_names [[$iterm getInst] getName]]} { set leaf 0; break }
+        if {$pin eq "CLK" && ![$master isBlock]} {
+            incr clock_pins
+        } elseif {!([string match BUF* [$master getName]] && $pin eq "A")} {
+            set leaf 0
+            break
+        }
+        set box [$iterm getBBox]
+        lappend sinks [list $iterm [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {!$leaf || !$clock_pins || $driver eq "NULL"} continue
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]]} continue
+    set parts [sink_parts $sinks $leaf_span]
+    set input [[$buffer findITerm A] getNet]
+    set origin [$buffer getLocation]
+    set bx [expr {double([lindex $origin 0]) / $dbu}]
+    set by [expr {double([lindex $origin 1]) / $dbu}]
+    # the part whose centre lies nearest the buffer keeps it
+    set keep 0
+    set best 1e30
+    set centres {}
+    for {set k 0} {$k < [llength $parts]} {incr k} {
+        set cx 0.0; set cy 0.0
+        foreach s [lindex $parts $k] { set cx [expr {$cx + [lindex $s 1]}]; set cy [expr {$cy + [lindex $s 2]}] }
+        set n [llength [lindex $parts $k]]
+        set cx [expr {$cx / $n}]; set cy [expr {$cy / $n}]
+        lappend centres [list $cx $cy]
+        set d [expr {abs($cx - $bx) + abs($cy - $by)}]
+        if {$d < $best} { set best $d; set keep $k }
+    }
+    # the buffer goes to the centre of its part, if it lies farther off
+    lassign [lindex $centres $keep] cx cy
+    if {$best > $leaf_span / 2.0} {
+        $buffer setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+        $buffer setPlacementStatus PLACED
+        incr moved_buffers
+    }
+    if {[llength $parts] > 1} { incr split_nets }
+    for {set k 0} {$k < [llength $parts]} {incr k} {
+        if {$k == $keep} continue
+        set name "clksplit_${split_buffers}_[$buffer getName]"
+        set copy [odb::dbInst_create $block [$buffer getMaster] $name]
+        set copy_net [odb::dbNet_create $block "clksplit_net_${split_buffers}"]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        lassign [lindex $centres $k] cx cy
+        $copy setLocation [expr {round($cx * $dbu)}] [expr {round($cy * $dbu)}]
+        $copy setPlacementStatus PLACED
+        foreach s [lindex $parts $k] {
+            set iterm [lindex $s 0]
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        incr split_buffers
+    }
+}
+global_connect
+puts "cts_tree: leaf split: $split_nets clock nets over $leaf_span um cut, $split_buffers buffers added, $moved_buffers buffers moved to their loads"
+
+# ------------------------------------------------------------------------------
 # Propagated clock
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1

@@ -63,9 +63,9 @@ Cells after the stage                       \-                    191,186
 ==========================================  ====================  ====================
 
 The hold buffers fall by 48%; setup WNS is unchanged and TNS loses 1.4 ns.
-A probe of the stage's database (a scratch script that follows each hold
-buffer's output through any further hold buffers to its first other load)
-finds where the delay goes. Most of it sits behind the scan flops' outputs
+A probe of the stage's database (``scripts/probe_hold_buffers.tcl``, which
+follows each hold buffer's output through any further hold buffers to its
+first other load) finds where the delay goes. Most of it sits behind the scan flops' outputs
 (the inverter that the inverted output needs, and the next flop's scan
 input):
 
@@ -89,10 +89,11 @@ needs none.
 --------------------------
 
 The sign-off's clock check fails only on the clock-pin slew at TT (route_r14s:
-112.56 ps against 60 ps on 227 of 33,314 clock pins). A scratch probe read
-the tree database (``4_2_tree.odb``) with the TT libraries, the flow's wire
-model (clock wires as M5) and placement parasitics, and listed every clock
-pin (register, gate and macro) over 60 ps with the net that drives it:
+112.56 ps against 60 ps on 227 of 33,314 clock pins). A probe
+(``scripts/probe_clock_slew.tcl``, 1 thread) read the tree database
+(``4_2_tree.odb``) with the TT libraries, the flow's wire model (clock
+wires as M5) and placement parasitics, and listed every clock pin
+(register, gate and macro) over 60 ps with the net that drives it:
 
 * 602 of 33,498 clock pins over 60 ps, worst 219.0 ps
   (``u_bank_ctrl.p_data[673]``).
@@ -161,3 +162,54 @@ the route's estimate reads 25 ps worse at SS (the repair stage's figure was
 the same as in ``flow_route_r15``); the worst path of this estimate was not
 traced in this run. The ECO stage repairs setup and hold again on the
 extracted wires.
+
+5. Leaf split in the tree stage
+-------------------------------
+
+``flow/cts_tree.tcl`` now cuts the leaves right after the builder, before
+the gated branch balance. The loads of each buffer-driven clock net that
+ends at clock pins (register and gate CLK pins, beside any buffer inputs;
+the macro clock gates excepted) are halved at the median of their longer
+side until every part fits in 30 by 30 um. The part nearest the buffer stays
+on it, and the buffer moves to that part's centre if it lies more than 15 um
+away; each other part gets a copy of the buffer at its centre, fed from the
+buffer's input net. The level count, and so the latency structure of the
+builder's tree, stays as it was.
+
+The split was first tried on the committed tree database with the probe of
+section 3 (1 thread): 207 nets cut, 404 buffers added, 293 moved, and no
+clock pin over 60 ps at TT (worst 42.2 ps, before legalization). The tree
+and repair stages were then run with it (``flow_cts_r16_split``, 6 threads,
+tree 16.5 min, repair 33.6 min, from the same scan-stitched database), and
+the stage's own clock report (``flow/clock_report.tcl``, placement
+parasitics) and the probe were read on both repair-stage databases:
+
+==========================================  ====================  ====================
+Figure (after the repair stage)             ``flow_cts_r16``      with the split
+==========================================  ====================  ====================
+Nets cut / buffers added / moved            \-                    210 / 400 / 302
+Clock pins over 60 ps at TT (probe)         600 of 33,498         0 of 33,498
+Worst clock-pin slew at TT (probe)          225.2 ps              57.5 ps (a macro
+                                                                  clock gate)
+Setup WNS / TNS at SS                       -100.6 ps / -6.2 ns   -69.9 ps / -4.3 ns
+Setup WNS at FF                             +101.1 ps             +137.4 ps
+Hold WNS at SS / FF                         +1.2 / -9.6 ps        +1.2 / -5.2 ps
+Hold buffers, ``func`` / ``shift``          7,497 / 0             8,475 / 0
+Scan hops between clock nets                5,293                 5,628
+Insertion delay at SS, min to max           417.7 to 649.4 ps     438.0 to 685.6 ps
+Skew at SS / FF (rise)                      231.7 / 146.7 ps      247.6 / 174.9 ps
+Port registers, worst from mean at SS       105.8 ps              104.7 ps
+Response registers, worst from mean at SS   33.8 ps               23.1 ps
+Macro clock ahead of its launch registers   114 to 134 ps         119 to 138 ps
+Cells                                       191,186               192,560
+==========================================  ====================  ====================
+
+The split meets the 60 ps clock slew on the estimate everywhere but the
+macro clock gates (which it leaves alone, worst 57.5 ps), and gains 31 ps
+of setup at SS, since the registers' clocks now rise sooner and sharper. It
+costs 978 more hold buffers and 16 ps more skew at SS (28 ps at FF): the
+balance equalizes each gate's mean arrival, and the moved buffers spread the
+arrivals within a gate's tree. Skew and port-register spread remain far from
+their targets (50 and 30 ps). The split is kept in the flow for the slew and
+the setup; its global route is under way beside the detailed route of
+section 6, and no router iteration has run on it.
