@@ -159,9 +159,26 @@ Hold WNS at SS / FF (estimate)         -18.9 / -14.0 ps      -23.6 / -12.5 ps
 
 The 7,024 fewer hold buffers take 2% off the M2 and M3 demand. Setup on
 the route's estimate reads 25 ps worse at SS (the repair stage's figure was
-the same as in ``flow_route_r15``); the worst path of this estimate was not
-traced in this run. The ECO stage repairs setup and hold again on the
-extracted wires.
+the same as in ``flow_route_r15``). The worst path of the estimate
+(``report_checks`` on the stage's database with global-route parasitics, 1
+thread) starts at ``u_bank_ctrl.p_data[704]`` and carries a hold buffer on
+the launch flop's output, ahead of the carry chain of the 1,024-bit sum::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+        2    2.6   45.0   74.6  619.1 ^ u_bank_ctrl.p_data[704]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+        1    0.8   29.1   71.1  690.3 ^ hold52371/Y (HB4xp67_ASAP7_75t_L)
+        2   16.1   72.6   48.0  738.3 ^ place40771/Y (BUFx3_ASAP7_75t_L)
+   ...
+                               -77.0   slack (VIOLATED)
+
+The repair buffers the flop's output for a short branch that misses hold,
+and the long branch shares that buffer. One HB4xp67 adds 71 ps where a
+BUFx2 adds about 20, so where a few picoseconds of hold were missing the
+delay cell overshoots, and the repair, which may break setup
+(``-allow_setup_violations``), takes it. The next 19 endpoints are scan
+tree registers of ``u_scan_tree.g_slice[1]`` (-72.5 to -47.0 ps) and one
+clock gate enable. The ECO stage repairs setup and hold again on the
+extracted wires, with the delay cells barred.
 
 5. Leaf split in the tree stage
 -------------------------------
