@@ -44,11 +44,11 @@ items are listed in `signoff/pending`.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS +12.5 ps, TNS 0 at SS, ideal clock | `flow_placement_r6`, bf0b070 |
-| Clock after the tree | as above, propagated clock | setup -66.0 ps (TNS -9.6 ns) at SS, +79.2 ps at FF, placement parasitics | `flow_cts_r14`, 6d45797 |
+| Clock after the tree | as above, propagated clock | setup -69.9 ps (TNS -4.3 ns) at SS, +137.4 ps at FF, placement parasitics | `flow_cts_r16_split`, f63a8d2 |
 | Clock on the global route | as above | setup -63.1 ps (TNS -19.7 ns) at SS, +227.1 ps at FF, on the global route's estimate | `global_route_r14`, 6d45797 |
 | Clock on the finished route | as above, extracted by the sign-off | not measured: no route has finished | none |
-| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | 18,957 hold buffers in `func` and 300 in `shift` (27,506 and 9,158 before the scan order by leaf); +8.2 ps at SS, -2.8 ps at FF after the tree; -7.5 and -4.7 ps on the global route | `flow_cts_r14`, `global_route_r14`, 6d45797 |
-| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of the mean late arrival of its launch registers at SS. On the route after thirteen iterations the sign-off reads port skew 49.8 ps at SS against its 50 ps limit (0 of 4,127 port registers over) and clock slew at TT 112.56 ps on 227 pins; the own clock report (no derates) reads skew 180.1 ps at SS and banks 3 and 6 not ahead of their earliest launch register (12.9 and 0.3 ps late) | `flow_cts_r14`, 6d45797; `route_r14s`, 2abee9e |
+| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | 8,475 hold buffers in `func` and 0 in `shift`, all HB4xp67 delay cells (14,521 and 0 with buffers only in `flow_route_r15`; 27,506 and 9,158 before the scan order by leaf); +1.2 ps at SS, -5.2 ps at FF after the tree | `flow_cts_r16_split`, f63a8d2 |
+| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of the mean late arrival of its launch registers at SS. On the route after thirteen iterations the sign-off reads port skew 49.8 ps at SS against its 50 ps limit (0 of 4,127 port registers over) and clock slew at TT 112.56 ps on 227 pins; the own clock report (no derates) reads skew 180.1 ps at SS and banks 3 and 6 not ahead of their earliest launch register (12.9 and 0.3 ps late). With the leaf split of the tree stage, no clock pin is over 60 ps at TT on the tree's estimate (worst 57.5 ps; without it 600 pins, worst 225.2 ps), and the clock report on that estimate reads skew 247.6 ps at SS (231.7 ps without it) | `flow_cts_r14`, 6d45797; `route_r14s`, 2abee9e; `flow_cts_r16_split`, f63a8d2 |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
@@ -198,7 +198,18 @@ Open items:
   long routed wires and a capture clock behind a different clock gate,
   78 ps early. Hold -6.6 to -7.5 ps before the ECO.
 - Clock tree: skew 180.1 ps at SS on the route (aim 50 ps); clock slew at
-  TT 112.56 ps on 227 pins (limit 60 ps); port registers within 49.8 ps of
+  TT 112.56 ps on 227 pins (limit 60 ps). The slew's cause is found
+  (`runs/flow_cts_r16.rst`): the builder clusters by location only above
+  about 200 sinks, so the slice gates' trees (156 to 184 registers over up
+  to 160 um) share their registers among 16 leaf buffers by count, often
+  80 um from them. The tree stage now splits such leaves and moves their
+  buffers: on the tree's estimate no clock pin is over 60 ps at TT (600
+  before), setup at SS gains 31 ps, and skew by the stage's report rises
+  from 231.7 to 247.6 ps; not yet measured on a route. Hold repair now
+  takes the LVT delay cells (HB4xp67): 8,475 and 0 buffers in `func` and
+  `shift` with the split (14,521 and 0 with buffers only); one delay cell
+  adds 71 ps, and on the global route's estimate the worst setup path
+  carries one that a short branch of the same flop output needed. Port registers within 49.8 ps of
   their mean by the sign-off's measure (its limit 50 ps passes), and 837
   of 4,101 beyond the specification's 30 ps by the own report, whose set
   includes the reset register (441 ps); banks 3 and 6 get their clock
