@@ -230,3 +230,39 @@ arrivals within a gate's tree. Skew and port-register spread remain far from
 their targets (50 and 30 ps). The split is kept in the flow for the slew and
 the setup; its global route is under way beside the detailed route of
 section 6, and no router iteration has run on it.
+
+6. Detailed route on the delay-cell hold repair
+-----------------------------------------------
+
+The detailed route stage ran on the global route of section 4 (tree without
+the leaf split) as the flow's command line, outside ``make``, since the tree
+stage's script had changed since that database was built (14 threads,
+jemalloc, snapshots after each iteration; 14 threads on the router and 2 to
+4 more on the trials of sections 5 and 7 beside it). Its first iteration,
+against that of ``flow_route_r15``::
+
+   [INFO DRT-0199]   Number of violations = 107064.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      1      0      1      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0   1117      0    548      0    686      0    661      0
+   EOL                  0   6252      0   1660      0    994      0    167      0    141      0     28
+   Metal Spacing      455   2728      0   6056      0   1971      0    300      0   1107      0    164
+   Recheck             24   9145      0   6369      0   2261      0   1034      0    540      0     79
+   Short                0  11091    415   3162     63   2713     95    559    140   1989     75    435
+   eolKeepOut           0  29520      0   5492      0   5291      0    843      0    604      0     87
+   [INFO DRT-0267] cpu time = 15:58:14, elapsed time = 01:16:42, memory = 3612.02 (MB), peak = 45185.83 (MB)
+
+==================================  ====================  ====================
+Figure, first iteration             ``flow_route_r15``    this run
+==================================  ====================  ====================
+Violations                          112,821               107,064 (-5.1%)
+M2 end-of-line keep-out             30,531                29,520
+M2 shorts                           11,866                11,091
+Peak memory                         47.8 GB               45.2 GB
+Time (different machines)           40.0 min              76.7 min
+==================================  ====================  ====================
+
+The 7,024 fewer hold buffers take 5% off the first iteration and 2.6 GB
+off its peak; the classes and their layers stay as they were, so the
+first iteration's count is set by the pin access on M2 across the whole
+block rather than by the hold buffers.

@@ -71,3 +71,4 @@ flow_cts_r16,2026-12-23,9d1fe16,clock tree,-0.1006,-6.2,0.0012,,,,191186,hold re
 flow_cts_r16_cluster,2026-12-23,9d1fe16,clock tree (trial; tree only),,,,,,,,builder given -sink_clustering_size 12 -sink_clustering_max_diameter 30; slice gate nets still not clustered; 603 clock pins over 60 ps at TT on the estimate (worst 219.0 ps) as before; repair stopped; 6 threads; runs/flow_cts_r16.rst
 global_route_r16,2026-12-23,9d1fe16,global route,-0.0770,-7.4,-0.0236,0,,,,14 threads; 51.8 minutes; 33.27% used; wire 2631917 um (-1.2%); M2 and M3 demand -2%; runs/flow_cts_r16.rst
 flow_cts_r16_split,2026-12-23,f63a8d2,clock tree,-0.0699,-4.3,0.0012,,,,192560,leaf split after the builder (210 nets cut; 400 buffers added; 302 moved); 0 of 33498 clock pins over 60 ps at TT on the estimate (600 without; worst 57.5 against 225.2 ps); 8475 and 0 hold buffers (7497 without); skew at SS 247.6 ps (231.7 without); tree 16.5 and repair 33.6 min on 6 threads; runs/flow_cts_r16.rst
+detail_route_r16,2026-12-23,9d1fe16,detailed route (unfinished),,,,,107064,,,on the global route of global_route_r16 (delay-cell hold repair; no leaf split); 14 threads with snapshots; run outside make; 107064 violations after iteration 0 (112821 in detail_route_r15); 76.7 min on the slower machine; peak 45.2 GB; runs/flow_cts_r16.rst
