@@ -228,8 +228,26 @@ costs 978 more hold buffers and 16 ps more skew at SS (28 ps at FF): the
 balance equalizes each gate's mean arrival, and the moved buffers spread the
 arrivals within a gate's tree. Skew and port-register spread remain far from
 their targets (50 and 30 ps). The split is kept in the flow for the slew and
-the setup; its global route is under way beside the detailed route of
-section 6, and no router iteration has run on it.
+the setup.
+
+Its global route (``global_route_r16_split``, 2 threads beside the
+detailed route of section 6 and in swap, 108 min, 4.7 GB) has no overflow::
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1941232        849654           43.77%             0 /  0 /  0
+   M3             2588344       1183734           45.73%             0 /  0 /  0
+   M4             2034743        705127           34.65%             0 /  0 /  0
+   M5             2103168        428245           20.36%             0 /  0 /  0
+   M6             1512389        581800           38.47%             0 /  0 /  0
+   M7             1503426        112041            7.45%             0 /  0 /  0
+   Total         11683302       3860601           33.04%             0 /  0 /  0
+   global_route       slow   setup WNS     -59.8 ps  TNS        -9.3 ns  hold WNS     -8.9 ps  TNS      -0.1 ns
+   global_route       fast   setup WNS     216.5 ps  TNS         0.0 ns  hold WNS    -14.4 ps  TNS      -1.1 ns
+
+Against the global route of section 4: wire 2,614,556 um (-0.7%), 33.04%
+of the resource used (33.27%), setup at SS on the estimate -59.8 ps
+against -77.0 ps (TNS -9.3 against -7.4 ns), hold -8.9 and -14.4 ps
+against -23.6 and -12.5 ps. No router iteration has run on it.
 
 6. Detailed route on the delay-cell hold repair
 -----------------------------------------------
@@ -266,3 +284,24 @@ The 7,024 fewer hold buffers take 5% off the first iteration and 2.6 GB
 off its peak; the classes and their layers stay as they were, so the
 first iteration's count is set by the pin access on M2 across the whole
 block rather than by the hold buffers.
+
+7. Hold repair with the smallest delay cell only
+------------------------------------------------
+
+Section 4 found that one HB4xp67 (71 ps) overshoots where a branch misses
+hold by a few picoseconds. A trial (``flow_cts_r16_hb1``) ran the repair
+stage on the split tree of section 5 with only ``HB1xp67`` freed (2
+threads, beside the router and in swap; stopped after its hold repairs):
+
+==========================================  ====================  ====================
+Figure (repair stage, split tree)           HB1xp67 to HB4xp67    HB1xp67 only
+==========================================  ====================  ====================
+Hold buffers, ``func``                      8,475                 14,906
+Hold WNS after the ``func`` repair, SS/FF   +5.5 / +5.0 ps        -71.8 / -64.3 ps
+Hold buffers, ``shift``                     0                     236
+Setup WNS at SS after the ``func`` repair   -76.8 ps              -73.4 ps
+==========================================  ====================  ====================
+
+With the small cell the repair needs as many cells as with buffers and
+still leaves hold misses of 72 ps, so the four delay cells stay freed. The
+overshoot on shared branches is left to the ECO stage's setup repair.

@@ -45,7 +45,7 @@ items are listed in `signoff/pending`.
 |---|---|---|---|
 | Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS +12.5 ps, TNS 0 at SS, ideal clock | `flow_placement_r6`, bf0b070 |
 | Clock after the tree | as above, propagated clock | setup -69.9 ps (TNS -4.3 ns) at SS, +137.4 ps at FF, placement parasitics | `flow_cts_r16_split`, f63a8d2 |
-| Clock on the global route | as above | setup -63.1 ps (TNS -19.7 ns) at SS, +227.1 ps at FF, on the global route's estimate | `global_route_r14`, 6d45797 |
+| Clock on the global route | as above | setup -59.8 ps (TNS -9.3 ns) at SS, +216.5 ps at FF, hold -8.9 and -14.4 ps, on the global route's estimate | `global_route_r16_split`, f63a8d2 |
 | Clock on the finished route | as above, extracted by the sign-off | not measured: no route has finished | none |
 | Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | 8,475 hold buffers in `func` and 0 in `shift`, all HB4xp67 delay cells (14,521 and 0 with buffers only in `flow_route_r15`; 27,506 and 9,158 before the scan order by leaf); +1.2 ps at SS, -5.2 ps at FF after the tree | `flow_cts_r16_split`, f63a8d2 |
 | Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of the mean late arrival of its launch registers at SS. On the route after thirteen iterations the sign-off reads port skew 49.8 ps at SS against its 50 ps limit (0 of 4,127 port registers over) and clock slew at TT 112.56 ps on 227 pins; the own clock report (no derates) reads skew 180.1 ps at SS and banks 3 and 6 not ahead of their earliest launch register (12.9 and 0.3 ps late). With the leaf split of the tree stage, no clock pin is over 60 ps at TT on the tree's estimate (worst 57.5 ps; without it 600 pins, worst 225.2 ps), and the clock report on that estimate reads skew 247.6 ps at SS (231.7 ps without it) | `flow_cts_r14`, 6d45797; `route_r14s`, 2abee9e; `flow_cts_r16_split`, f63a8d2 |
@@ -57,7 +57,7 @@ items are listed in `signoff/pending`.
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
 | Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops, ordered by clock leaf after the tree; the shift simulation passes through all 33,314 flops of the tree's netlist (901 s) | `flow_cts_r14`, 6d45797 |
-| Global route | no overflow | 0 overflow at an adjustment of 0.15 in 34 minutes on 14 threads, 33.2% used (M2 43.2%, M3 45.6%); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`) | `global_route_r14`, 6d45797 |
+| Global route | no overflow | 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`) | `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16 |
 | Detailed route | no violation, within about two hours on 14 threads | not measured: no route has finished | none |
 | DRC | no class beyond a stock block's | not measured on a finished route | none |
 | LVS | no short or open | not measured on a finished route | none |
