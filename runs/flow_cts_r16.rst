@@ -285,6 +285,33 @@ off its peak; the classes and their layers stay as they were, so the
 first iteration's count is set by the pin access on M2 across the whole
 block rather than by the hold buffers.
 
+The second iteration (107.6 min on this machine, with the trials and the
+CI rehearsal beside it; peak 47.1 GB)::
+
+   [INFO DRT-0199]   Number of violations = 28041.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing       0      1      0      0      0      2      0      0      0      0      0      0
+   CutSpcTbl            0      0      0      0    557      0    337      0    100      0     95      0
+   EOL                  0   1674      0    567      0    629      0     53      0     17      0      0
+   Metal Spacing      202    678      0   3413      0    896      0     78      0     84      0     29
+   Recheck             11    972      0    698      0     75      0      0      0      0      0      0
+   Short                0   1959    102   1068     19   1200     15     81      2     57      0      0
+   eolKeepOut           0   7057      0   1861      0   3099      0    264      0     89      0      0
+   [INFO DRT-0267] cpu time = 21:59:35, elapsed time = 01:47:36, memory = 3977.82 (MB), peak = 47064.26 (MB)
+
+=========  ==================  ==================  ==================
+Iteration  ``flow_cts_r14``    ``flow_route_r15``  this run
+=========  ==================  ==================  ==================
+0          121,490             112,821             107,064
+1          40,061              30,438              28,041
+=========  ==================  ==================  ==================
+
+The count after the second iteration is 7.9% below that of
+``flow_route_r15``. The route was still running its third iteration when
+this record was written; it cannot end within the session (about 3 h 4
+min for two iterations here), and where its markers lie is not known,
+since the marker file comes after the sixth iteration.
+
 7. Hold repair with the smallest delay cell only
 ------------------------------------------------
 

@@ -71,6 +71,6 @@ flow_cts_r16,2026-12-23,9d1fe16,clock tree,-0.1006,-6.2,0.0012,,,,191186,hold re
 flow_cts_r16_cluster,2026-12-23,9d1fe16,clock tree (trial; tree only),,,,,,,,builder given -sink_clustering_size 12 -sink_clustering_max_diameter 30; slice gate nets still not clustered; 603 clock pins over 60 ps at TT on the estimate (worst 219.0 ps) as before; repair stopped; 6 threads; runs/flow_cts_r16.rst
 global_route_r16,2026-12-23,9d1fe16,global route,-0.0770,-7.4,-0.0236,0,,,,14 threads; 51.8 minutes; 33.27% used; wire 2631917 um (-1.2%); M2 and M3 demand -2%; runs/flow_cts_r16.rst
 flow_cts_r16_split,2026-12-23,f63a8d2,clock tree,-0.0699,-4.3,0.0012,,,,192560,leaf split after the builder (210 nets cut; 400 buffers added; 302 moved); 0 of 33498 clock pins over 60 ps at TT on the estimate (600 without; worst 57.5 against 225.2 ps); 8475 and 0 hold buffers (7497 without); skew at SS 247.6 ps (231.7 without); tree 16.5 and repair 33.6 min on 6 threads; runs/flow_cts_r16.rst
-detail_route_r16,2026-12-23,9d1fe16,detailed route (unfinished),,,,,107064,,,on the global route of global_route_r16 (delay-cell hold repair; no leaf split); 14 threads with snapshots; run outside make; 107064 violations after iteration 0 (112821 in detail_route_r15); 76.7 min on the slower machine; peak 45.2 GB; runs/flow_cts_r16.rst
+detail_route_r16,2026-12-23,9d1fe16,detailed route (unfinished),,,,,28041,,,on the global route of global_route_r16 (delay-cell hold repair; no leaf split); 14 threads with snapshots; run outside make; 107064 and 28041 violations after iterations 0 and 1 (112821 and 30438 in detail_route_r15); 76.7 and 107.6 min on the slower machine; peak 47.1 GB; not ended; runs/flow_cts_r16.rst
 global_route_r16_split,2026-12-23,f63a8d2,global route,-0.0598,-9.3,-0.0089,0,,,,on the leaf-split tree of flow_cts_r16_split; 2 threads beside the router and in swap; 108 min; 33.04% used; wire 2614556 um; runs/flow_cts_r16.rst
 flow_cts_r16_hb1,2026-12-24,f63a8d2,clock tree (trial; repair stage),-0.0734,-4.3,-0.0718,,,,,repair stage on the split tree with only HB1xp67 freed; 14906 and 236 hold buffers and func hold left at -71.8 ps (8475 and 0 and +5.5 ps with HB1xp67 to HB4xp67); not in the flow; 2 threads; stopped after the hold repairs; runs/flow_cts_r16.rst

@@ -81,7 +81,7 @@ block.
 |---|---|---|---|
 | Clock on the route after 13 iterations | as above, extracted by the sign-off | setup -205.8 ps in `func` at SS (1,782 endpoints, -68.15 ns); hold -6.6, -7.5 and -6.8 ps at SS, TT and FF; `shift` setup passes. The ECO stage on these wires reaches -69.0 ps (TNS -4.8 ns) and repairs hold with 232 buffers; its reroute has not run | `route_r14s`, `eco_r14s`, 2abee9e |
 | Electrical on that route | slew 0.32 ns, Liberty's capacitance | 1,320, 601 and 481 pins over the slew limit at SS, TT and FF, worst 1.118 ns on the scan tree's clock gate SE pins; 2 pins over capacitance | `route_r14s`, 2abee9e |
-| Detailed route | no violation, within about two hours on 14 threads | 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231. With the hot spot spread at placement: 112,821 and 30,438 after the first two iterations (40.0 and 54 min), not ended. With the delay-cell hold repair: 107,064 after the first (76.7 min on a slower machine, peak 45.2 GB) | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4; `detail_route_r15`, 53ceae6; `detail_route_r16`, 9d1fe16 |
+| Detailed route | no violation, within about two hours on 14 threads | 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231. With the hot spot spread at placement: 112,821 and 30,438 after the first two iterations (40.0 and 54 min), not ended. With the delay-cell hold repair: 107,064 and 28,041 after the first two (76.7 and 107.6 min on a slower machine, peak 47.1 GB), not ended | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4; `detail_route_r15`, 53ceae6; `detail_route_r16`, 9d1fe16 |
 | LVS | no short or open | 96 short groups, 0 opens; no group joins VDD and VSS (each supply touches three signal nets through router shorts); on the first-iteration routes 5,492 shorts with one VDD-VSS group | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
 | IR drop | 3% per rail | passes: 1.21% on VDD and 2.53% on VSS | `route_r14s`, 2abee9e |
 | Routing and DRC | no violation; no DRC class beyond a stock block's | 0 of 204,741 nets open, 205 shorts and 913 rule markers, nearly all in the hot spot; DRC 27 judged markers in 7 rules on 168 of 840 windows (4,035 on the first-iteration route), 103,140 in rules that stock blocks break too | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
