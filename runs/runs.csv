@@ -52,8 +52,8 @@ flow_placement_r13r,2026-12-22,28721e2,detailed placement,0.0125,0.0,,,,,,rebuil
 flow_cts_r14base,2026-12-22,28721e2,clock tree,-0.0576,-8.2,-0.0041,,,,,committed flow of flow_cts_r12 on the rebuilt placement; 8 threads; 28.0 minutes; 27506 and 9158 hold buffers (func and shift) as flow_cts_r7; runs/flow_cts_r14.rst
 flow_cts_r14,2026-12-22,6d45797,clock tree,-0.0660,-9.6,-0.0028,,,,,tree stage in two sessions with the scan chains ordered by clock leaf; hops between clock nets 24737 -> 5341; 18957 and 300 hold buffers; 6 threads; 8.0 + 14.8 minutes; runs/flow_cts_r14.rst
 global_route_r14,2026-12-22,6d45797,global route,-0.0631,-19.7,-0.0075,0,,,,14 threads; 34.1 minutes; 33.17% used; 6.2 GB; runs/flow_cts_r14.rst
-flow_cts_r14twins,2026-12-23,e203f31,clock tree (rejected),-0.1108,-23.5,0.0061,,,,,trial: register gates over 32 loads split into 1270 twins by location before the tree; 21636 and 819 hold buffers; macro clocks up to 41.8 ps late at SS; scratch folder, 2 threads, not committed; runs/flow_cts_r14.rst
-flow_cts_r14m5,2026-12-23,e203f31,clock tree repair (trial),-0.0660,-9.6,0.0007,,,,,trial: repair session of the committed tree with a 5 ps hold margin; 14592 and 0 hold buffers (18957 and 300 at 10 ps); scratch folder, 2 threads, 18.1 minutes; waits for the next tree change; runs/flow_cts_r14.rst
+flow_cts_r14twins,2026-12-23,e203f31,clock tree (rejected),-0.1108,-23.5,0.0061,,,,,"trial: register gates over 32 loads split into 1270 twins by location before the tree; 21636 and 819 hold buffers; macro clocks up to 41.8 ps late at SS; scratch folder, 2 threads, not committed; runs/flow_cts_r14.rst"
+flow_cts_r14m5,2026-12-23,e203f31,clock tree repair (trial),-0.0660,-9.6,0.0007,,,,,"trial: repair session of the committed tree with a 5 ps hold margin; 14592 and 0 hold buffers (18957 and 300 at 10 ps); scratch folder, 2 threads, 18.1 minutes; waits for the next tree change; runs/flow_cts_r14.rst"
 detail_route_r14,2026-12-23,6d45797,detailed route (unfinished),,,,,927,,,14 threads with snapshots; 121490 40061 37195 8663 5330 3758 3159 2798 2431 1952 1457 1097 927 violations after iterations 0 to 12 (39.7 54.0 42.5 25.5 11.1 7.6 6.6 7.3 8.6 10.8 14.5 16.3 18.6 minutes); peak 47.8 GB; markers in one window west of the centre; still running at hand-in; runs/flow_cts_r14.rst
 detail_route_r14resume,2026-12-23,6b70dd4,detailed route resumed (failed),,,,,3873,,,taken up from the snapshot after iteration 12 (927 violations); 14 threads; DRT-1231 on routed SE pins in three attempts; first resumed iteration 3873 violations in 33.9 minutes; stage stopped after 1 h 53 min; runs/flow_cts_r14.rst
 detail_route_r14resume2,2026-12-23,2abee9e,detailed route resumed (stopped),,,,,11136,,,FLOW_DRT_RIPUP_TERMS=SE stripped 1294 nets; 12 threads; 11136 violations at 80% of the first resumed iteration after 38 minutes; stopped by hand; runs/flow_cts_r14.rst
@@ -74,3 +74,6 @@ flow_cts_r16_split,2026-12-23,f63a8d2,clock tree,-0.0699,-4.3,0.0012,,,,192560,l
 detail_route_r16,2026-12-23,9d1fe16,detailed route (unfinished),,,,,28041,,,on the global route of global_route_r16 (delay-cell hold repair; no leaf split); 14 threads with snapshots; run outside make; 107064 and 28041 violations after iterations 0 and 1 (112821 and 30438 in detail_route_r15); 76.7 and 107.6 min on the slower machine; peak 47.1 GB; not ended; runs/flow_cts_r16.rst
 global_route_r16_split,2026-12-23,f63a8d2,global route,-0.0598,-9.3,-0.0089,0,,,,on the leaf-split tree of flow_cts_r16_split; 2 threads beside the router and in swap; 108 min; 33.04% used; wire 2614556 um; runs/flow_cts_r16.rst
 flow_cts_r16_hb1,2026-12-24,f63a8d2,clock tree (trial; repair stage),-0.0734,-4.3,-0.0718,,,,,repair stage on the split tree with only HB1xp67 freed; 14906 and 236 hold buffers and func hold left at -71.8 ps (8475 and 0 and +5.5 ps with HB1xp67 to HB4xp67); not in the flow; 2 threads; stopped after the hold repairs; runs/flow_cts_r16.rst
+global_route_r17_cugr,2026-12-24,f63a8d2,global route (trial; CUGR),-0.5872,-249.9,-0.2450,158656,,,,global_route -use_cugr on the tree database of flow_cts_r16_split; 3 threads; stage 5.3 min (FastRoute 108); overflow in CUGR's own model (60859 nets); wire 2793707 um; detours; not taken; runs/flow_route_r17.rst
+global_route_r17_adj,2026-12-24,f63a8d2,global route (trial; stopped),,,,,,,,M2 0.35 and M3 0.25 held back (M4-M7 0.15); 3 threads beside the router; stopped by its 170-minute limit without ending; not taken; runs/flow_route_r17.rst
+detail_route_r17,2026-12-24,f63a8d2,detailed route (unfinished),,,,,27448,,,on the global route of global_route_r16_split (the flow as committed); 12 threads; 107461 and 27448 violations after iterations 0 and 1 (83.8 and 136 min; peak 45.2 GB); stopped after the second; 69% of the second iteration's markers in x 120-260 y 0-120 um; runs/flow_route_r17.rst

@@ -57,7 +57,7 @@ items are listed in `signoff/pending`.
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
 | Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops, ordered by clock leaf after the tree; the shift simulation passes through all 33,314 flops of the tree's netlist (901 s) | `flow_cts_r14`, 6d45797 |
-| Global route | no overflow | 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`) | `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16 |
+| Global route | no overflow | 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`), nor at the placer's own 0.35/0.25 after 170 minutes (`global_route_r17_adj`); CUGR (`-use_cugr`) took 5.3 minutes but left 158,656 overflow in its own model and setup at -587.2 ps at SS on its detours (`global_route_r17_cugr`): not taken | `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16; `global_route_r17_adj`, `global_route_r17_cugr`, f63a8d2 |
 | Detailed route | no violation, within about two hours on 14 threads | not measured: no route has finished | none |
 | DRC | no class beyond a stock block's | not measured on a finished route | none |
 | LVS | no short or open | not measured on a finished route | none |
@@ -81,7 +81,7 @@ block.
 |---|---|---|---|
 | Clock on the route after 13 iterations | as above, extracted by the sign-off | setup -205.8 ps in `func` at SS (1,782 endpoints, -68.15 ns); hold -6.6, -7.5 and -6.8 ps at SS, TT and FF; `shift` setup passes. The ECO stage on these wires reaches -69.0 ps (TNS -4.8 ns) and repairs hold with 232 buffers; its reroute has not run | `route_r14s`, `eco_r14s`, 2abee9e |
 | Electrical on that route | slew 0.32 ns, Liberty's capacitance | 1,320, 601 and 481 pins over the slew limit at SS, TT and FF, worst 1.118 ns on the scan tree's clock gate SE pins; 2 pins over capacitance | `route_r14s`, 2abee9e |
-| Detailed route | no violation, within about two hours on 14 threads | 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231. With the hot spot spread at placement: 112,821 and 30,438 after the first two iterations (40.0 and 54 min), not ended. With the delay-cell hold repair: 107,064 and 28,041 after the first two (76.7 and 107.6 min on a slower machine, peak 47.1 GB), not ended | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4; `detail_route_r15`, 53ceae6; `detail_route_r16`, 9d1fe16 |
+| Detailed route | no violation, within about two hours on 14 threads | 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231. With the hot spot spread at placement: 112,821 and 30,438 after the first two iterations (40.0 and 54 min), not ended. With the delay-cell hold repair: 107,064 and 28,041 after the first two (76.7 and 107.6 min on a slower machine, peak 47.1 GB), not ended. The flow as committed (with the leaf split): 107,461 and 27,448 (83.8 and 136 min on 12 threads, peak 45.2 GB), stopped; 69% of the second iteration's markers lie in x 120 to 260 um, y 0 to 120 um (`doc/route_markers_r17.png`) | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4; `detail_route_r15`, 53ceae6; `detail_route_r16`, 9d1fe16; `detail_route_r17`, f63a8d2 |
 | LVS | no short or open | 96 short groups, 0 opens; no group joins VDD and VSS (each supply touches three signal nets through router shorts); on the first-iteration routes 5,492 shorts with one VDD-VSS group | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
 | IR drop | 3% per rail | passes: 1.21% on VDD and 2.53% on VSS | `route_r14s`, 2abee9e |
 | Routing and DRC | no violation; no DRC class beyond a stock block's | 0 of 204,741 nets open, 205 shorts and 913 rule markers, nearly all in the hot spot; DRC 27 judged markers in 7 rules on 168 of 840 windows (4,035 on the first-iteration route), 103,140 in rules that stock blocks break too | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
@@ -190,7 +190,16 @@ Open items:
   the router leaves 112,821 and 30,438 violations after its first two
   iterations (121,490 and 40,061 before).
   That route was started late in a session and had not ended at its close;
-  the count per iteration is in the record. The router keeps
+  the count per iteration is in the record. The marker file after the
+  second iteration of the committed flow (`runs/flow_route_r17.rst`,
+  section 4; picture `doc/route_markers_r17.png` from
+  `scripts/marker_map.py`) places 69% of its 25,209 markers in the middle
+  of the logic band under the four inner banks (x 120 to 260 um, y 0 to
+  120 um, 21% of the die), so the window above is one peak of a wider
+  band. Two guide changes were judged at the global route and not taken:
+  CUGR (fast, but detours that cost 527 ps of setup on its estimate) and
+  M2 and M3 held back to the placer's 0.35 and 0.25 (FastRoute did not
+  end in 170 minutes). The router keeps
   a whole batch of workers until the batch ends, so the routing stages
   need 64 GB of memory and swap together.
 - Timing: setup -205.8 ps at SS on the route after 13 iterations, -69.0 ps
@@ -276,7 +285,7 @@ database so far, the route after thirteen router iterations (`route_r14s`,
 | `murphi/` | Murphi models of the ordering and replay rules |
 | `constraints/` | SDC files by mode |
 | `flow/` | synthesis set-up and every stage from floorplan to GDS |
-| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, and `marker_map.py` (the router's markers by region, with a picture) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv`, the main figures of a whole sign-off written by `signoff run --record`, is kept only for a finished route, so there is none yet |
