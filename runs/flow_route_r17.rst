@@ -172,3 +172,39 @@ route's capacity for that band, not in the router.
 empty file, on a line it cannot read (a ``bbox`` line with a bracket
 changed: "line not understood") and on a marker without a box; each was
 run once on such an input.
+
+5. What the band carries
+------------------------
+
+``scripts/probe_band.tcl`` (a diagnostic) counts cells, signal pins and
+route-guide length per 20 um bin on the global route of section 2, and
+compares the band of section 4 (x 120 to 260 um, y 0 to 120 um, 42 bins
+with cells) with the other logic bins below y = 120 um (75 bins, some of
+them only partly filled at the die's edges). A guide's length here is the
+longer side of its box, so a pin stub counts as one gcell; the figures
+compare regions, they are not a wire length. The raw track length per bin
+is 11,100 um on M2 and M3, 8,333 um on M4 and M5, and 6,250 um on M6 and M7
+(20 um over the track pitch, times 20 um).
+
+==========================  ==============  ==============  ===================
+Per 20 um bin               band            rest            band, of raw tracks
+==========================  ==============  ==============  ===================
+Cell area / bin area        0.485           0.407           \-
+Signal pins                 4,722           3,893           \-
+M2 guide (horizontal)       8,841 um        5,325 um        80%
+M3 guide (vertical)         6,971 um        5,169 um        63%
+M4 guide (horizontal)       6,048 um        2,182 um        73%
+M5 guide (vertical)         2,697 um        1,195 um        32%
+M6 guide (horizontal)       3,816 um        971 um          61%
+M7 guide (vertical)         631 um          248 um          10%
+==========================  ==============  ==============  ===================
+
+The band holds a fifth more cells and pins per bin than the rest of the
+logic, but two to four times the wire on M4 to M7, and its horizontal
+layers are the full ones (M2, M4 and M6 at 80, 73 and 61% of their raw
+tracks against 63, 32 and 10% on M3, M5 and M7). So east-west wires
+through the middle of the logic band, not the cells in it, set what the
+router carries into its later iterations. Which nets those are (the lane
+network between the units west and east of the band, or the bank data to
+the inner banks above it) is not yet counted; that count, and a placement
+or floorplan change that shortens them, come next.

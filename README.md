@@ -199,7 +199,13 @@ Open items:
   band. Two guide changes were judged at the global route and not taken:
   CUGR (fast, but detours that cost 527 ps of setup on its estimate) and
   M2 and M3 held back to the placer's 0.35 and 0.25 (FastRoute did not
-  end in 170 minutes). The router keeps
+  end in 170 minutes). The band has a fifth more cells and pins per area
+  than the rest of the logic but two to four times the guide length on M4
+  to M7, and its horizontal layers are the full ones (M2, M4 and M6 at 80,
+  73 and 61% of their raw tracks, M5 and M7 at 32 and 10%;
+  `scripts/probe_band.tcl`): east-west wires through the middle of the
+  logic set the router's later iterations. Which nets they are is not yet
+  counted. The router keeps
   a whole batch of workers until the batch ends, so the routing stages
   need 64 GB of memory and swap together.
 - Timing: setup -205.8 ps at SS on the route after 13 iterations, -69.0 ps
@@ -285,7 +291,7 @@ database so far, the route after thirteen router iterations (`route_r14s`,
 | `murphi/` | Murphi models of the ordering and replay rules |
 | `constraints/` | SDC files by mode |
 | `flow/` | synthesis set-up and every stage from floorplan to GDS |
-| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, and `marker_map.py` (the router's markers by region, with a picture) |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, `marker_map.py` (the router's markers by region, with a picture) and `probe_band.tcl` (cells, pins and guide length by region and layer) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv`, the main figures of a whole sign-off written by `signoff run --record`, is kept only for a finished route, so there is none yet |
