@@ -202,9 +202,28 @@ M7 guide (vertical)         631 um          248 um          10%
 The band holds a fifth more cells and pins per bin than the rest of the
 logic, but two to four times the wire on M4 to M7, and its horizontal
 layers are the full ones (M2, M4 and M6 at 80, 73 and 61% of their raw
-tracks against 63, 32 and 10% on M3, M5 and M7). So east-west wires
-through the middle of the logic band, not the cells in it, set what the
-router carries into its later iterations. Which nets those are (the lane
-network between the units west and east of the band, or the bank data to
-the inner banks above it) is not yet counted; that count, and a placement
-or floorplan change that shortens them, come next.
+tracks against 63, 32 and 10% on M3, M5 and M7). So east-west wires in
+the middle of the logic band, more than the cells in it, set what the
+router carries into its later iterations.
+
+``scripts/probe_band_nets.tcl`` (a diagnostic) sorts the band's M4 and M6
+guide length by net::
+
+   M4 and M6 guide length in the band: 414293 um
+     local       193918 um   46.8%
+     in/out      207006 um   50.0%
+     through      13368 um    3.2%
+   nets with the most M4 and M6 guide length in the band (um, kind, pins):
+         178  through      3  net36010
+         176  through      3  net37519
+         175  through      4  net27143
+         172  in/out       2  net27033
+         170  in/out       2  net29158
+
+The wires are not traffic passing over the band: 97% of the length
+belongs to nets with a pin inside it, half of them with every pin inside.
+The longest single nets are two- to four-pin nets of the placement repair's
+buffers that span most of the band's 140 um width. Which units' signals
+those buffered nets carry (the lane network's stages, or the bank data to
+the inner banks above the band) is not yet traced in the flat netlist;
+that, and a placement or floorplan change that shortens them, come next.

@@ -203,9 +203,11 @@ Open items:
   than the rest of the logic but two to four times the guide length on M4
   to M7, and its horizontal layers are the full ones (M2, M4 and M6 at 80,
   73 and 61% of their raw tracks, M5 and M7 at 32 and 10%;
-  `scripts/probe_band.tcl`): east-west wires through the middle of the
-  logic set the router's later iterations. Which nets they are is not yet
-  counted. The router keeps
+  `scripts/probe_band.tcl`): east-west wires in the middle of the logic
+  set the router's later iterations. They are the band's own nets (97% of
+  its M4 and M6 guide length on nets with a pin in it; the longest are
+  buffered nets of 150 to 180 um, `scripts/probe_band_nets.tcl`); which
+  units' signals they carry is not yet traced. The router keeps
   a whole batch of workers until the batch ends, so the routing stages
   need 64 GB of memory and swap together.
 - Timing: setup -205.8 ps at SS on the route after 13 iterations, -69.0 ps
@@ -291,7 +293,7 @@ database so far, the route after thirteen router iterations (`route_r14s`,
 | `murphi/` | Murphi models of the ordering and replay rules |
 | `constraints/` | SDC files by mode |
 | `flow/` | synthesis set-up and every stage from floorplan to GDS |
-| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, `marker_map.py` (the router's markers by region, with a picture) and `probe_band.tcl` (cells, pins and guide length by region and layer) |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, `marker_map.py` (the router's markers by region, with a picture) and `probe_band.tcl` and `probe_band_nets.tcl` (cells, pins and guide length by region, layer and net) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv`, the main figures of a whole sign-off written by `signoff run --record`, is kept only for a finished route, so there is none yet |
