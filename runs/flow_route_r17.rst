@@ -223,7 +223,20 @@ guide length by net::
 The wires are not traffic passing over the band: 97% of the length
 belongs to nets with a pin inside it, half of them with every pin inside.
 The longest single nets are two- to four-pin nets of the placement repair's
-buffers that span most of the band's 140 um width. Which units' signals
-those buffered nets carry (the lane network's stages, or the bank data to
-the inner banks above the band) is not yet traced in the flat netlist;
-that, and a placement or floorplan change that shortens them, come next.
+buffers that span most of the band's 140 um width.
+
+``scripts/probe_net_ends.tcl`` (a diagnostic) follows the 200 nets with the
+most M4 and M6 guide length in the band (153 in/out, 33 local, 14 passing
+over, 4 of them clock nets) through buffers and inverters to their drivers
+and loads, and names the registers one cell before each driver. 148 of
+the 200 reach a named register that way; 108 of those belong to the scan
+tree (``u_scan_tree``: its ``carry`` registers and the ``g_slice`` stored
+operands, for one), 22 to the bank control, 10 to the forward stage and 6
+to the decoder; 52 reach no named register within one cell. So the band's
+longest east-west wires are mostly the scan tree's: its carries and slice
+operands fan out across the lanes laid out along x. Placing the scan
+tree's slices and carry logic so that those nets shorten (a region for the
+unit, or the carry logic at the centre of its lanes) is the change for the
+next placement run, judged at the global route with
+``scripts/probe_band.tcl`` and at the router's second iteration with
+``scripts/marker_map.py``.

@@ -206,8 +206,11 @@ Open items:
   `scripts/probe_band.tcl`): east-west wires in the middle of the logic
   set the router's later iterations. They are the band's own nets (97% of
   its M4 and M6 guide length on nets with a pin in it; the longest are
-  buffered nets of 150 to 180 um, `scripts/probe_band_nets.tcl`); which
-  units' signals they carry is not yet traced. The router keeps
+  buffered nets of 150 to 180 um, `scripts/probe_band_nets.tcl`). Of the
+  200 longest that reach a named register within one cell, 108 of 148
+  are the scan tree's (`u_scan_tree` carries and slice operands;
+  `scripts/probe_net_ends.tcl`), so the next placement run shortens the
+  scan tree's wires across the lanes. The router keeps
   a whole batch of workers until the batch ends, so the routing stages
   need 64 GB of memory and swap together.
 - Timing: setup -205.8 ps at SS on the route after 13 iterations, -69.0 ps
@@ -293,7 +296,7 @@ database so far, the route after thirteen router iterations (`route_r14s`,
 | `murphi/` | Murphi models of the ordering and replay rules |
 | `constraints/` | SDC files by mode |
 | `flow/` | synthesis set-up and every stage from floorplan to GDS |
-| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, `marker_map.py` (the router's markers by region, with a picture) and `probe_band.tcl` and `probe_band_nets.tcl` (cells, pins and guide length by region, layer and net) |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, `marker_map.py` (the router's markers by region, with a picture) `probe_band.tcl` and `probe_band_nets.tcl` (cells, pins and guide length by region, layer and net) and `probe_net_ends.tcl` (a net's ends through buffers) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv`, the main figures of a whole sign-off written by `signoff run --record`, is kept only for a finished route, so there is none yet |
