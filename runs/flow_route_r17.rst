@@ -220,10 +220,12 @@ guide length by net::
          172  in/out       2  net27033
          170  in/out       2  net29158
 
-The wires are not traffic passing over the band: 97% of the length
-belongs to nets with a pin inside it, half of them with every pin inside.
-The longest single nets are two- to four-pin nets of the placement repair's
-buffers that span most of the band's 140 um width.
+97% of the length belongs to nets with a pin inside the band, half of them
+with every pin inside. That does not make them the band's own logic: the
+placement repair buffers long wires, so a wire that crosses the band shows
+here as nets whose repeaters stand in it, and the 3.2% counts only the
+unbuffered crossings. The longest single nets are two- to four-pin nets of
+the repair's buffers that span most of the band's 140 um width.
 
 ``scripts/probe_net_ends.tcl`` (a diagnostic) follows the 200 nets with the
 most M4 and M6 guide length in the band (153 in/out, 33 local, 14 passing
@@ -234,9 +236,33 @@ tree (``u_scan_tree``: its ``carry`` registers and the ``g_slice`` stored
 operands, for one), 22 to the bank control, 10 to the forward stage and 6
 to the decoder; 52 reach no named register within one cell. So the band's
 longest east-west wires are mostly the scan tree's: its carries and slice
-operands fan out across the lanes laid out along x. Placing the scan
-tree's slices and carry logic so that those nets shorten (a region for the
-unit, or the carry logic at the centre of its lanes) is the change for the
-next placement run, judged at the global route with
+operands cross the band.
+
+Where the scan tree's registers stand on the placement
+(``scripts/probe_unit_spread.tcl`` with ``UNIT=u_scan_tree`` on the tree
+stage's database of ``flow_cts_r16_split``; x of the registers' centres in
+um, 10th to 90th percentile, groups merged here)::
+
+   u_scan_tree.g_slice[0] and [1] a/m_stored       x  47 to  81   (west)
+   u_scan_tree.g_result_slice[0],[1],[4],[5]       x  95 to 116   (west)
+   u_scan_tree.g_slice[2] and [3] a/m/n1_stored    x 283 to 361   (east)
+   u_scan_tree.g_result_slice[2],[3],[6],[7]       x 289 to 329   (east)
+   u_scan_tree.carry (32 registers)                x 271 to 278   (east)
+   u_scan_tree.g_slice[1].n1_stored                x  76 to 274   (across)
+   u_scan_tree.g_two_passes.g_lower[3].carry_select x 116 to 263  (across)
+
+The placer split the scan tree into a west and an east half on either side
+of the band, with its carry registers on the east side, and spread two of
+its register groups across the band. The carries of the west half and the
+operands of slice 1 therefore run east-west through the middle of the
+logic, beside the band's own cells. Keeping the scan tree together (a
+placement region for the unit, or its carry registers between its halves)
+is the change for the next placement run, judged at the global route with
 ``scripts/probe_band.tcl`` and at the router's second iteration with
 ``scripts/marker_map.py``.
+
+Each probe script of this record stops with an error on a bad input and
+was run once on one: ``probe_band.tcl`` and ``probe_band_nets.tcl`` on the
+tree stage's database, which has no guides; ``probe_net_ends.tcl`` on a net
+name that does not exist; ``probe_unit_spread.tcl`` on a unit name that
+does not exist.

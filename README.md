@@ -204,13 +204,14 @@ Open items:
   to M7, and its horizontal layers are the full ones (M2, M4 and M6 at 80,
   73 and 61% of their raw tracks, M5 and M7 at 32 and 10%;
   `scripts/probe_band.tcl`): east-west wires in the middle of the logic
-  set the router's later iterations. They are the band's own nets (97% of
-  its M4 and M6 guide length on nets with a pin in it; the longest are
-  buffered nets of 150 to 180 um, `scripts/probe_band_nets.tcl`). Of the
-  200 longest that reach a named register within one cell, 108 of 148
-  are the scan tree's (`u_scan_tree` carries and slice operands;
-  `scripts/probe_net_ends.tcl`), so the next placement run shortens the
-  scan tree's wires across the lanes. The router keeps
+  set the router's later iterations; the longest are buffered nets of 150
+  to 180 um (`scripts/probe_band_nets.tcl`). Of the 200 longest that reach
+  a named register within one cell, 108 of 148 are the scan tree's
+  (`u_scan_tree` carries and slice operands; `scripts/probe_net_ends.tcl`):
+  the placer split the scan tree into a west half (x 47 to 116 um) and an
+  east half (x 283 to 361 um, with its carry registers), and spread two
+  of its register groups across the band (`scripts/probe_unit_spread.tcl`). The next placement run keeps
+  the scan tree together. The router keeps
   a whole batch of workers until the batch ends, so the routing stages
   need 64 GB of memory and swap together.
 - Timing: setup -205.8 ps at SS on the route after 13 iterations, -69.0 ps
@@ -296,7 +297,7 @@ database so far, the route after thirteen router iterations (`route_r14s`,
 | `murphi/` | Murphi models of the ordering and replay rules |
 | `constraints/` | SDC files by mode |
 | `flow/` | synthesis set-up and every stage from floorplan to GDS |
-| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, `marker_map.py` (the router's markers by region, with a picture) `probe_band.tcl` and `probe_band_nets.tcl` (cells, pins and guide length by region, layer and net) and `probe_net_ends.tcl` (a net's ends through buffers) |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, `marker_map.py` (the router's markers by region, with a picture) `probe_band.tcl` and `probe_band_nets.tcl` (cells, pins and guide length by region, layer and net) `probe_net_ends.tcl` (a net's ends through buffers) and `probe_unit_spread.tcl` (where a unit's register groups stand) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv`, the main figures of a whole sign-off written by `signoff run --record`, is kept only for a finished route, so there is none yet |
