@@ -107,6 +107,12 @@ runs), with 17 of its 30 congestion iterations. As on the placement of
 FastRoute does not fit this block's wires into M2 and M3 held back by this
 much, even on the placement that was spread for it.
 
+A second run with the same adjustments and only 5 congestion iterations
+(``global_route_r17_adj5``, 3 threads beside the CI rehearsal, limit 110
+minutes), meant to map where the held-back layers overflow, did not end
+either, so no congestion map came of it; the router's time with M2 and M3
+held back is spent before or in its first few congestion iterations.
+
 4. Second iteration, and where its markers lie
 ----------------------------------------------
 

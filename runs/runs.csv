@@ -77,3 +77,4 @@ flow_cts_r16_hb1,2026-12-24,f63a8d2,clock tree (trial; repair stage),-0.0734,-4.
 global_route_r17_cugr,2026-12-24,f63a8d2,global route (trial; CUGR),-0.5872,-249.9,-0.2450,158656,,,,global_route -use_cugr on the tree database of flow_cts_r16_split; 3 threads; stage 5.3 min (FastRoute 108); overflow in CUGR's own model (60859 nets); wire 2793707 um; detours; not taken; runs/flow_route_r17.rst
 global_route_r17_adj,2026-12-24,f63a8d2,global route (trial; stopped),,,,,,,,M2 0.35 and M3 0.25 held back (M4-M7 0.15); 3 threads beside the router; stopped by its 170-minute limit without ending; not taken; runs/flow_route_r17.rst
 detail_route_r17,2026-12-24,f63a8d2,detailed route (unfinished),,,,,27448,,,on the global route of global_route_r16_split (the flow as committed); 12 threads; 107461 and 27448 violations after iterations 0 and 1 (83.8 and 136 min; peak 45.2 GB); stopped after the second; 69% of the second iteration's markers in x 120-260 y 0-120 um; runs/flow_route_r17.rst
+global_route_r17_adj5,2026-12-24,f63a8d2,global route (trial; stopped),,,,,,,,as global_route_r17_adj with 5 congestion iterations; 3 threads; stopped by its 110-minute limit without ending; no congestion map; runs/flow_route_r17.rst
