@@ -210,8 +210,8 @@ Open items:
   (`u_scan_tree` carries and slice operands; `scripts/probe_net_ends.tcl`):
   the placer split the scan tree into a west half (x 47 to 116 um) and an
   east half (x 283 to 361 um, with its carry registers), and spread two
-  of its register groups across the band (`scripts/probe_unit_spread.tcl`). The next placement run keeps
-  the scan tree together. The router keeps
+  of its register groups across the band (`scripts/probe_unit_spread.tcl`).
+  The next placement run keeps the scan tree together. The router keeps
   a whole batch of workers until the batch ends, so the routing stages
   need 64 GB of memory and swap together.
 - Timing: setup -205.8 ps at SS on the route after 13 iterations, -69.0 ps
@@ -297,7 +297,7 @@ database so far, the route after thirteen router iterations (`route_r14s`,
 | `murphi/` | Murphi models of the ordering and replay rules |
 | `constraints/` | SDC files by mode |
 | `flow/` | synthesis set-up and every stage from floorplan to GDS |
-| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes, `marker_map.py` (the router's markers by region, with a picture) `probe_band.tcl` and `probe_band_nets.tcl` (cells, pins and guide length by region, layer and net) `probe_net_ends.tcl` (a net's ends through buffers) and `probe_unit_spread.tcl` (where a unit's register groups stand) |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes; `marker_map.py` (the router's markers by region, with a picture); `probe_band.tcl` and `probe_band_nets.tcl` (cells, pins and guide length by region, layer and net); `probe_net_ends.tcl` (a net's ends through buffers); `probe_unit_spread.tcl` (where a unit's register groups stand) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv`, the main figures of a whole sign-off written by `signoff run --record`, is kept only for a finished route, so there is none yet |
