@@ -38,7 +38,8 @@ The findings of the first review are listed in the following table.
      - high
      - Store words are forwarded in slot order into the network's input
        select: the store one ahead from its N2 output, two ahead from its N2
-       register, older from the write queue. No load waits for a store.
+       register, older from the write queue. No load waits for a store's
+       write.
      - Bench run ``forward`` (loads 1 to 4 cycles behind full and partial
        stores, data and exact 8-cycle latency). ``rsu_pipeline.m``, sequences
        of a store and loads 1 to 4 behind, with the 8-cycle check.
@@ -154,12 +155,12 @@ The findings of the first review are listed in the following table.
      - A store could wait in the queue indefinitely under a steady load
        stream, so a reset could lose a store accepted long before.
      - medium
-     - A queue entry's wait is bounded at 64 cycles through ``req_ready``,
-       and the specification states which stores survive a reset.
+     - An entry that has waited too long holds ``req_ready`` low until it
+       drains (Interface Specification, section 3), and the specification
+       states which stores survive a reset.
      - Bench run ``reset`` (stores queued under a load stream for 136
        cycles, then read back after reset). ``rsu_pipeline.m`` bounds the
-       wait in the model with an exact count, not the 33 to 64 cycle bound
-       as built.
+       wait with a tick every cycle, not every 32 cycles as built.
 
 3. Second review
 ================

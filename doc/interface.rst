@@ -44,7 +44,8 @@ Port             Dir  Width  Function
 
 A request transfers at a rising edge where ``req_valid`` and ``req_ready`` are
 both high, and a response at an edge where ``rsp_valid`` and ``rsp_ready`` are
-both high. Once ``rsp_valid`` is high it stays high, and ``rsp_data``,
+both high. ``req_valid`` may fall, and the request may change, before the
+transfer. Once ``rsp_valid`` is high it stays high, and ``rsp_data``,
 ``rsp_mask`` and ``rsp_tag`` stay stable, until the transfer. No response is
 lost or duplicated, whatever the pattern of ``rsp_ready``. ``rsp_tag`` always
 equals the request's ``req_tag``, and lanes whose ``rsp_mask`` bit is 0 return
@@ -53,8 +54,10 @@ equals the request's ``req_tag``, and lanes whose ``rsp_mask`` bit is 0 return
 ``req_ready`` is low while the request skid is full, during reset, while some
 bank's write queue could not take one more store (the room rule of the
 Skipper-RSU Specification, section 6.3), and while a queued store has waited
-too long. The wait bound drops ``req_ready`` once the oldest entry has waited
-more than 32 and at most 64 unfrozen cycles, not at exactly 64.
+too long. With ``e`` the edge that queues the oldest entry, ``req_ready``
+falls after an edge from ``e + 34`` to ``e + 65``, counting unfrozen edges
+only (Skipper-RSU Specification, section 7), unless the entry has drained by
+then. It can also fall at a frozen edge just before that one.
 
 4. Registers
 ============
@@ -66,7 +69,8 @@ cleared by reset.
 Register               Width   Content
 =====================  ======  =====================================================
 configuration          4       bit 3 swizzle enable, bits 2:0 field position s
-                               (6 and 7 act as 5)
+                               (6 and 7 act as 5). A read returns the value
+                               written.
 pass counter           32      +1 for every pass of a load or store warp
 replay counter         32      +1 for every pass of a load or store warp after its
                                first
@@ -102,7 +106,8 @@ reduction              fold of the function over the group's active lanes       
 inclusive scan         fold over the active lanes ``g`` to ``i``                   ``req_mask``
 exclusive scan         fold over the active lanes ``g`` to ``i - 1``               ``req_mask``
 configuration write    no response, lane 0 data bits 3:0 into the configuration    none
-configuration read     lane 0 configuration, lanes 1 to 3 the counters             ``0x0000000F``
+configuration read     lane 0 configuration, lanes 1, 2 and 3 the pass, replay     ``0x0000000F``
+                       and stall counters
 reserved opcodes       no response, no effect                                      none
 =====================  ==========================================================  ====================
 
@@ -137,24 +142,24 @@ no younger one, and a configuration write applies to every younger request
 and to no older one. The outcomes below hold wherever requests meet on one
 address or resource.
 
-===========================================  =================================================
-Case                                         Outcome
-===========================================  =================================================
-several active lanes of one store name one   the highest lane's data is written, whatever
-word                                         passes the store takes
-several active lanes of one load name one    each lane returns the word, in one pass when
-word (broadcast)                             no other lane conflicts
-a load 1 or more cycles behind a store to    the load returns the store's words and is not
-its row                                      delayed
-partial stores to one row back to back       merge in order, the second sees the first
-a configuration write behind memory          older operations use the old swizzle, younger
-operations                                   ones the new one
-a swizzle change with data in the            data stays where it was written, so an address
-scratchpad                                   then names the word that the new mapping selects
-a configuration read behind load or store    counts every pass of the older warps
-warps
-a store behind a multi-pass warp             order is kept, the store may wait at the port
-===========================================  =================================================
+=================================================  ================================================
+Case                                               Outcome
+=================================================  ================================================
+several active lanes of one store name one word    the highest lane's data is written, whatever
+                                                   passes the store takes
+several active lanes of one load name one word     each lane returns the word (a broadcast), in
+                                                   one pass when no other lane conflicts
+a load 1 or more cycles behind a store to its row  the load returns the store's words, and a
+                                                   single-pass store does not delay it
+partial stores to one row back to back             merge in order, the second sees the first
+a configuration write behind memory operations     older operations use the old swizzle, younger
+                                                   ones the new one
+a swizzle change with data in the scratchpad       data stays where it was written, so an address
+                                                   then names the word that the new mapping
+                                                   selects
+a configuration read behind load or store warps    counts every pass of the older warps
+a store behind a multi-pass warp                   order is kept, the store may wait at the port
+=================================================  ================================================
 
 7. Latency and rate
 ===================
@@ -163,18 +168,21 @@ A warp whose request is loaded into R at edge ``n`` and that takes ``k``
 passes puts its response in the response register at edge ``n + 7 + k``, when
 the response port has not stalled and every older warp that had not finished
 its passes when this one entered R takes one pass. Each extra pass of a warp
-delays every younger warp by one cycle, and each cycle of a response stall
-delays every warp still in the pipeline by one cycle.
+delays every younger warp by one cycle, and longer when a replay pass of a
+store waits for room (below). Each cycle of a response stall delays every
+warp still in the pipeline by one cycle.
 
-==========================================  =======================  ===================
-Operation                                   Passes ``k``             Response at
-==========================================  =======================  ===================
-conflict-free load, permute, configuration  1                        ``n + 8``
-read
-load with conflicts                         2 to 32                  ``n + 7 + k``
-reduction, scan                             32 / ``SCAN_LANES`` = 2  ``n + 9``
-store, configuration write                  1 to 32, 1               no response
-==========================================  =======================  ===================
+The passes and response edge of each operation are given in the following
+table.
+
+===============================================  ===================  ===============================
+Operation                                        Passes ``k``         Response at
+===============================================  ===================  ===============================
+conflict-free load, permute, configuration read  1                    ``n + 8``
+load with conflicts                              2 to 32              ``n + 7 + k``
+reduction, scan                                  32 / ``SCAN_LANES``  ``n + 7 + 32 / SCAN_LANES``
+store, configuration write                       1 to 32, 1           no response
+===============================================  ===================  ===============================
 
 The request port accepts one warp per cycle for a stream of single-pass
 loads, permutes, configuration operations and full-row stores. A full-row
@@ -184,8 +192,10 @@ cycle. ``req_ready`` stays high for it while each bank's queue drains as fast
 as stores enter it, which a full-row store stream to one bank at one per cycle
 does when no other warp reads that bank. Loads that read a bank every cycle
 keep its entries from draining, and ``req_ready`` then falls by the room rule
-or the wait bound. Scans and reductions are accepted at one every two cycles.
-A store never delays a younger load.
+or the wait bound. Scans and reductions are accepted at one every
+32 / ``SCAN_LANES`` cycles. A single-pass store never delays a younger load
+that has transferred. A replay pass of a store waits while a bank that it
+writes lacks room, and every younger warp waits with it.
 
 Every other store is partial and is charged one place in each bank it writes
 from the edge that accepts it. Each pass of a partial store reads every bank
@@ -257,7 +267,7 @@ because all lanes that name one word but the highest are shadowed.
 ``rst_n`` low, a request that transfers is discarded with all work in flight,
 and ``req_ready`` and ``rsp_valid`` are low after that edge. A response that
 was not taken is lost. With ``e0`` the first edge that samples ``rst_n`` high,
-``req_ready`` rises at edge ``e0 + 1`` at the earliest, so the first request
+``req_ready`` rises at edge ``e0 + 1``, so the first request
 can transfer at ``e0 + 2``, and ``rsp_valid`` stays low until a new response.
 Reset acts while ``rsp_ready`` is held low.
 

@@ -205,10 +205,11 @@ between warps.
 
 A single-pass warp loaded into R at edge n is in the response register from
 edge n+8, and a warp of k passes from edge n+7+k. Each extra pass of a warp
-delays every younger warp by one cycle. The 8-cycle load therefore holds for a
+delays every younger warp by one cycle, and longer when a replay pass of a
+store waits for a credit (section 6.3). The 8-cycle load therefore holds for a
 conflict-free load whenever every older warp that has not finished its passes
-when the load enters R takes one pass (a scan takes two) and the response port
-has not stalled.
+when the load enters R takes one pass (a scan takes 32 / ``SCAN_LANES``) and
+the response port has not stalled.
 
 6.3 Write queues
 ----------------
@@ -237,12 +238,16 @@ writing it in A, M, N1 and N2. The room checks bound the rest from the bank
 sets of the warps in P and D, never from decoded write lanes. For bank ``b``
 they use the terms below.
 
-* ``settled`` is the credit register, plus one when P holds a store with a
-  lane in ``b``, minus one when ``b`` has an entry, is not read by the warp in
-  P and the pipeline is not frozen.
-* ``after_issue`` is ``settled`` plus one when the pass issuing at the edge
-  (the replay from P, or the first pass from D) belongs to a store with a lane
-  in ``b``.
+* ``settled`` is the credit register, plus one when the pass in P belongs to
+  a store with an active lane in ``b``, minus one when ``b`` has an entry, is
+  not in the read set of the pass in P and the pipeline is not frozen. The
+  read set of a pass of a load or charged store is every bank with an active
+  lane of its whole warp, pending or not. P holds no pass while a replay pass
+  waits.
+* ``after_issue`` is ``settled`` plus one, at an unfrozen edge, when a replay
+  is active and the store in P has an active lane in ``b``, whether its replay
+  pass issues or waits, or when no replay is active and D holds a store with
+  an active lane in ``b``.
 * ``front_after`` counts the request skid when it holds any store, R when it
   holds a charged store, and D when it holds a charged store that does not
   move at the edge.
@@ -256,12 +261,12 @@ ones, so the checks are conservative. They are exact for single-pass loads,
 uncharged stores and permutes.
 
 A first pass never waits at P for a credit. A replay pass of a store issues
-only while, for every bank its warp writes, ``settled + 1`` plus the store
-warps in the skid and R, the charged store in D and ``req_ready`` is within
-``WQ_DEPTH``. This leaves room for every store already accepted behind the
-replaying one and for the one that may arrive at the same edge. A waiting
-replay pass can always issue once its queue has drained, because this sum is
-at most 4 with an empty queue.
+at the first unfrozen edge at which, for every bank its warp writes,
+``settled + 1`` plus the store warps in the skid and R, the charged store in
+D and ``req_ready`` is within ``WQ_DEPTH``. This leaves room for every store
+already accepted behind the replaying one and for the one that may arrive at
+the same edge. A waiting replay pass can always issue once its queue has
+drained, because this sum is at most 4 with an empty queue.
 
 The depth follows from a full-row store stream to one bank at one warp per
 cycle. After the edge it holds four passes in A to N2, one entry that drains
@@ -273,11 +278,12 @@ overflowed a queue in the bench (Skipper-RSU Design Review, section 4).
 
 ``req_ready`` also falls while some entry has waited too long. A 5-bit tick
 counter of unfrozen cycles pulses every 32 cycles, and each entry counts two
-ticks, so ``req_ready`` falls once the oldest entry has waited more than 32
-and at most 64 unfrozen cycles, until it drains. An exact count of 64 would
-take a 7-bit age per entry. Partial stores to one bank use its port twice,
-once to read and once to drain, so a stream of them runs at one store per two
-cycles in that bank, whatever the rows.
+ticks. The second tick comes 33 to 64 unfrozen edges after the edge that
+queues the entry, and ``req_ready`` falls at the next edge and stays low until
+the entry drains. An exact count of 64 would take a 7-bit age per entry.
+Partial stores to one bank use its port twice, once to read and once to
+drain, so a stream of them runs at one store per two cycles in that bank,
+whatever the rows.
 
 The credits of a bank, which are the credit register plus a store pass of the
 bank in P, can exceed ``WQ_DEPTH`` by one. Only the first pass of a store
@@ -325,16 +331,17 @@ assertion of every bank holds, and every row reads back as written.
 6.4 Read capture and forwarding
 -------------------------------
 
-Every read sees every older store and no younger one. No load waits for a
-store. Whether a pass reads a bank is decided at P, and a flag beside each
-bank registers it at the A edge. The same flag enables that bank's capture
-register, which loads at the M edge the youngest queue entry of its bank and
-row present in the capture cycle, else the macro's read data. The queue's row
-compare runs a cycle earlier, at the A edge, against the row being read, and
-registers the youngest matching entry with its hit flags, so the capture
-select in M is driven by flops. A row entering the queue at the M edge is
-taken from its input. The input select at N1 then assembles each slot of a load pass, and of
-the old row of a partial store pass, from the sources below, in priority order.
+Every read sees every older store and no younger one. No load waits for an
+older store's write. Whether a pass reads a bank is decided at P, and a flag
+beside each bank registers it at the A edge. The same flag enables that bank's
+capture register, which loads at the M edge the youngest queue entry of its
+bank and row present in the capture cycle, else the macro's read data. The
+queue's row compare runs a cycle earlier, at the A edge, against the row being
+read, and registers the youngest matching entry with its hit flags, so the
+capture select in M is driven by flops. A row entering the queue at the M edge
+is taken from its input. The input select at N1 then assembles each slot of a
+load pass, and of the old row of a partial store pass, from the sources below,
+in priority order.
 
 ========  ========================================  ===================================
 Priority  Source                                    Condition
@@ -417,7 +424,7 @@ scratchpad macros                      kept
 For single-pass traffic (every load and store warp takes one pass, scans and
 permutes allowed) and no freeze, a store accepted at edge ``a`` enters its
 queue by ``a+11``, allowing one cycle for each scan ahead of it. Its entry
-waits at most 64 cycles before ``req_ready`` falls, the warps already
+waits at most 65 cycles before ``req_ready`` falls, the warps already
 accepted then pass A within four more cycles, and from then on every port
 slot of the bank is free for the at most six older entries ahead of it. The
 entry has therefore drained by about ``a+87``. A store whose handshake came at
