@@ -5,14 +5,15 @@
 
 import argparse
 import copy
+import itertools
 import os
 import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rsu_model import (LANES, MASK32, RsuModel, PortTiming, encode_desc, responds, bit, warp_use,
-                       highest_bit,
+from rsu_model import (LANES, MASK32, RsuModel, PortTiming, Result, encode_desc, responds, bit,
+                       warp_use, highest_bit, uncharged_store,
                        OP_LOAD, OP_STORE, OP_XOR, OP_ROTATE, OP_SHIFT_UP,
                        OP_SHIFT_DOWN, OP_COMPACT, OP_REDUCE, OP_SCAN_INCL,
                        OP_SCAN_EXCL, CFG_WRITE, CFG_READ)
@@ -46,6 +47,92 @@ def unit(base):
 
 def row_of_all_banks(row):
     return unit(row * 32)
+
+
+# ============================================================================
+#  Whole-row stores in other lane orders
+# ============================================================================
+
+# word orders of one quad that keep lanes 4q, 4q+1 and lanes 4q+2, 4q+3
+# apart in a[0]
+QUAD_ORDERS = [order for order in itertools.permutations(range(4))
+               if (order[0] ^ order[1]) & 1 and (order[2] ^ order[3]) & 1]
+
+
+def quad_order_store(rng, rows):
+    addresses = [rng.getrandbits(13) for _ in range(LANES)]
+    mask = 0
+    for quad in range(LANES // 4):
+        if rng.random() < 0.2:
+            continue
+        row, bank, order = rng.choice(rows), rng.randrange(8), rng.choice(QUAD_ORDERS)
+        for lane in range(4):
+            addresses[4 * quad + lane] = address(row, bank, order[lane])
+        mask |= 0xF << (4 * quad)
+    return addresses, mask
+
+
+# In each half warp, word bit b is lane bit b XOR a random function of the
+# lane's lower bits, so no lane pair meets at a node of the distance-1 to
+# distance-8 stages. Bit 4 then pairs the two halves.
+def row_order(rng):
+    halves = []
+    for _ in range(2):
+        tables = [[rng.getrandbits(1) for _ in range(1 << b)] for b in range(4)]
+        halves.append([sum((((i >> b) ^ tables[b][i & ((1 << b) - 1)]) & 1) << b for b in range(4))
+                       for i in range(16)])
+    top = [rng.getrandbits(1) for _ in range(16)]
+    low = [halves[i >> 4][i & 15] for i in range(LANES)]
+    return [low[i] | (top[low[i]] ^ (i >> 4)) << 4 for i in range(LANES)]
+
+
+def row_order_store(rng, row, banks):
+    order = row_order(rng)
+    addresses = [rng.getrandbits(13) for _ in range(LANES)]
+    mask = 0
+    for lane in range(LANES):
+        if order[lane] >> 2 in banks:
+            addresses[lane] = 32 * row + order[lane]
+            mask |= 1 << lane
+    return addresses, mask
+
+
+# One step away from a whole-row store, so each of these stays charged.
+def near_miss_store(rng, rows):
+    kind = rng.randrange(7)
+    if kind < 3:
+        addresses, mask = quad_order_store(rng, rows)
+        quad = rng.randrange(LANES // 4)
+        lanes = [4 * quad + lane for lane in range(4)]
+        row, bank = rng.choice(rows), rng.randrange(8)
+        order = rng.choice(QUAD_ORDERS)
+        if kind == 0:
+            order = rng.choice([(0, 2, 1, 3), (2, 0, 3, 1), (1, 3, 0, 2), (3, 1, 2, 0)])
+        for lane, word in zip(lanes, order):
+            addresses[lane] = address(row, bank, word)
+        mask |= 0xF << (4 * quad)
+        if kind == 1:
+            mask &= ~(1 << rng.choice(lanes))
+        elif kind == 2:
+            addresses[rng.choice(lanes)] ^= 1 << (5 + rng.randrange(3))
+        return addresses, mask
+
+    row = rng.choice(rows)
+    if kind == 6:
+        order = list(range(LANES))
+        rng.shuffle(order)
+        return [32 * row + word for word in order], FULL
+    banks = set(rng.sample(range(8), rng.randrange(1, 9)))
+    addresses, mask = row_order_store(rng, row, banks)
+    active = [lane for lane in range(LANES) if bit(mask, lane)]
+    lane, other = rng.sample(active, 2)
+    if kind == 3:
+        mask &= ~(1 << lane)
+    elif kind == 4:
+        addresses[lane] ^= 1 << (5 + rng.randrange(3))
+    else:
+        addresses[lane] = addresses[other]
+    return addresses, mask
 
 
 # ============================================================================
@@ -86,15 +173,16 @@ class Case:
     def request(self, desc, mask=FULL, addresses=None, data=None, gap=GAP_RANDOM,
                 isolated=False, phase=0, stall=None, rsp_mode=RSP_KEEP,
                 reset_before=False, young_start=False, lane3=None,
-                response_flags=0, expect_passes=None):
+                response_flags=0, expect_passes=None, reset_edges=0, dropped=False):
         addresses = addresses if addresses is not None else [0] * LANES
         if self.timed is not None:
-            assert gap == (0 if self.timed else TIMED_IDLE) and not (isolated or stall or reset_before)
+            assert gap == (0 if self.timed else TIMED_IDLE) \
+                and not (isolated or stall or reset_before or dropped)
             self.timed.append((len(self.requests), warp_use(self.model, desc, mask, addresses)))
         tag = self.tag
         self.tag = (self.tag + 1) & 0xFF
 
-        if reset_before:
+        if reset_before or dropped:
             self.model.reset()
             if self.alternative is not None:
                 self.alternative.reset()
@@ -103,14 +191,18 @@ class Case:
             assert self.alternative is None
             self.alternative = copy.deepcopy(self.model)
 
-        result = self.model.execute(desc, tag, mask, addresses, data or [0] * LANES)
+        # a request offered only while rst_n is low never transfers
+        if dropped:
+            result = Result(None, 1, [0])
+        else:
+            result = self.model.execute(desc, tag, mask, addresses, data or [0] * LANES)
         if expect_passes is not None:
             assert result.passes == expect_passes, \
                 "%s: %d passes, expected %d" % (self.name, result.passes, expect_passes)
 
         # the alternative skips the young stores before a reset
         alt_result = None
-        if self.alternative is not None and not self.young_window:
+        if self.alternative is not None and not self.young_window and not dropped:
             alt_result = self.alternative.execute(desc, tag, mask, addresses,
                                                   data or [0] * LANES)
 
@@ -119,14 +211,14 @@ class Case:
         self.last_passes = result.passes
 
         opcode = desc & 0xF
-        if (desc >> 14) & 1 == 0 and opcode == OP_STORE:
+        if (desc >> 14) & 1 == 0 and opcode == OP_STORE and not dropped:
             self.stores_since_reset += 1
 
         ctl = gap & 0xFFF
         expect = result.response is not None
-        assert expect == responds(desc)
+        assert expect == (responds(desc) and not dropped)
         ctl |= int(expect) << 12
-        ctl |= int(reset_before) << 13
+        ctl |= int(reset_before or dropped) << 13
         ctl |= int(young_start) << 14
         ctl |= (phase & 0xF) << 16
         if stall:
@@ -148,6 +240,8 @@ class Case:
         for i, a in enumerate(addresses):
             record |= (a & 0x1FFF) << (128 + 13 * i)
         record |= data_index << 544
+        record |= (reset_edges & 0xF) << 560
+        record |= int(dropped) << 564
         self.requests.append(record)
 
         if expect:
@@ -253,8 +347,8 @@ class Case:
     # ------------------------------------------------------------------------
 
     def write(self, directory):
-        # the testbench memories hold 2048 records each
-        assert len(self.requests) < 2048 and len(self.data) <= 2048 \
+        # the testbench memories hold 4096 requests, 4096 data and 2048 responses
+        assert len(self.requests) < 4096 and len(self.data) <= 4096 \
             and len(self.responses) <= 2048, "%s: too many records" % self.name
         end = (self.repeat & 0xFFF) | (1 << 15) | (len(self.requests) << 50)
         files = {
@@ -816,6 +910,22 @@ def case_reset():
     case = Case("reset", 909)
     rng = case.rng
     case.init_rows(range(32), rsp_mode=RSP_HIGH)
+
+    # A store offered in the cycle in which rst_n falls, on an idle block,
+    # must not transfer at any edge that samples rst_n low. The load offered
+    # from the release cycle on then reads the row as it was.
+    for trial in range(9):
+        row = rng.randrange(32)
+        case.store(row_of_all_banks(row), gap=0, expect_passes=1)
+        data = case.random_words()
+        old = case.load(row_of_all_banks(row), gap=GAP_RANDOM).response.data
+        assert all(new != kept for new, kept in zip(data, old))
+        case.store(row_of_all_banks(row), data=data, gap=120, dropped=True,
+                   reset_edges=2 + trial % 3)
+        case.load(row_of_all_banks(row), gap=0, expect_passes=1)
+        case.load(row_of_all_banks(row), gap=rng.choice([0, 5, 40]))
+        case.load(row_of_all_banks(rng.randrange(32)), gap=0)
+
     case.config_write(1, 1, gap=0)
 
     # old stores queued under a load stream of every bank
@@ -944,6 +1054,33 @@ def case_random():
         else:
             config = int(rng.random() < 0.3)
             case.reserved(rng.randrange(2, 16) if config else rng.randrange(10, 16), config=config)
+
+    # whole-row stores in other lane orders, and stores one step away from them
+    rows = list(range(64))
+    for _ in range(240):
+        choice = rng.random()
+        if choice < 0.55:
+            if choice < 0.2:
+                addresses, mask = quad_order_store(rng, rows)
+            elif choice < 0.35:
+                banks = set(rng.sample(range(8), rng.randrange(1, 9)))
+                addresses, mask = row_order_store(rng, rng.choice(rows), banks)
+            else:
+                addresses, mask = near_miss_store(rng, rows)
+            assert uncharged_store(mask, addresses) == (choice < 0.35)
+            case.store(addresses, mask=mask, gap=rng.choice([0, 0, 1, GAP_RANDOM]))
+            written = sorted({addresses[i] >> 5 for i in range(LANES) if bit(mask, i)})
+            if written and rng.random() < 0.5:
+                case.load(row_of_all_banks(rng.choice(written)), gap=rng.choice([0, 0, 1, 2, 3]))
+        elif choice < 0.8:
+            case.load(row_of_all_banks(rng.choice(rows)) if rng.random() < 0.6
+                      else [rng.randrange(2048) for _ in range(LANES)], mask=case.random_mask(0.8))
+        elif choice < 0.88:
+            case.store(unit(rng.randrange(63 * 32)), mask=case.random_mask(0.6))
+        elif choice < 0.95:
+            case.random_permute()
+        else:
+            case.config_write(rng.randrange(2), rng.randrange(8))
     for row in range(64):
         case.load(row_of_all_banks(row))
     return case
@@ -955,13 +1092,17 @@ def case_random():
 
 # Every stream below is timed: the request port timing model gives the edge
 # of each handshake, and the testbench fails on any other edge. The full-rate
-# streams must also keep req_ready high throughout. Four of them reach the
+# streams must also keep req_ready high throughout. The two whole-row streams
+# are not timed, and the testbench counts their cycles instead. Four of them reach the
 # room limit of WQ_DEPTH at some edge, so a throttle that counts one store
 # too many drops req_ready inside them.
 
-PHASE_FULL_RATE = 5
-TARGET_BANK     = 3
-TARGET_LANES    = 0xF << (4 * TARGET_BANK)
+PHASE_FULL_RATE    = 5
+PHASE_ROW_STREAM_A = 6
+PHASE_ROW_STREAM_B = 7
+ROW_STREAM_STORES  = 600
+TARGET_BANK        = 3
+TARGET_LANES       = 0xF << (4 * TARGET_BANK)
 
 
 def case_throttle():
@@ -1033,9 +1174,45 @@ def case_throttle():
     def oldest_load(**kw):
         return case.load(row_of_all_banks(written[-7]), expect_passes=1, **kw)
 
+    def permuted_store(**kw):
+        row = target_row()
+        words = [address(row, TARGET_BANK, w) for _ in range(8) for w in rng.choice(QUAD_ORDERS)]
+        mask = 0
+        while mask == 0:
+            mask = sum(0xF << (4 * quad) for quad in range(8) if rng.random() < 0.5)
+        assert uncharged_store(mask, words)
+        return case.store(words, mask=mask, expect_passes=1, **kw)
+
+    def row_order_target(**kw):
+        banks = {TARGET_BANK} | set(rng.sample(range(8), rng.randrange(4)))
+        addresses, mask = row_order_store(rng, target_row(), banks)
+        assert uncharged_store(mask, addresses)
+        return case.store(addresses, mask=mask, expect_passes=1, **kw)
+
+    def near_miss_target(**kw):
+        row = target_row()
+        kind = rng.randrange(3)
+        if kind == 2:
+            banks = {TARGET_BANK} | set(rng.sample(range(8), rng.randrange(4)))
+            addresses, mask = row_order_store(rng, row, banks)
+            target = [i for i in range(LANES) if bit(mask, i) and (addresses[i] >> 2) & 7 == TARGET_BANK]
+            mask &= ~(1 << rng.choice(target))
+        else:
+            quad = rng.randrange(8)
+            order = rng.choice([(0, 2, 1, 3), (3, 1, 2, 0)]) if kind == 0 else rng.choice(QUAD_ORDERS)
+            addresses = [address(row, TARGET_BANK, w) for w in range(4)] * 8
+            for lane, word in enumerate(order):
+                addresses[4 * quad + lane] = address(row, TARGET_BANK, word)
+            mask = 0xF << (4 * quad)
+            if kind == 1:
+                mask &= ~(1 << (4 * quad + rng.randrange(4)))
+        assert not uncharged_store(mask, addresses)
+        return case.store(addresses, mask=mask, **kw)
+
     kinds = {"S": full_store, "Q": partial_store, "R": target_load, "N": other,
              "M": two_row_store, "X": two_row_partial, "C": scan, "L": two_row_load,
-             "B": target_two_row_load, "O": oldest_load}
+             "B": target_two_row_load, "O": oldest_load, "P": permuted_store,
+             "W": row_order_target, "V": near_miss_target}
 
     def timed(sequence, phase=0):
         case.begin_timed()
@@ -1098,6 +1275,40 @@ def case_throttle():
     for row in range(32):
         case.load(row_of_all_banks(row), gap=0)
     case.config_read(gap=0)
+
+    # Whole-row stores in two other lane orders, offered every cycle. Stream A
+    # reverses the words of each bank and stream B rotates the row by k words,
+    # k not a multiple of 4. Neither reads a bank, so each store takes one
+    # cycle, as in lane order.
+    for phase in (PHASE_ROW_STREAM_A, PHASE_ROW_STREAM_B):
+        uses = []
+        rows = set()
+        for n in range(ROW_STREAM_STORES):
+            row = 64 + rng.randrange(64)
+            if phase == PHASE_ROW_STREAM_A:
+                words = [address(row, i // 4, 3 - i % 4) for i in range(LANES)]
+            else:
+                shift = rng.choice([k for k in range(LANES) if k % 4])
+                words = [32 * row + (i + shift) % LANES for i in range(LANES)]
+            assert uncharged_store(FULL, words)
+            uses.append(warp_use(case.model, encode_desc(OP_STORE), FULL, words))
+            case.store(words, gap=TIMED_IDLE if n == 0 else 0, phase=phase, expect_passes=1)
+            rows.add(row)
+        assert not any(PortTiming().run(uses)), "throttle: a whole-row stream waits"
+        for row in sorted(rows):
+            case.load(row_of_all_banks(row), gap=0, expect_passes=1)
+
+    # Whole rows in other lane orders on the bank at full rate, and near
+    # misses that stay charged, so a charge rule that is too loose shows in
+    # the handshake edges even where the data comes out right.
+    full_rate("PW", 12)
+    full_rate("PSWN", 8)
+    timed("V" * 12 + "RRRR")
+    timed("VPVWVPVW" + "RRRR")
+    for _ in range(6):
+        timed("".join(rng.choice("PWVVQRN") for _ in range(16)))
+    for row in range(32):
+        case.load(row_of_all_banks(row), gap=0)
     return case
 
 
@@ -1120,8 +1331,8 @@ def main():
         print("%-14s %5d requests %5d responses %8d bytes" %
               (case.name, len(case.requests), len(case.responses), size))
     print("total %d bytes" % total)
-    if total > 4 * 1024 * 1024:
-        sys.exit("vector files exceed 4 MB")
+    if total > 6 * 1024 * 1024:
+        sys.exit("vector files exceed 6 MB")
 
 
 if __name__ == "__main__":

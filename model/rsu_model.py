@@ -404,15 +404,36 @@ class WarpUse:
         self.charged = self.store and charged
 
 
-def quad_full(mask, addresses, quad):
+def quad_whole(mask, addresses, quad):
     lanes = mask >> (4 * quad) & 0xF
     if lanes == 0:
         return True
     if lanes != 0xF:
         return False
-    upper = addresses[4 * quad] >> 2
-    return all(addresses[4 * quad + w] & 3 == w and addresses[4 * quad + w] >> 2 == upper
-               for w in range(4))
+    group = [addresses[4 * quad + w] & 0x1FFF for w in range(4)]
+    return (len({a >> 2 for a in group}) == 1
+            and len({a & 3 for a in group}) == 4
+            and (group[0] ^ group[1]) & 1 == 1
+            and (group[2] ^ group[3]) & 1 == 1)
+
+
+def row_whole(mask, addresses):
+    active = [i for i in range(LANES) if bit(mask, i)]
+    fields = [addresses[i] & 0x1FFF for i in active]
+    words = [a & 0x1F for a in fields]
+    if len({a >> 5 for a in fields}) > 1 or len(set(words)) != len(words):
+        return False
+    if any(sum(1 for w in words if w >> 2 == bank) not in (0, 4) for bank in range(BANKS)):
+        return False
+    return not any(store_conflict(active[n], active[m], words[n], words[m])
+                   for m in range(len(active)) for n in range(m))
+
+
+# Both tests read the request's address fields, not the swizzled bank. Every
+# lane of one row takes the same swizzle constant, so the outcome is the same.
+def uncharged_store(mask, addresses):
+    return all(quad_whole(mask, addresses, q) for q in range(LANES // 4)) \
+        or row_whole(mask, addresses)
 
 
 def warp_use(model, desc, mask, addresses):
@@ -427,7 +448,7 @@ def warp_use(model, desc, mask, addresses):
     is_store = d["opcode"] == OP_STORE
     banks, rows, slots = model.fields(addresses)
     lane_banks = frozenset(banks[i] for i in range(LANES) if bit(mask, i))
-    charged = is_store and not all(quad_full(mask, addresses, q) for q in range(LANES // 4))
+    charged = is_store and not uncharged_store(mask, addresses)
     reads_every_pending = not is_store or charged
     passes = []
     pending = mask
@@ -608,6 +629,16 @@ def self_test():
     assert load_passes(model, [4 * (i % 8) + i // 8 for i in range(LANES)]) == 4
     assert load_passes(model, [32 * i for i in range(LANES)]) == 32
     assert store_passes(model, [32 * i for i in range(LANES)]) == 32
+
+    # charge rule: whole rows in any lane order that takes one pass
+    reverse_words = [32 * 5 + 4 * (i // 4) + 3 - i % 4 for i in range(LANES)]
+    rotated = [32 * 7 + (i + 5) % LANES for i in range(LANES)]
+    swapped_pairs = [32 * 2 + 4 * (i // 4) + (0, 2, 1, 3)[i % 4] for i in range(LANES)]
+    assert uncharged_store(MASK32, unit) and uncharged_store(0, unit)
+    assert uncharged_store(MASK32, reverse_words) and uncharged_store(MASK32, rotated)
+    assert uncharged_store(0x07F8, rotated) and not uncharged_store(0x0FF8, rotated)
+    assert not uncharged_store(MASK32, swapped_pairs)
+    assert store_passes(model, swapped_pairs) == 2
 
     # the fourth warp behind a scan fills the request skid, so the fifth waits
     scan = warp_use(model, encode_desc(OP_REDUCE), MASK32, [0] * LANES)

@@ -10,8 +10,8 @@ module skipper_rsu_tb;
   //  Vector files
   // ==========================================================================
 
-  localparam int MAX_REQUESTS  = 2048;
-  localparam int MAX_DATA      = 2048;
+  localparam int MAX_REQUESTS  = 4096;
+  localparam int MAX_DATA      = 4096;
   localparam int MAX_RESPONSES = 2048;
   localparam int MAX_EDGES     = 40000;
   localparam int STUCK_EDGES   = 1500;
@@ -24,10 +24,13 @@ module skipper_rsu_tb;
   localparam int          RECORD        = 8;
   localparam int          REPEAT        = 16;
 
-  localparam int          PHASE_STREAM    = 1;
-  localparam int          PHASE_FULL_RATE = 5;
+  localparam int          PHASE_STREAM       = 1;
+  localparam int          PHASE_FULL_RATE    = 5;
+  localparam int          PHASE_ROW_STREAM_A = 6;
+  localparam int          PHASE_ROW_STREAM_B = 7;
+  localparam int          RESET_EDGES        = 3;
 
-  logic [559:0]  request_vectors  [MAX_REQUESTS];
+  logic [575:0]  request_vectors  [MAX_REQUESTS];
   logic [1023:0] data_vectors     [MAX_DATA];
   logic [1079:0] response_vectors [MAX_RESPONSES];
 
@@ -157,6 +160,7 @@ module skipper_rsu_tb;
   int    phase_accepted = 0;
   int    phase_cycles [16];
   int    phase_warps  [16];
+  int    phase_waits  [16];
   bit    full_rate_offer = 1'b0;
   int    full_rate_edges = 0;
 
@@ -175,24 +179,26 @@ module skipper_rsu_tb;
   //  Vector fields
   // ==========================================================================
 
-  function automatic logic [11:0] field_gap(input logic [559:0] v);         return v[11:0];    endfunction
-  function automatic bit          field_expect(input logic [559:0] v);      return v[12];      endfunction
-  function automatic bit          field_reset(input logic [559:0] v);       return v[13];      endfunction
-  function automatic bit          field_young(input logic [559:0] v);       return v[14];      endfunction
-  function automatic bit          field_last(input logic [559:0] v);        return v[15];      endfunction
-  function automatic int          field_phase(input logic [559:0] v);       return int'(v[19:16]); endfunction
-  function automatic int          field_stall_delay(input logic [559:0] v); return int'(v[27:20]); endfunction
-  function automatic int          field_stall_len(input logic [559:0] v);   return int'(v[43:28]); endfunction
-  function automatic int          field_passes(input logic [559:0] v);      return int'(v[49:44]); endfunction
-  function automatic int          field_rsp_index(input logic [559:0] v);   return int'(v[63:50]); endfunction
-  function automatic int          field_rsp_mode(input logic [559:0] v);    return int'(v[65:64]); endfunction
-  function automatic int          field_wait(input logic [559:0] v);        return int'(v[70:66]); endfunction
-  function automatic bit          field_timed(input logic [559:0] v);       return v[71];      endfunction
-  function automatic logic [14:0] field_desc(input logic [559:0] v);        return v[86:72];   endfunction
-  function automatic logic [7:0]  field_tag(input logic [559:0] v);         return v[95:88];   endfunction
-  function automatic logic [31:0] field_mask(input logic [559:0] v);        return v[127:96];  endfunction
-  function automatic logic [415:0] field_addr(input logic [559:0] v);       return v[543:128]; endfunction
-  function automatic logic [15:0] field_data_index(input logic [559:0] v);  return v[559:544]; endfunction
+  function automatic logic [11:0] field_gap(input logic [575:0] v);         return v[11:0];    endfunction
+  function automatic bit          field_expect(input logic [575:0] v);      return v[12];      endfunction
+  function automatic bit          field_reset(input logic [575:0] v);       return v[13];      endfunction
+  function automatic bit          field_young(input logic [575:0] v);       return v[14];      endfunction
+  function automatic bit          field_last(input logic [575:0] v);        return v[15];      endfunction
+  function automatic int          field_phase(input logic [575:0] v);       return int'(v[19:16]); endfunction
+  function automatic int          field_stall_delay(input logic [575:0] v); return int'(v[27:20]); endfunction
+  function automatic int          field_stall_len(input logic [575:0] v);   return int'(v[43:28]); endfunction
+  function automatic int          field_passes(input logic [575:0] v);      return int'(v[49:44]); endfunction
+  function automatic int          field_rsp_index(input logic [575:0] v);   return int'(v[63:50]); endfunction
+  function automatic int          field_rsp_mode(input logic [575:0] v);    return int'(v[65:64]); endfunction
+  function automatic int          field_wait(input logic [575:0] v);        return int'(v[70:66]); endfunction
+  function automatic bit          field_timed(input logic [575:0] v);       return v[71];      endfunction
+  function automatic logic [14:0] field_desc(input logic [575:0] v);        return v[86:72];   endfunction
+  function automatic logic [7:0]  field_tag(input logic [575:0] v);         return v[95:88];   endfunction
+  function automatic logic [31:0] field_mask(input logic [575:0] v);        return v[127:96];  endfunction
+  function automatic logic [415:0] field_addr(input logic [575:0] v);       return v[543:128]; endfunction
+  function automatic logic [15:0] field_data_index(input logic [575:0] v);  return v[559:544]; endfunction
+  function automatic int          field_reset_edges(input logic [575:0] v); return int'(v[563:560]); endfunction
+  function automatic bit          field_dropped(input logic [575:0] v);     return v[564];     endfunction
 
   function automatic bit is_store(input logic [14:0] desc);
     return desc[14] == 1'b0 && desc[3:0] == 4'd1;
@@ -249,7 +255,7 @@ module skipper_rsu_tb;
   // ==========================================================================
 
   task automatic accept(input int handshake_edge);
-    logic [559:0] v;
+    logic [575:0] v;
     warp_t        warp;
     int           phase;
     v = request_vectors[offered_vector];
@@ -289,6 +295,8 @@ module skipper_rsu_tb;
       if (phase_now != 0) begin
         phase_cycles[phase_now] += phase_last - phase_first + 1;
         phase_warps[phase_now]  += phase_accepted;
+        if (phase_now == PHASE_ROW_STREAM_A || phase_now == PHASE_ROW_STREAM_B)
+          row_stream_check(phase_now);
       end
       phase_now = phase;
       phase_first = handshake_edge;
@@ -299,13 +307,30 @@ module skipper_rsu_tb;
   endtask
 
   // ==========================================================================
+  //  Whole-row store streams
+  // ==========================================================================
+
+  function automatic string row_stream_figure(input int phase);
+    return $sformatf("whole-row store stream %s: %0d cycles for %0d stores (%0.1f bytes per cycle), req_ready low at %0d offers",
+                     phase == PHASE_ROW_STREAM_A ? "A" : "B", phase_cycles[phase], phase_warps[phase],
+                     128.0 * phase_warps[phase] / phase_cycles[phase], phase_waits[phase]);
+  endfunction
+
+  task automatic row_stream_check(input int phase);
+    if (phase_cycles[phase] != phase_warps[phase] || phase_waits[phase] != 0)
+      fail({row_stream_figure(phase), ", expected one store per cycle with req_ready high"});
+  endtask
+
+  // ==========================================================================
   //  One clock cycle
   // ==========================================================================
 
-  // Inputs are driven at the falling edge and outputs are read there, so the
-  // transfers at the next rising edge are known before it happens.
+  // Inputs are driven at the falling edge and outputs are read a quarter
+  // period later, so the transfers at the next rising edge are known before
+  // it happens. The wait lets req_ready follow rst_n within the cycle.
   task automatic cycle();
     int next_edge;
+    int phase;
     bit sampled_low;
     next_edge = edge_count + 1;
 
@@ -321,6 +346,8 @@ module skipper_rsu_tb;
         old_store_margin++;
     end
 
+    #(period_ns / 4.0);
+
     // A request of a full-rate stream must be taken at the first edge that
     // offers it, so req_ready is checked at every edge of the stream.
     if (full_rate_offer && req_valid && rst_n) begin
@@ -330,11 +357,20 @@ module skipper_rsu_tb;
       full_rate_edges++;
     end
 
+    // waits inside the whole-row store streams
+    phase = (offered_vector >= 0) ? field_phase(request_vectors[offered_vector]) : 0;
+    if (req_valid && rst_n && req_ready !== 1'b1
+        && (phase == PHASE_ROW_STREAM_A || phase == PHASE_ROW_STREAM_B))
+      phase_waits[phase]++;
+
     // transfers at the coming edge
     sampled_low = (rst_n == 1'b0);
     if (sampled_low) begin
+      if (req_valid && req_ready === 1'b1)
+        fail($sformatf("request transfers at edge %0d, low edge %0d of the reset", next_edge, low_edges + 1));
+      if (req_ready !== 1'b0)
+        fail($sformatf("req_ready %b in a cycle with rst_n low", req_ready));
       if (low_edges == 0) begin
-        // a transfer at the first edge that samples reset is discarded
         if (young_marker && old_store_margin <= 100)
           fail($sformatf("reset case too short: old stores only %0d unfrozen cycles before reset",
                          old_store_margin));
@@ -346,8 +382,6 @@ module skipper_rsu_tb;
         flush_pipeline();
         low_ready_cycles = 0;
         last_stall_count = '0;
-      end else if (reset_seen && req_valid && req_ready) begin
-        fail("request accepted while rst_n is low");
       end
       low_edges++;
     end else begin
@@ -546,7 +580,7 @@ module skipper_rsu_tb;
   endtask
 
   task automatic drive_vector(input int index);
-    logic [559:0] v;
+    logic [575:0] v;
     logic [15:0]  data_index;
     v = request_vectors[index];
     data_index = field_data_index(v);
@@ -569,7 +603,7 @@ module skipper_rsu_tb;
   endfunction
 
   task automatic send(input int index);
-    logic [559:0] v;
+    logic [575:0] v;
     int           gap;
     v = request_vectors[index];
     gap = (field_gap(v) == GAP_RANDOM) ? random_gap() : int'(field_gap(v));
@@ -588,14 +622,26 @@ module skipper_rsu_tb;
     full_rate_offer = field_gap(v) == 12'd0 && !field_reset(v)
                       && (field_phase(v) == PHASE_STREAM || field_phase(v) == PHASE_FULL_RATE);
     if (field_reset(v)) begin
+      // A dropped request tests nothing unless req_ready was high when
+      // rst_n fell on it.
+      if (field_dropped(v) && req_ready !== 1'b1)
+        fail("reset under a request: req_ready not high in the cycle before rst_n fell");
+
       // request held valid through reset, response port as the vector says
       ready_hold_low = (field_stall_len(v) != 0);
       ready_hold_after = field_stall_len(v);
       release_edge = -100;
       rst_n = 1'b0;
-      repeat (3)
+      repeat (field_reset_edges(v) != 0 ? field_reset_edges(v) : RESET_EDGES)
         cycle();
       rst_n = 1'b1;
+    end
+
+    // withdrawn in the release cycle
+    if (field_dropped(v)) begin
+      full_rate_offer = 1'b0;
+      drive_idle();
+      return;
     end
 
     request_accepted = 1'b0;
@@ -611,7 +657,7 @@ module skipper_rsu_tb;
 
   initial begin
     string prefix;
-    logic [559:0] last_vector;
+    logic [575:0] last_vector;
 
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
@@ -642,6 +688,7 @@ module skipper_rsu_tb;
     for (int i = 0; i < 16; i++) begin
       phase_cycles[i] = 0;
       phase_warps[i] = 0;
+      phase_waits[i] = 0;
     end
 
     // reset at the start of the run
@@ -709,6 +756,13 @@ module skipper_rsu_tb;
                value, 1.0 * phase_cycles[3] / phase_warps[3]);
       if (value > 2.0)
         fail($sformatf("partial store stream: %0.3f cycles per store", value));
+    end
+
+    for (int phase = PHASE_ROW_STREAM_A; phase <= PHASE_ROW_STREAM_B; phase++) begin
+      if (phase_warps[phase] != 0) begin
+        $display("%s", row_stream_figure(phase));
+        row_stream_check(phase);
+      end
     end
   endtask
 
