@@ -20,7 +20,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode
 # ------------------------------------------------------------------------------
 # Functional mode is defined by scan_en held low. The port is static in this
-# mode, and its 27,000-pin net is timed in shift mode instead.
+# mode, and its net to every SE pin is timed in shift mode.
 set_case_analysis 0 [get_ports scan_en]
 
 # ------------------------------------------------------------------------------
@@ -44,7 +44,9 @@ set_load 4 [all_outputs]
 # ------------------------------------------------------------------------------
 # Request and response interfaces
 # ------------------------------------------------------------------------------
-# The scan ports get their delays from skipper_rsu_scan.sdc.
+# The scan ports get their delays from skipper_rsu_scan.sdc. rst_n also gates
+# the req_ready port, so that one path crosses from an input to an output
+# within the cycle, in the 200 ps that the two budgets leave.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 

@@ -13,6 +13,7 @@ module rsu_request
 
     input  logic          req_valid,
     output logic          req_ready,
+    output logic          req_ready_q,
     input  logic [1023:0] req_data,
     input  logic [415:0]  req_addr,
     input  logic [31:0]   req_mask,
@@ -48,8 +49,8 @@ module rsu_request
 
     assign r_free       = !r_valid || front_move;
     assign accept       = req_valid && req_ready;
-    assign r_load       = r_free && (skid_valid || req_ready);
-    assign skid_capture = !r_free && !skid_valid && req_ready;
+    assign r_load       = r_free && (skid_valid || req_ready_q);
+    assign skid_capture = !r_free && !skid_valid && req_ready_q;
     assign skid_release = r_free && skid_valid;
 
     assign skid_valid_next = skid_valid ? !r_free : (!r_free && accept);
@@ -201,12 +202,16 @@ module rsu_request
     // -------------------------------------------------------------------------
     // Ready throttle
     // -------------------------------------------------------------------------
-    // The raw rst_n clears req_ready at the first edge that samples it low, a
-    // cycle before rst_q reaches the rest of the request stage.
+    // rst_n also gates the port, so no request transfers at the first edge
+    // that samples reset, before the flop has cleared. This makes rst_n to
+    // req_ready the block's one path from an input to an output. Bank control
+    // and the clock gate enables take the flop.
     always_ff @(posedge clk) begin
-        req_ready   <= rst_n && rst_q && !skid_valid_next && room && !wait_over;
+        req_ready_q <= rst_n && rst_q && !skid_valid_next && room && !wait_over;
         queue_block <= rst_n && rst_q && !(room && !wait_over);
     end
+
+    assign req_ready = req_ready_q && rst_n;
 
     // -------------------------------------------------------------------------
     // Assertions

@@ -64,6 +64,7 @@ module skipper_rsu
     logic          r_store;
     logic          skid_store;
     logic          queue_block;
+    logic          req_ready_q;
 
     rsu_request u_request (
         .clk          (clk),
@@ -72,6 +73,7 @@ module skipper_rsu
         .scan_en      (scan_en),
         .req_valid    (req_valid),
         .req_ready    (req_ready),
+        .req_ready_q  (req_ready_q),
         .req_data     (req_data),
         .req_addr     (req_addr),
         .req_mask     (req_mask),
@@ -203,7 +205,7 @@ module skipper_rsu
         .r_cost         (r_cost),
         .r_store        (r_store),
         .skid_store     (skid_store),
-        .req_ready      (req_ready),
+        .req_ready      (req_ready_q),
         .queue_block    (queue_block),
         .front_move     (front_move),
         .room           (room),
