@@ -630,6 +630,13 @@ module rsu_bank_ctrl
             !(credit[b] == '1 && p_write[b] && !drain[b] && !freeze));
     end
 
+    // An uncharged store reads no bank, so each of its passes must write
+    // every word of each bank it writes
+    for (genvar b = 0; b < 8; b++) begin : g_whole_check
+        a_uncharged_whole_rows: assert property (@(posedge clk) disable iff (!rst_q)
+            !(p_store && !p_cost && |slot_write[4*b +: 4] && !(&slot_write[4*b +: 4])));
+    end
+
     // The pair-based remainder flags must match the select results
     a_first_more: assert property (@(posedge clk) disable iff (!rst_q)
         first_more == |first_left);
