@@ -18,9 +18,11 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ------------------------------------------------------------------------------
 # Mode
 # ------------------------------------------------------------------------------
-# Shift mode is defined by scan_en held high: every flop takes its scan input
-# and every clock gate is forced open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+# The tester holds scan_en high through the shift, but the port is not held
+# by case analysis here. An ICG whose SE pin is held at 1 passes no clock edge
+# in OpenSTA, which would leave every register behind a clock gate untimed.
+# Left free, scan_en is timed as a port (below) to every SE pin, and the SI
+# paths are timed beside the D paths.
 
 # ------------------------------------------------------------------------------
 # On-chip variation
@@ -47,6 +49,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 set request_inputs [get_ports {rst_n req_valid req_data[*] req_addr[*] req_mask[*] req_desc[*] req_tag[*] rsp_ready}]
+set scan_enable [get_ports scan_en]
 set response_outputs [get_ports {req_ready rsp_valid rsp_data[*] rsp_mask[*] rsp_tag[*]}]
 
 set input_budget  4000
@@ -54,5 +57,7 @@ set output_budget 4000
 
 set_input_delay  {*}$outside -max $input_budget  $request_inputs
 set_input_delay  {*}$outside -min 0              $request_inputs
+set_input_delay  {*}$outside -max $input_budget  $scan_enable
+set_input_delay  {*}$outside -min 0              $scan_enable
 set_output_delay {*}$outside -max $output_budget $response_outputs
 set_output_delay {*}$outside -min 0              $response_outputs

@@ -18,7 +18,7 @@ FINAL_DB      ?= $(CHECKS_FLOW)/6_final.odb
 
 CELL_MODELS   := $(CHECKS_BUILD)/models/asap7_cells.v
 
-.PHONY: scan-shift reset-sim clock-report own-checks
+.PHONY: scan-shift reset-sim clock-report check-shift-timing own-checks
 
 # ------------------------------------------------------------------------------
 # Simulation models
@@ -63,6 +63,19 @@ clock-report:
 	exit $$failed
 
 # ------------------------------------------------------------------------------
+# Shift mode timing reach
+# ------------------------------------------------------------------------------
+# Every register endpoint and every SE pin timed in shift mode, on any
+# placed database.
+SHIFT_DB ?= $(FINAL_DB)
+
+check-shift-timing:
+	@mkdir -p $(CHECKS_BUILD)/shift_timing
+	FLOW_HOME=$(FLOW_HOME) PROJECT_ROOT=$(CHECKS_ROOT) FLOW_BUILD=$(CHECKS_FLOW) FLOW_THREADS=$(CHECK_THREADS) \
+	  SHIFT_DB=$(SHIFT_DB) timeout $(CHECK_TIMEOUT) openroad -exit -no_init -no_splash -threads $(CHECK_THREADS) \
+	  -log $(CHECKS_BUILD)/shift_timing/check_shift_timing.log $(CHECKS_ROOT)/scripts/check_shift_timing.tcl
+
+# ------------------------------------------------------------------------------
 # Every own check on the final design
 # ------------------------------------------------------------------------------
 # Each check runs even when an earlier one fails.
@@ -72,6 +85,7 @@ own-checks:
 	$(MAKE) --no-print-directory reset-sim || failed=1; \
 	$(MAKE) --no-print-directory reset-sim RESET_NETLIST=$(FINAL_NETLIST) || failed=1; \
 	$(MAKE) --no-print-directory clock-report || failed=1; \
+	$(MAKE) --no-print-directory check-shift-timing SHIFT_DB=$(FINAL_DB) || failed=1; \
 	CHAINS_REQUIRED=1 $(MAKE) --no-print-directory check-floorplan CHECK_PLACED_DB=$(FINAL_DB) FLOW_THREADS=$(CHECK_THREADS) || failed=1; \
 	if [ $$failed = 0 ]; then echo "own checks: every check passes"; else echo "own checks: at least one check failed"; fi; \
 	exit $$failed
