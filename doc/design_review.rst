@@ -68,11 +68,16 @@ The findings of the first review are listed in the following table.
        a request held valid through reset was accepted and dropped.
      - high
      - The raw ``rst_n`` also clears the ``req_ready`` and ``rsp_valid``
-       flops. A transfer at the first reset edge is discarded with the work
-       in flight, as the Interface Specification states.
-     - Bench run ``reset`` (``req_valid`` high through assertion and
-       release) and the handshake assertion of every run. Four-state reset
-       simulation: not yet run.
+       flops, and the ``req_ready`` port is that flop ANDed with ``rst_n``.
+       Clearing the flop alone acts only after the first reset edge, at which
+       a request could still transfer, so the gate keeps ``req_ready`` low in
+       every cycle with ``rst_n`` low and no request transfers at an edge that
+       samples reset.
+     - Bench run ``reset``: nine trials offer a full-row store in the cycle
+       in which ``rst_n`` falls, and a load after release must return the old
+       row. Any transfer at an edge that samples ``rst_n`` low fails every
+       run. Four-state reset simulation of the synthesized netlist (run
+       ``flow_r18``).
    * - 5
      - With only a registered ``rsp_ready`` the response register was
        overwritten, and under a frozen pipeline the ungated macro clock
@@ -251,8 +256,12 @@ runs found the faults in the following table.
      - Bench runs ``workload`` (mixed stream, fails below 128 bytes per
        cycle) and ``throttle`` (``req_ready`` checked at every edge of
        streams of up to five stores to one bank in eight warps, and every
-       handshake of its timed streams checked against the cycle model). A full-row
-       store stream to one bank at one per cycle is not measured.
+       handshake of its timed streams checked against the cycle model), and
+       in ``throttle`` two streams of 600 full-row stores in other lane
+       orders (words reversed in each quad, rows rotated by amounts that are
+       not multiples of four), each at one store per cycle with ``req_ready``
+       high throughout. A full-row store stream to one bank at one per cycle
+       is not measured.
    * - L4
      - The 100-cycle figure for stores that survive a reset holds only for
        single-pass traffic (about 87 cycles as built). With 32-pass warps

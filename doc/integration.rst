@@ -11,7 +11,8 @@ with eight ``fakeram_256x128`` macros, on one clock ``clk`` at 1.0 GHz. Its
 request and response ports lie on the south edge, where the operand
 collectors and the register write-back crossbar abut it, and its clock,
 reset and scan pins on the west edge. Every port is registered inside the
-block, so no path crosses it from an input to an output.
+block, except that ``rst_n`` also gates the ``req_ready`` port, so exactly
+one path crosses the block from an input to an output (section 9.1).
 
 The behaviour at the ports is given in the Skipper-RSU Interface
 Specification, and the block's design in the Skipper-RSU Specification.
@@ -234,7 +235,9 @@ measured.
 
 ``rst_n`` is a synchronous reset, active low, timed like a request input
 (380 ps). The block registers it once near the west edge, and the raw pin
-also clears the ``req_ready`` and ``rsp_valid`` flops. ``rst_n`` must be low
+also clears the ``req_ready`` and ``rsp_valid`` flops and gates the
+``req_ready`` port, so ``req_ready`` is low in every cycle in which ``rst_n``
+is low and no request transfers at an edge that samples reset. ``rst_n`` must be low
 for at least two rising edges of a running ``clk`` (Skipper-RSU
 Specification, section 8), and a request can transfer from the second edge
 after the first edge that samples it high. The block has no reset
@@ -251,8 +254,11 @@ beside the database.
 
 ``scan_en`` high selects shift mode, in which every flop takes its scan
 input and every clock gate is forced open through its test enable. Shift
-runs at 100 MHz. In ``func``, ``scan_en`` is held low. The scan ports have
-the port budgets of each mode, given in the following table.
+runs at 100 MHz. In ``func``, ``scan_en`` is held low by case analysis. In
+``shift`` it is not held, since OpenSTA passes no clock edge through a clock
+gate whose SE pin is held at 1. It is timed there as an input to the SE pin
+of every scan flop and clock gate. The scan ports and ``scan_en`` have the
+port budgets of each mode, given in the following table.
 
 ===========  ==========  ===========  ============================
 Mode         Period      Input delay  Output delay
@@ -272,7 +278,11 @@ The request inputs (``rst_n``, ``req_valid``, ``req_data``, ``req_addr``,
 ps after the block's mean register clock arrival. The response outputs
 (``req_ready``, ``rsp_valid``, ``rsp_data``, ``rsp_mask``, ``rsp_tag``)
 leave 420 ps of the cycle, counted to the next such arrival, to the
-registers that take them. The minimum delays are 0 on both sides. The block is timed with a ``BUFx4_ASAP7_75t_L`` driving each
+registers that take them. The minimum delays are 0 on both sides. ``rst_n``
+also reaches the ``req_ready`` port through one AND gate in the same cycle.
+That path is timed by the two budgets together, so it has the 200 ps that
+they leave, less the setup uncertainty, and the top sees it as a
+combinational arc of the block. The block is timed with a ``BUFx4_ASAP7_75t_L`` driving each
 input and a 4 fF load on each output, with 30 ps setup and 8 ps hold
 uncertainty and 5% OCV.
 
@@ -321,8 +331,8 @@ The hand-off constraints are the block's own files of each mode, put
 together into one file, with the reference register written in where the
 committed files find it as they are read. They read in any OpenSTA session
 with the final netlist and SPEF, for a flat run of the top. Their only
-exceptions are the case analysis on ``scan_en`` (0 in ``func``, 1 in
-``shift``), which defines the mode, and the 10% derate on the macros, which
+exceptions are the case analysis on ``scan_en`` (0 in ``func``; ``shift``
+times the port instead), which defines the functional mode, and the 10% derate on the macros, which
 have a typical view only, each with its reason written beside it.
 
 10. Checks of the views

@@ -186,9 +186,15 @@ store, configuration write                       1 to 32, 1           no respons
 
 The request port accepts one warp per cycle for a stream of single-pass
 loads, permutes, configuration operations and full-row stores. A full-row
-store is one in which every group of four lanes is either inactive or writes
-one aligned row of four words in lane order. Such a stream moves 128 bytes per
-cycle. ``req_ready`` stays high for it while each bank's queue drains as fast
+store is one that passes the quad test or the row test of the Skipper-RSU
+Specification, section 6.3. In the quad test every group of four lanes is
+inactive or writes the four words of one row, in an order in which lanes
+``4q`` and ``4q+1`` differ in ``a[0]``, as do lanes ``4q+2`` and ``4q+3``. In
+the row test every active lane writes one row, no word twice, every bank it
+reaches in all four words, with no routing conflict (section 8). Lane order
+within a row is then free, so a row stored with its words reversed in each
+group of four, or rotated, is a full-row store. Such a stream moves 128 bytes
+per cycle. ``req_ready`` stays high for it while each bank's queue drains as fast
 as stores enter it, which a full-row store stream to one bank at one per cycle
 does when no other warp reads that bank. Loads that read a bank every cycle
 keep its entries from draining, and ``req_ready`` then falls by the room rule
@@ -263,10 +269,11 @@ because all lanes that name one word but the highest are shadowed.
 9. Reset at the ports
 =====================
 
-``rst_n`` must be low for at least two edges. At the first edge that samples
-``rst_n`` low, a request that transfers is discarded with all work in flight,
-and ``req_ready`` and ``rsp_valid`` are low after that edge. A response that
-was not taken is lost. With ``e0`` the first edge that samples ``rst_n`` high,
+``rst_n`` must be low for at least two edges. ``req_ready`` is low in every
+cycle in which ``rst_n`` is low, so no request transfers at an edge that
+samples ``rst_n`` low. At the first such edge all work in flight is discarded,
+and ``rsp_valid`` is low after that edge. A response that was not taken is
+lost. With ``e0`` the first edge that samples ``rst_n`` high,
 ``req_ready`` rises at edge ``e0 + 1``, so the first request
 can transfer at ``e0 + 2``, and ``rsp_valid`` stays low until a new response.
 Reset acts while ``rsp_ready`` is held low.

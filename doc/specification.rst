@@ -221,13 +221,29 @@ bank's queue at the W edge. Entries drain oldest first, one per cycle, in
 cycles where the bank's port is free, which is when the pass at A does not
 read that bank. An entry is eligible from the cycle after it enters.
 
-A store is charged when some group of four lanes (``4q`` to ``4q+3``) is
-neither wholly inactive nor wholly active on one aligned row, with
-``a[1:0]`` equal to the lane's own ``[1:0]`` and equal ``a[12:2]`` across the
-four lanes. The quad test is made on the request pins and registered with the
-request in the skid and R, so ``req_ready`` is computed from flops. An
-uncharged store is served in whole quads in every pass, so
-every pass writes full rows. A pass of a load or of a charged store reads
+A store is uncharged when it passes either of the tests below, and charged
+otherwise. Both read the request's own address and mask fields.
+
+* Quad test: every group of four lanes (``4q`` to ``4q+3``) is wholly
+  inactive, or wholly active with equal ``a[12:2]`` and four different
+  ``a[1:0]``, where lanes ``4q`` and ``4q+1`` differ in ``a[0]``, as do lanes
+  ``4q+2`` and ``4q+3``. Such a quad has no routing conflict inside it, and
+  it meets every other lane of the warp as a whole, so the pass select serves
+  it whole and every pass writes full rows.
+* Row test: every active lane names one row ``a[12:5]``, no two active lanes
+  name the same ``a[4:0]``, each bank field ``a[4:2]`` is named by none or all
+  four of its words, and no two active lanes ``i`` and ``j`` have
+  ``sconf(i, j)`` on ``a[4:0]`` (with ``M`` the highest set bit of
+  ``i XOR j``, ``M <= 3`` and ``a_i[M:0] == a_j[M:0]``). Such a store takes
+  one pass, which writes full rows.
+
+On one row the swizzle XORs one value into every bank field, which changes
+neither test, so both are made on the request pins, independent of a
+configuration write still in the skid or R. They are registered with the
+request in the skid and R, so ``req_ready`` is computed from flops. A store
+in which two active lanes name one word fails the row test and is charged
+unless it passes the quad test, although its pass may still write full
+rows. A pass of a load or of a charged store reads
 every bank in which its warp still has a pending lane, and a pass of an
 uncharged store reads no bank. For single-pass loads this is exactly the
 banks of the served lanes. For multi-pass loads and charged stores it holds
@@ -402,8 +418,10 @@ that arrives while R cannot advance goes to the one-entry request skid.
 
 ``rst_n`` is registered once (``rst_q``, a plain flop near the west edge), and
 ``rst_q`` reaches every register within a full cycle. The raw ``rst_n`` also
-clears the ``req_ready`` and ``rsp_valid`` flops, so no request is accepted at
-the first edge that samples reset. Every clock gate is forced on while reset is
+clears the ``req_ready`` and ``rsp_valid`` flops, and the ``req_ready`` port
+is that flop ANDed with ``rst_n``, so ``req_ready`` is low in every cycle in
+which ``rst_n`` is low and no request transfers at an edge that samples reset.
+This gate is the block's one path from an input to an output. Every clock gate is forced on while reset is
 asserted, the gates of O and the response skid by the raw ``rst_n`` and all
 others by ``rst_q``, so reset reaches flops whose clocks a response stall has
 stopped. ``rst_n`` must be low for at least two edges.
@@ -443,10 +461,14 @@ lost whole or per bank.
 ================================
 
 ``clk`` is the only clock. Mode ``func`` runs it at 1.0 ns and mode ``shift``
-at 10 ns. The functional constraints hold ``scan_en`` at 0 by case analysis
-and the shift constraints hold it at 1. Left free in ``func``, ``scan_en``
-reached the scan enable pins of every flop as a timed path, and setup repair
-spent its effort on that static net (runs record ``flow_placement_r2``). Setup uncertainty is 30 ps and hold uncertainty
+at 10 ns. The functional constraints hold ``scan_en`` at 0 by case analysis.
+Left free in ``func``, ``scan_en`` reached the scan enable pins of every flop
+as a timed path, and setup repair spent its effort on that static net (runs
+record ``flow_placement_r2``). The shift constraints leave ``scan_en`` free
+and time it as an input with the shift budget of 4.0 ns to the SE pin of
+every scan flop and clock gate. Held at 1 by case analysis, it would stop
+every clock edge at the clock gates in OpenSTA and leave the registers behind
+them untimed. Setup uncertainty is 30 ps and hold uncertainty
 8 ps in both modes. Setup is timed at SS (0.63 V, 100 C) and hold at SS and FF,
 with 5% OCV and 10% on the macros, whose Liberty view is typical only, so
 macro figures are estimates.
@@ -524,7 +546,8 @@ delays was tried and missed them as well (run record ``flow_cts_r13``).
 
 The scan enable and the registered reset are to reach their loads through
 buffer trees built after scan stitching, because case analysis holds
-``scan_en`` constant in both modes and hides it from repair. The stage that
+``scan_en`` constant in ``func``, the mode that repair runs in, and hides it
+from repair. The stage that
 builds them (``flow/control_trees.tcl``) is not yet in the flow, since the
 tree stage after it failed in two of four runs (run record
 ``flow_cts_r13``), and until then ``scan_en`` keeps the buffers of repair. Both trees follow one
@@ -749,7 +772,10 @@ of the arriving request, and it loads ``req_ready`` from them. Replay passes
 follow the replay rule, and a load or charged store holds the port of every
 bank in which its warp has a pending lane. The two lanes stand for one quad, so
 a store is uncharged when both lanes are active with lane i on word i of one
-row. The wait bound keeps the shared tick and the two ticks per entry, but the
+row. The quad and row tests leave more stores uncharged than this lane-order
+case, but the queue rules see an uncharged store only through its bank set
+and its passes, which read no bank and write full rows in every case, so the
+model was not changed for them. The wait bound keeps the shared tick and the two ticks per entry, but the
 tick comes every cycle, so ``req_ready`` falls once an entry has waited two
 cycles.
 
