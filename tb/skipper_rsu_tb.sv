@@ -437,6 +437,11 @@ module skipper_rsu_tb;
       return;
     end
 
+    // The queues and the skid are empty after reset. Nothing but a late
+    // ready term can hold req_ready low after the second high rst_n edge.
+    if (edge_count == release_edge + 1 && req_ready !== 1'b1)
+      fail($sformatf("req_ready %b after the second edge after release, expected high", req_ready));
+
     if (req_ready !== 1'b0 && req_ready !== 1'b1)
       fail("req_ready unknown");
     if (req_ready === 1'b0)
