@@ -71,13 +71,14 @@ module rsu_request
     // req_ready path. A store in the skid is charged whatever its flags,
     // because the skid holds a request only while the front is held.
     logic [7:0] quad_full;
-    logic       row_full;
+    logic [6:0] row_parts;
     logic       arriving_store;
     logic [7:0] r_quad_full;
+    logic [6:0] r_row_parts;
     logic       r_row_full;
     logic       r_store_flag;
     logic [7:0] skid_quad_full;
-    logic       skid_row_full;
+    logic [6:0] skid_row_parts;
     logic       skid_store_flag;
 
     // Quad test
@@ -182,7 +183,9 @@ module rsu_request
         assign level_clash[level] = |block_clash;
     end
 
-    assign row_full = one_row && &bank_whole && !(|level_clash);
+    // The parts are registered apart and joined behind R, which takes the
+    // last gates of this input path off the pins.
+    assign row_parts = {level_clash, &bank_whole, one_row};
 
     assign arriving_store = !req_desc[14] && req_desc[3:0] == OP_STORE;
 
@@ -241,12 +244,12 @@ module rsu_request
             r_desc       <= skid_desc;
             r_tag        <= skid_tag;
             r_store_flag <= skid_store_flag;
-            r_row_full   <= skid_row_full;
+            r_row_parts  <= skid_row_parts;
         end else begin
             r_desc       <= req_desc;
             r_tag        <= req_tag;
             r_store_flag <= arriving_store;
-            r_row_full   <= row_full;
+            r_row_parts  <= row_parts;
         end
     end
 
@@ -291,11 +294,12 @@ module rsu_request
         skid_desc       <= req_desc;
         skid_tag        <= req_tag;
         skid_store_flag <= arriving_store;
-        skid_row_full   <= row_full;
+        skid_row_parts  <= row_parts;
     end
 
     // Flags seen by bank control
     assign r_store    = r_valid && r_store_flag;
+    assign r_row_full = r_row_parts[0] && r_row_parts[1] && !(|r_row_parts[6:2]);
     assign r_cost     = r_store && !(&r_quad_full || r_row_full);
     assign skid_store = skid_valid && skid_store_flag;
 
