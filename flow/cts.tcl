@@ -49,7 +49,16 @@ report_corner_slack cts_setup
 proc free_hold_cells {} {
     unset_dont_use [get_lib_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}]
 }
+#
+# The repair walks each failing path from its start and buffers the first
+# driver whose violating loads can take the delay. With setup violations
+# allowed that is the first driver on the path whatever the cost: on
+# flow_r18 a 143 ps delay cell went onto a request input ahead of both its
+# register and the row test behind it, and setup at SS fell from -144.5 to
+# -256.8 ps. A first pass therefore keeps setup, which moves such buffers
+# down to the register's own branch, and a second pass takes what is left.
 free_hold_cells
+repair_timing -hold -hold_margin 5
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 set_flow_dont_use
 report_corner_slack cts_hold_func
@@ -57,14 +66,14 @@ report_corner_slack cts_hold_func
 # ------------------------------------------------------------------------------
 # Hold, shift mode
 # ------------------------------------------------------------------------------
-# An ICG whose SE is held at 1 passes no edge in OpenSTA, so with scan_en held
-# high every register behind a gate would lose its clock. The case is lifted
-# for this pass, which times the SI paths beside the D paths at the shift
-# clock.
+# The shift files leave scan_en free, but the functional case on it is still
+# loaded in this session, so it is lifted. The pass times the SI paths beside
+# the D paths at the shift clock.
 read_shift_sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 free_hold_cells
+repair_timing -hold -hold_margin 5
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 set_flow_dont_use
 report_corner_slack cts_hold_shift
