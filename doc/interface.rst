@@ -75,7 +75,8 @@ pass counter           32      +1 for every pass of a load or store warp
 replay counter         32      +1 for every pass of a load or store warp after its
                                first
 stall counter          32      +1 for every cycle with ``req_ready`` low because of
-                               the write queue credits or wait bound, reset excluded
+                               the write queue credits or wait bound, frozen cycles
+                               included, reset excluded
 =====================  ======  =====================================================
 
 The counters wrap. A configuration read returns every pass of every older warp
@@ -281,7 +282,7 @@ Reset acts while ``rsp_ready`` is held low.
 After reset the swizzle is off and the counters are 0. The scratchpad keeps its
 contents, except stores still in the pipeline or queued. When every load and
 store warp takes one pass, a store whose handshake came at least 100 unfrozen
-cycles (cycles with no response stall) before the first edge that samples
+cycles (cycles in which the response skid is empty) before the first edge that samples
 ``rst_n`` low survives. The design needs about 87 of them. A younger store may
 be lost whole or per bank. No such bound holds for multi-pass traffic, where a
 rough count gives about 1,500 cycles (Skipper-RSU Specification, section 8).

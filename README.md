@@ -79,7 +79,7 @@ block.
 
 | Diagnostic (unfinished route) | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock on the route after 13 iterations | as above, extracted by the sign-off | setup -205.8 ps in `func` at SS (1,782 endpoints, -68.15 ns); hold -6.6, -7.5 and -6.8 ps at SS, TT and FF; `shift` setup passes. The ECO stage on these wires reaches -69.0 ps (TNS -4.8 ns) and repairs hold with 232 buffers; its reroute has not run | `route_r14s`, `eco_r14s`, 2abee9e |
+| Clock on the route after 13 iterations | as above, extracted by the sign-off | setup -205.8 ps in `func` at SS (1,782 endpoints, -68.15 ns); hold -6.6, -7.5 and -6.8 ps at SS, TT and FF. `shift` was then read with `scan_en` held at 1, which left every register behind a clock gate untimed, so that run gave no `shift` figure. The ECO stage on these wires reaches -69.0 ps (TNS -4.8 ns) and repairs hold with 232 buffers; its reroute has not run | `route_r14s`, `eco_r14s`, 2abee9e |
 | Electrical on that route | slew 0.32 ns, Liberty's capacitance | 1,320, 601 and 481 pins over the slew limit at SS, TT and FF, worst 1.118 ns on the scan tree's clock gate SE pins; 2 pins over capacitance | `route_r14s`, 2abee9e |
 | Detailed route | no violation, within about two hours on 14 threads | 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231. With the hot spot spread at placement: 112,821 and 30,438 after the first two iterations (40.0 and 54 min), not ended. With the delay-cell hold repair: 107,064 and 28,041 after the first two (76.7 and 107.6 min on a slower machine, peak 47.1 GB), not ended. The flow as committed (with the leaf split): 107,461 and 27,448 (83.8 and 136 min on 12 threads, peak 45.2 GB), stopped; 69% of the second iteration's markers lie in x 120 to 260 um, y 0 to 120 um (`doc/route_markers_r17.png`) | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4; `detail_route_r15`, 53ceae6; `detail_route_r16`, 9d1fe16; `detail_route_r17`, f63a8d2 |
 | LVS | no short or open | 96 short groups, 0 opens; no group joins VDD and VSS (each supply touches three signal nets through router shorts); on the first-iteration routes 5,492 shorts with one VDD-VSS group | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
@@ -273,6 +273,16 @@ clock tree, routing and ECO stages are to close that. From freeze on, an RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit and run record, and CI runs the coverage check.
 
+Three faults changed the RTL and constraints after freeze, each with a bench
+case or check that failed before its mend (`runs/flow_r18.rst`): the
+`req_ready` port is now gated by `rst_n`, so no request transfers at an edge
+that samples reset (dd803f8); a store whose passes write whole rows in any
+routable lane order is no longer charged, so such streams run at 128 bytes
+per cycle (441235d, f7ba3e8); and the shift constraints time `scan_en` and
+every register (c76ccfb). The pin order and outline are unchanged. No ECO
+script or metal patch of an earlier layout exists outside the flow: the
+ECO stage (`flow/eco.tcl`) is part of `make`.
+
 ## Integration
 
 The pin order for the compute-unit top is `flow/skipper_rsu.pins`, generated
@@ -297,7 +307,7 @@ database so far, the route after thirteen router iterations (`route_r14s`,
 | `murphi/` | Murphi models of the ordering and replay rules |
 | `constraints/` | SDC files by mode |
 | `flow/` | synthesis set-up and every stage from floorplan to GDS |
-| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes; `marker_map.py` (the router's markers by region, with a picture); `probe_band.tcl` and `probe_band_nets.tcl` (cells, pins and guide length by region, layer and net); `probe_net_ends.tcl` (a net's ends through buffers); `probe_unit_spread.tcl` (where a unit's register groups stand) |
+| `scripts/` | the project's own checks: floorplan and scan rules, scan shift, four-state reset, clock tree; diagnostics that judge nothing: clock slew and hold-buffer probes; `marker_map.py` (the router's markers by region, with a picture); `probe_band.tcl` and `probe_band_nets.tcl` (cells, pins and guide length by region, layer and net); `probe_net_ends.tcl` (a net's ends through buffers); `probe_unit_spread.tcl` (where a unit's register groups stand); `check_shift_timing.tcl` (every register and SE pin timed in `shift`) |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface specification, integration notes and review table |
 | `runs/` | table of runs and a record of each run that decided something; `signoff.csv`, the main figures of a whole sign-off written by `signoff run --record`, is kept only for a finished route, so there is none yet |
@@ -336,6 +346,7 @@ views of another build folder than `build/flow`.
 | `make gds FLOW_DRT_RESUME=DIR/drt_iterN.odb FLOW_DRT_END_ITER=-1 FLOW_ECO=0` | takes a snapshot's wires as the route without routing, then fill and GDS (in a build folder of its own) |
 | `make route-picture` | picture of the routed GDS |
 | `make check-floorplan` | holds the placed design to the floorplan and scan rules |
+| `make check-shift-timing SHIFT_DB=DB` | reads only the shift files on a database and fails on an unconstrained endpoint or an SE pin that `scan_en` does not time |
 | `make scan-shift`, `make reset-sim`, `make clock-report` | the project's own simulations and clock report |
 | `make signoff` | rebuilds everything to GDS, then runs the whole sign-off and the own checks |
 | `make handoff` | the views for the compute-unit top into `build/handoff/` from `build/flow/6_final.odb`, or from `HANDOFF_DB` (section 2 of the integration notes) |
@@ -343,8 +354,8 @@ views of another build folder than `build/flow`.
 
 `.ci/run` is the landing check. It installs GNU time if it is missing, runs
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
-placement, `signoff run --early` on the placed database and the floorplan
-rule check. On a clean clone of commit b4c9f79 it took 38 minutes, 28 of them
+placement, `signoff run --early` on the placed database, the floorplan
+rule check and the shift timing check on the placed database. On a clean clone of commit b4c9f79 it took 38 minutes, 28 of them
 in the flow, beside a detailed route run on the same machine.
 
 The block has one level, so there is no flat timing across a hierarchy to
