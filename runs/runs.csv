@@ -78,3 +78,7 @@ global_route_r17_cugr,2026-12-24,f63a8d2,global route (trial; CUGR),-0.5872,-249
 global_route_r17_adj,2026-12-24,f63a8d2,global route (trial; stopped),,,,,,,,M2 0.35 and M3 0.25 held back (M4-M7 0.15); 3 threads beside the router; stopped by its 170-minute limit without ending; not taken; runs/flow_route_r17.rst
 detail_route_r17,2026-12-24,f63a8d2,detailed route (unfinished),,,,,27448,,,on the global route of global_route_r16_split (the flow as committed); 12 threads; 107461 and 27448 violations after iterations 0 and 1 (83.8 and 136 min; peak 45.2 GB); stopped after the second; 69% of the second iteration's markers in x 120-260 y 0-120 um; runs/flow_route_r17.rst
 global_route_r17_adj5,2026-12-24,f63a8d2,global route (trial; stopped),,,,,,,,as global_route_r17_adj with 5 congestion iterations; 3 threads; stopped by its 110-minute limit without ending; no congestion map; runs/flow_route_r17.rst
+flow_r18_place,2026-12-24,a41862c,placement,-0.0631,-2.84,,,,,174916,RTL of 441235d (reset gate; quad and row tests); 10 threads; after repair; 247 endpoints; worst req_ready (rst_n to req_ready -61.8 ps) and r_row_full (-56.0 ps); ideal clock; runs/flow_r18.rst
+flow_r18_cts,2026-12-24,a41862c,clock tree,-0.2756,-12.8,0.0045,,,,,end of the tree stage at SS; FF setup -62.4 ps and hold -0.1 ps; 8811 delay cells; the func hold repair put a 143 ps delay cell on a request input ahead of the row test (-144.5 to -256.8 ps); runs/flow_r18.rst
+flow_r18b_place,2026-12-24,2cac344,placement,-0.0981,-0.34,,,,,175201,RTL of f7ba3e8 (row test parts registered apart); 6 threads; after repair; 8 endpoints; worst r_row_parts[5]; rst_n to req_ready -49.8 ps; ideal clock; runs/flow_r18.rst
+flow_r18b_cts,2026-12-24,2cac344,clock tree,-0.2179,-19.6,0.0075,,,,,end of the tree stage at SS; FF setup -1.0 ps and hold +1.2 ps; hold repaired first without setup violations; 8169 delay cells; shift +1749.5 / +7.0 ps with every register timed; runs/flow_r18.rst

@@ -39,24 +39,29 @@ measured figure, with the run that produced it. The block is **not signed
 off**: no detailed route has finished, the whole sign-off of the first,
 dirty route gave SIGNOFF FAIL, the checks run on the route after its
 thirteenth iteration leave slack, electrical and LVS open, and the open
-items are listed in `signoff/pending`.
+items are listed in `signoff/pending`. Three faults changed the RTL and
+constraints after freeze (`runs/flow_r18.rst`); the layout of the changed
+RTL (`flow_r18b`) has reached the end of the tree stage, not a detailed
+route, and the routed figures below are of the RTL before the change.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS +12.5 ps, TNS 0 at SS, ideal clock | `flow_placement_r6`, bf0b070 |
-| Clock after the tree | as above, propagated clock | setup -69.9 ps (TNS -4.3 ns) at SS, +137.4 ps at FF, placement parasitics | `flow_cts_r16_split`, f63a8d2 |
+| Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS -98.1 ps (8 endpoints, TNS -0.34 ns) at SS, ideal clock, worst the row test of the store charge from the request pins (+12.5 ps on the RTL before the post-freeze mends, `flow_placement_r6`, bf0b070) | `flow_r18b`, 2cac344 |
+| Clock after the tree | as above, propagated clock | setup -217.9 ps (TNS -19.6 ns) at SS, -1.0 ps at FF, placement parasitics; worst the row test from the request pins, whose capture clocks are 73 to 90 ps ahead of the mean arrival that the input budget counts from (-69.9 ps on the RTL before the mends, `flow_cts_r16_split`, f63a8d2) | `flow_r18b`, 2cac344 |
 | Clock on the global route | as above | setup -59.8 ps (TNS -9.3 ns) at SS, +216.5 ps at FF, hold -8.9 and -14.4 ps, on the global route's estimate | `global_route_r16_split`, f63a8d2 |
 | Clock on the finished route | as above, extracted by the sign-off | not measured: no route has finished | none |
-| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | 8,475 hold buffers in `func` and 0 in `shift`, all HB4xp67 delay cells (14,521 and 0 with buffers only in `flow_route_r15`; 27,506 and 9,158 before the scan order by leaf); +1.2 ps at SS, -5.2 ps at FF after the tree | `flow_cts_r16_split`, f63a8d2 |
+| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | +7.5 ps at SS and +1.2 ps at FF after the tree with 8,169 HB4xp67 delay cells, repaired first without setup violations (8,811 and -275.6 ps of setup at SS with setup violations allowed in one pass, `flow_r18`); `shift` hold +7.0 ps with every register timed | `flow_r18b`, 2cac344 |
 | Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of the mean late arrival of its launch registers at SS. On the route after thirteen iterations the sign-off reads port skew 49.8 ps at SS against its 50 ps limit (0 of 4,127 port registers over) and clock slew at TT 112.56 ps on 227 pins; the own clock report (no derates) reads skew 180.1 ps at SS and banks 3 and 6 not ahead of their earliest launch register (12.9 and 0.3 ps late). With the leaf split of the tree stage, no clock pin is over 60 ps at TT on the tree's estimate (worst 57.5 ps; without it 600 pins, worst 225.2 ps), and the clock report on that estimate reads skew 247.6 ps at SS (231.7 ps without it) | `flow_cts_r14`, 6d45797; `route_r14s`, 2abee9e; `flow_cts_r16_split`, f63a8d2 |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
+| Stream rate, other lane orders | 128 bytes per cycle for conflict-free full-row stores | 128: 600 stores with words reversed in each quad and 600 rotated rows, each in 600 cycles with `req_ready` high (64.4 before the mend) | bench `+test=throttle`, f7ba3e8 |
+| Reset at the request port | no transfer while the logic behind the port is in reset | no transfer at an edge that samples `rst_n` low in nine trials with a store offered as `rst_n` falls (a transfer and a lost store before the mend); `rst_n` to `req_ready` -49.8 ps against its 200 ps after placement | bench `+test=reset`, f7ba3e8; `flow_r18b`, 2cac344 |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
-| Size | about 50,000 cells estimated; 170,000 planned in the limits (section 11.1 of the specification), at most 1.5 times that synthesized | 172,671 synthesized (159,540 without buffers and ties), 33,314 flops; the size check passes | `flow_synthesis_r13`, bf0b070 |
+| Size | about 50,000 cells estimated; 170,000 planned in the limits (section 11.1 of the specification), at most 1.5 times that synthesized | 175,201 synthesized, 33,328 flops (172,671 and 33,314 before the post-freeze mends) | `flow_r18b`, f7ba3e8 |
 | Outline | about 2:1 at 46% | 397.44 x 200.88 um (1.98:1), 46.0% at the floorplan | `flow_placement_r6`, bf0b070 |
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
-| Scan chains | 16 chains, west pins | 16 chains of 2,082 or 2,083 flops, ordered by clock leaf after the tree; the shift simulation passes through all 33,314 flops of the tree's netlist (901 s) | `flow_cts_r14`, 6d45797 |
+| Scan chains | 16 chains, west pins | 16 chains of 2,083 flops (33,328), ordered by clock leaf after the tree; the shift simulation passed through all 33,314 flops of the tree's netlist of `flow_cts_r14` (901 s, 6d45797) and was not run on the new RTL; `shift` timing now covers every register and `scan_en` to every SE pin (`make check-shift-timing`) | `flow_r18b`, 2cac344 |
 | Global route | no overflow | 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`), nor at the placer's own 0.35/0.25 after 170 minutes (`global_route_r17_adj`); CUGR (`-use_cugr`) took 5.3 minutes but left 158,656 overflow in its own model and setup at -587.2 ps at SS on its detours (`global_route_r17_cugr`): not taken | `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16; `global_route_r17_adj`, `global_route_r17_cugr`, f63a8d2 |
 | Detailed route | no violation, within about two hours on 14 threads | not measured: no route has finished | none |
 | DRC | no class beyond a stock block's | not measured on a finished route | none |
@@ -355,8 +360,10 @@ views of another build folder than `build/flow`.
 `.ci/run` is the landing check. It installs GNU time if it is missing, runs
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database, the floorplan
-rule check and the shift timing check on the placed database. On a clean clone of commit b4c9f79 it took 38 minutes, 28 of them
-in the flow, beside a detailed route run on the same machine.
+rule check and the shift timing check on the placed database. On a clean
+clone of commit 54a5ee1 with an empty HOME it took 43.5 minutes (8 of 8
+steps pass), 33 of them in the flow, beside two layout runs on the same
+machine.
 
 The block has one level, so there is no flat timing across a hierarchy to
 check.
