@@ -82,10 +82,10 @@ It also stops on a missing database. On the stitched database of
 ``flow_r18`` (``4_1_scan_stitch.odb``, ``scan_en`` buffered by the stitch
 stage) every item passes, with the worst slack from ``scan_en`` at +2,929.9
 ps setup and +17.4 ps hold at SS on placement parasitics. The four-state
-reset simulation of the synthesized netlist of ``flow_r18`` (RTL of 441235d;
-not run on that of f7ba3e8) passes (2 edges in reset, 300
-after it with every control output known, ``req_ready`` high from
-``e0+1``, 34 s).
+reset simulation passes on the synthesized netlists of ``flow_r18`` (RTL of
+441235d, 34 s) and ``flow_r18b`` (RTL of f7ba3e8, 38 s): 2 edges in reset,
+300 after it with every control output known, ``req_ready`` high from
+``e0+1``.
 
 2. Layout run ``flow_r18``
 --------------------------
