@@ -105,7 +105,7 @@ detailed placement          1.1 min
 scan stitch                 3.9 min           16 chains of 2,082 to 2,083; -61.9 ps
 tree                        15.6 min          -194.7 ps, hold -143.2 ps
 tree repair and hold        30.2 min          see below
-global route                over 105 min      not ended when this record was written
+global route                130.3 min         2 overflow on M6 left, stage stopped; see below
 ==========================  ================  =================================================
 
 After placement the two worst endpoints were the mends' own paths:
@@ -161,6 +161,26 @@ setup -275.6 ps (TNS -12.8 ns) at SS and -62.4 ps at FF, hold +4.5 ps at
 SS and -0.1 ps at FF. Violating endpoints by unit: scan tree 1,222,
 forward 281, bank control 131, banks 20, response 17, request 9, decode 9,
 ``req_ready`` 1.
+
+The global route ran its 30 congestion iterations and stopped the stage on
+2 overflow left on M6 (GRT-0704 suggests an adjustment of 9% in place of
+15%), so no timing on its estimate was taken:
+
+::
+
+   M2             1958655        894738           45.68%             0 /  0 /  0
+   M3             2604960       1314387           50.46%             0 /  0 /  0
+   M6             1521606        623228           40.96%             1 /  0 /  2
+   Total         11764750       4337226           36.87%                         1 /  0 /  2
+   [INFO GRT-0018] Total wirelength: 2935752 um
+   [INFO GRT-0303] Global routing runtime = 02:08:04
+   Error: global_route.tcl, 75 global_route: 2 overflow left after the congestion iterations
+
+The wire is 12% longer than on the RTL before the mends (2,614,556 um,
+33.0% used, ``global_route_r16_split``). The row test adds about 2,200 cells
+whose inputs come from every request lane, so each address bit of the south
+pins now also feeds reductions that span half or all of the block; its
+share of the added wire was not measured.
 
 Two fixes followed, both in ``flow_r18b``: the row test's parts are
 registered apart and joined behind R (f7ba3e8), which takes the three AND4
@@ -223,6 +243,12 @@ apart took three gates off the pin path but moved the parts' flops to
 x 233 to 270 um, 17 to 62 um east of the quad flags' east group, and the
 room path through ``r_cost`` and ``req_ready_q``, +61.8 ps at placement in
 ``flow_r18``, now misses too.
+
+The own clock report on the tree database of ``flow_r18b`` (placement
+parasitics, no derates) reads skew 160.4 ps at SS and 121.4 ps at FF,
+insertion delay 547.9 to 708.3 ps at SS, port registers within 100.9 ps of
+their mean at SS (574 of 4,115 beyond 30 ps; 87.0 ps and 50 at FF), and
+every macro clock ahead of its earliest launch register at both corners.
 
 The causes that are left are of the clock tree as much as of the logic.
 The input budget counts from the mean clock arrival (683 to 689 ps), but

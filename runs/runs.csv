@@ -82,3 +82,4 @@ flow_r18_place,2026-12-24,a41862c,placement,-0.0631,-2.84,,,,,174916,RTL of 4412
 flow_r18_cts,2026-12-24,a41862c,clock tree,-0.2756,-12.8,0.0045,,,,,end of the tree stage at SS; FF setup -62.4 ps and hold -0.1 ps; 8811 delay cells; the func hold repair put a 143 ps delay cell on a request input ahead of the row test (-144.5 to -256.8 ps); runs/flow_r18.rst
 flow_r18b_place,2026-12-24,2cac344,placement,-0.0981,-0.34,,,,,175201,RTL of f7ba3e8 (row test parts registered apart); 6 threads; after repair; 8 endpoints; worst r_row_parts[5]; rst_n to req_ready -49.8 ps; ideal clock; runs/flow_r18.rst
 flow_r18b_cts,2026-12-24,2cac344,clock tree,-0.2179,-19.6,0.0075,,,,,end of the tree stage at SS; FF setup -1.0 ps and hold +1.2 ps; hold repaired first without setup violations; 8169 delay cells; shift +1749.5 / +7.0 ps with every register timed; runs/flow_r18.rst
+flow_r18_grt,2026-12-24,a41862c,global route (stopped),,,,2,,,,30 congestion iterations; 2 overflow on M6 left and the stage stopped on it; wire 2935752 um (2614556 before the mends); 36.9% used; 130.3 min on 10 threads; no timing taken; runs/flow_r18.rst

@@ -51,7 +51,7 @@ route, and the routed figures below are of the RTL before the change.
 | Clock on the global route | as above | setup -59.8 ps (TNS -9.3 ns) at SS, +216.5 ps at FF, hold -8.9 and -14.4 ps, on the global route's estimate | `global_route_r16_split`, f63a8d2 |
 | Clock on the finished route | as above, extracted by the sign-off | not measured: no route has finished | none |
 | Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | +7.5 ps at SS and +1.2 ps at FF after the tree with 8,169 HB4xp67 delay cells, repaired first without setup violations (8,811 and -275.6 ps of setup at SS with setup violations allowed in one pass, `flow_r18`); `shift` hold +7.0 ps with every register timed | `flow_r18b`, 2cac344 |
-| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of the mean late arrival of its launch registers at SS. On the route after thirteen iterations the sign-off reads port skew 49.8 ps at SS against its 50 ps limit (0 of 4,127 port registers over) and clock slew at TT 112.56 ps on 227 pins; the own clock report (no derates) reads skew 180.1 ps at SS and banks 3 and 6 not ahead of their earliest launch register (12.9 and 0.3 ps late). With the leaf split of the tree stage, no clock pin is over 60 ps at TT on the tree's estimate (worst 57.5 ps; without it 600 pins, worst 225.2 ps), and the clock report on that estimate reads skew 247.6 ps at SS (231.7 ps without it) | `flow_cts_r14`, 6d45797; `route_r14s`, 2abee9e; `flow_cts_r16_split`, f63a8d2 |
+| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | on the tree's estimate of the changed RTL (`flow_r18b`, 2cac344, own clock report): skew 160.4 ps at SS and 121.4 ps at FF, port registers within 100.9 ps of their mean at SS (574 of 4,115 beyond 30 ps), every macro clock ahead of its earliest launch register at SS and FF. Before: skew 126 ps at SS (`flow_cts_r7`); request registers within 60.6 ps and response registers within 40.4 ps of their mean at SS (clock gates left out); every macro clock 109.5 to 130.9 ps ahead of the mean late arrival of its launch registers at SS. On the route after thirteen iterations the sign-off reads port skew 49.8 ps at SS against its 50 ps limit (0 of 4,127 port registers over) and clock slew at TT 112.56 ps on 227 pins; the own clock report (no derates) reads skew 180.1 ps at SS and banks 3 and 6 not ahead of their earliest launch register (12.9 and 0.3 ps late). With the leaf split of the tree stage, no clock pin is over 60 ps at TT on the tree's estimate (worst 57.5 ps; without it 600 pins, worst 225.2 ps), and the clock report on that estimate reads skew 247.6 ps at SS (231.7 ps without it) | `flow_cts_r14`, 6d45797; `route_r14s`, 2abee9e; `flow_cts_r16_split`, f63a8d2 |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
 | Stream rate, other lane orders | 128 bytes per cycle for conflict-free full-row stores | 128: 600 stores with words reversed in each quad and 600 rotated rows, each in 600 cycles with `req_ready` high (64.4 before the mend) | bench `+test=throttle`, f7ba3e8 |
 | Reset at the request port | no transfer while the logic behind the port is in reset | no transfer at an edge that samples `rst_n` low in nine trials with a store offered as `rst_n` falls (a transfer and a lost store before the mend); `rst_n` to `req_ready` -49.8 ps against its 200 ps after placement | bench `+test=reset`, f7ba3e8; `flow_r18b`, 2cac344 |
