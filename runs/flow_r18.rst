@@ -244,6 +244,10 @@ x 233 to 270 um, 17 to 62 um east of the quad flags' east group, and the
 room path through ``r_cost`` and ``req_ready_q``, +61.8 ps at placement in
 ``flow_r18``, now misses too.
 
+The scan shift simulation passes on the netlist of the tree database of
+``flow_r18b`` (16 chains, 33,328 flops, 2,147 bits shifted, 1,128 s, 0
+flops wrong).
+
 The own clock report on the tree database of ``flow_r18b`` (placement
 parasitics, no derates) reads skew 160.4 ps at SS and 121.4 ps at FF,
 insertion delay 547.9 to 708.3 ps at SS, port registers within 100.9 ps of
@@ -267,6 +271,7 @@ had not ended when this record was written.
 4. Not run
 ----------
 
+* The global route of ``flow_r18b`` and everything after it.
 * Detailed route, extraction, ECO, fill and GDS of either run, and so the
   sign-off's slack, electrical, clocks, routing, DRC, LVS, IR drop and
   parasitics checks on a layout of these changes. The route of the committed

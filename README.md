@@ -61,7 +61,7 @@ route, and the routed figures below are of the RTL before the change.
 | Outline | about 2:1 at 46% | 397.44 x 200.88 um (1.98:1), 46.0% at the floorplan | `flow_placement_r6`, bf0b070 |
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
 | SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
-| Scan chains | 16 chains, west pins | 16 chains of 2,083 flops (33,328), ordered by clock leaf after the tree; the shift simulation passed through all 33,314 flops of the tree's netlist of `flow_cts_r14` (901 s, 6d45797) and was not run on the new RTL; `shift` timing now covers every register and `scan_en` to every SE pin (`make check-shift-timing`) | `flow_r18b`, 2cac344 |
+| Scan chains | 16 chains, west pins | 16 chains of 2,083 flops (33,328), ordered by clock leaf after the tree; the shift simulation passes through all 33,328 flops of the tree's netlist (1,128 s); `shift` timing now covers every register and `scan_en` to every SE pin (`make check-shift-timing`) | `flow_r18b`, 2cac344 |
 | Global route | no overflow | on the RTL before the post-freeze mends: 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`), nor at the placer's own 0.35/0.25 after 170 minutes (`global_route_r17_adj`); CUGR (`-use_cugr`) took 5.3 minutes but left 158,656 overflow in its own model and setup at -587.2 ps at SS on its detours (`global_route_r17_cugr`): not taken; on the changed RTL of `flow_r18` (a41862c): 2 overflow on M6 after 130 minutes on 10 threads, wire 2,935,752 um (12% more), 36.9% used | `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16; `global_route_r17_adj`, `global_route_r17_cugr`, f63a8d2 |
 | Detailed route | no violation, within about two hours on 14 threads | not measured: no route has finished | none |
 | DRC | no class beyond a stock block's | not measured on a finished route | none |
