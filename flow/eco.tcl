@@ -55,6 +55,10 @@ global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_last_gasp
 report_corner_slack eco_setup
+
+# Hold in two passes, as in the tree stage: the first keeps setup, so its
+# buffers go to the branch that needs them rather than the path's start.
+repair_timing -hold -hold_margin 5
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_shift_sdc
 unset_case_analysis [get_ports scan_en]
@@ -140,6 +144,7 @@ puts "eco: $rewired_pins SE pins moved to a nearer scan_en buffer, [dict size $r
 # The case on scan_en in func hides the net from repair_design, so it is
 # repaired here with the case lifted.
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5
 repair_timing -hold -hold_margin 5 -allow_setup_violations
 read_func_sdc
 

@@ -280,5 +280,5 @@ had not ended when this record was written.
   than was left of the session.
 * The Murphi pipeline model was not run again: its two-lane charge rule is
   the lane-order case, and the specification (section 12) says why.
-* ``eco.tcl`` still repairs hold with setup violations allowed in one pass;
-  the ECO stage was not reached.
+* ``eco.tcl`` now repairs hold in the same two passes as the tree stage
+  (committed after these runs); the ECO stage has not run with it.
