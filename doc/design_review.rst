@@ -8,9 +8,10 @@ Skipper-RSU Design Review
 The architecture plan was reviewed against the requirements before design
 work started, by working concrete cases through it: area and pin counts,
 timing budgets, clock and reset behaviour, and the design's own ordering
-hazards. A second review covered the changes made afterwards. The plan carries
-every fix below, and the Skipper-RSU Specification and Interface Specification
-state the result.
+hazards. A second review covered the changes made afterwards, and a third
+the changes after RTL freeze (section 5). The design carries every fix
+below except those marked open, and the Skipper-RSU Specification and
+Interface Specification state the result.
 
 Edges count from the request register (R at 0, D 1, P 2, A 3, M 4, N1 5, N2 6,
 W 7, O 8). Bench runs are ``tb/skipper_rsu_tb.sv`` with ``+test=NAME``. A run
@@ -318,8 +319,9 @@ runs found the faults in the following table.
        spent its passes on the scan enable pins of every flop and the
        placement read -2,718 ps.
      - high
-     - ``scan_en`` held at 0 by case analysis in ``func`` (and at 1 in
-       ``shift``).
+     - ``scan_en`` held at 0 by case analysis in ``func``. ``shift`` leaves
+       it free and times it with the shift budget, since a case at 1 stops
+       every clock edge at the clock gates.
      - Run record ``flow_placement_r2`` (-48.1 ps after the fix, two
        failing endpoints).
    * - L11
@@ -335,3 +337,78 @@ runs found the faults in the following table.
      - Run records ``flow_synthesis_16`` and ``flow_placement_r2``; the
        size check on the synthesis of bf0b070 (172,671 cells, run
        ``flow_synthesis_r13``) passes.
+
+5. Review of the changes after freeze
+=====================================
+
+Three changes after RTL freeze (the ``rst_n`` gate on ``req_ready``, the quad
+and row tests of the store charge, and ``scan_en`` left free in ``shift``)
+were reviewed by working cases through the RTL, the pass-select rule and the
+port timing, and the review found the faults in the following table. It also
+enumerated 9,513 stores that the quad test passes, with the swizzle off and
+at all eight field positions (1,505 of several passes, 1,390 with shadowed
+quads), and random one-row stores that the row test passes: every pass wrote
+all four words of every bank it wrote.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 30 29
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+   * - F1
+     - The row test gathers ``a[4:0]`` keys from 16 or 32 lanes, 155 to 311
+       um of the south edge, before the first register. From
+       ``req_addr[235]`` to ``skid_row_parts[5]``: -98.1 ps after placement
+       with an ideal clock, -183.8 ps after the tree. Its parts cannot be
+       joined later, since the room path through ``r_cost`` also misses
+       after the tree (-142.9 ps).
+     - high
+     - None yet, open. Proposed: make the row test from R in the R cycle
+       into ``d_cost``, charge a store in R unless it passes the quad test,
+       and deepen the queues to 8 (a port timing model keeps 128 bytes per
+       cycle for rotated rows at 8 and gives 113.9 at 7).
+     - Run record ``flow_r18``, section 3; ``signoff/pending`` (slack).
+   * - F2
+     - ``rst_n`` at x 0, y 99.4 um and ``req_ready`` at x 197.3, y 0 um (frozen
+       pins) are 297 um apart, and the path has 170 ps: -61.8 and -49.8 ps
+       after placement.
+     - medium
+     - None yet, open. Proposed: the AND gate at the ``req_ready`` pin and
+       the ``rst_n`` run buffered on M6 or M7. If it still misses on the
+       route, a flop-driven port with the first-edge transfer discarded
+       needs the customer's agreement.
+     - Run record ``flow_r18``, sections 2 and 3; ``signoff/pending``
+       (slack).
+   * - F3
+     - The port table and section 6.3 of the specification still called
+       ``req_ready`` a flop.
+     - low
+     - Both name the flop ``req_ready_q`` and the gate.
+     - Reading of the documents.
+   * - F4
+     - A queued store at the head of a free bank drains at the first edge
+       that samples ``rst_n`` low, since ``rst_q`` is still high, but the
+       Interface Specification said all work in flight is discarded there.
+     - low
+     - Section 9 says work in flight is discarded at the second such edge
+       and a queued store can still drain at the first.
+     - Reading of ``rsu_bank.sv`` against the document.
+   * - F5
+     - "Lane order within a row is then free" is false: words 0, 2, 1, 3 in
+       each quad put lanes ``4q`` and ``4q+1`` on one ``a[0]``, a routing
+       conflict, so the store is charged and takes two passes.
+     - low
+     - Section 7 names that order as charged.
+     - The model's own check of the charge rule.
+   * - F6
+     - Section 6.3 called the room counts exact for uncharged stores, but a
+       multi-pass uncharged store keeps a bank in its count after its last
+       write to it (quads on rows 1 and 2 of bank field 0 and row 1 of field
+       1).
+     - low
+     - "single-pass uncharged stores". The count stays conservative.
+     - Reading of ``after_issue`` against the document.

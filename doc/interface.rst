@@ -23,7 +23,7 @@ Port             Dir  Width  Function
 ``clk``          in   1      clock, 1.0 GHz
 ``rst_n``        in   1      synchronous reset, active low
 ``req_valid``    in   1      request valid
-``req_ready``    out  1      request ready, from a flop
+``req_ready``    out  1      request ready, a flop ANDed with ``rst_n``
 ``req_data``     in   1024   lane data
 ``req_addr``     in   416    lane word addresses
 ``req_mask``     in   32     active lanes
@@ -192,9 +192,10 @@ Specification, section 6.3. In the quad test every group of four lanes is
 inactive or writes the four words of one row, in an order in which lanes
 ``4q`` and ``4q+1`` differ in ``a[0]``, as do lanes ``4q+2`` and ``4q+3``. In
 the row test every active lane writes one row, no word twice, every bank it
-reaches in all four words, with no routing conflict (section 8). Lane order
-within a row is then free, so a row stored with its words reversed in each
-group of four, or rotated, is a full-row store. Such a stream moves 128 bytes
+reaches in all four words, with no routing conflict (section 8). A row
+stored with its words reversed in each group of four, or rotated, is
+therefore a full-row store, while an order with a routing conflict, such as
+words 0, 2, 1 and 3 in each group of four, is not. Such a stream moves 128 bytes
 per cycle. ``req_ready`` stays high for it while each bank's queue drains as fast
 as stores enter it, which a full-row store stream to one bank at one per cycle
 does when no other warp reads that bank. Loads that read a bank every cycle
@@ -272,8 +273,9 @@ because all lanes that name one word but the highest are shadowed.
 
 ``rst_n`` must be low for at least two edges. ``req_ready`` is low in every
 cycle in which ``rst_n`` is low, so no request transfers at an edge that
-samples ``rst_n`` low. At the first such edge all work in flight is discarded,
-and ``rsp_valid`` is low after that edge. A response that was not taken is
+samples ``rst_n`` low. ``rsp_valid`` is low after the first such edge, and
+the work in flight is discarded at the second, since the rest of the block
+sees reset through ``rst_q``. A queued store can still drain at the first. A response that was not taken is
 lost. With ``e0`` the first edge that samples ``rst_n`` high,
 ``req_ready`` rises at edge ``e0 + 1``, so the first request
 can transfer at ``e0 + 2``, and ``rsp_valid`` stays low until a new response.

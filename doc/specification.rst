@@ -268,13 +268,14 @@ they use the terms below.
   holds a charged store, and D when it holds a charged store that does not
   move at the edge.
 
-``req_ready`` is a flop, loaded with ``rst_n``, ``rst_q``, an empty request
-skid after the edge, no expired wait and, for every bank,
-``after_issue + front_after + req_ready <= WQ_DEPTH``. The last term charges
+The ready flop ``req_ready_q`` is loaded with ``rst_n``, ``rst_q``, an empty
+request skid after the edge, no expired wait and, for every bank,
+``after_issue + front_after + req_ready_q <= WQ_DEPTH``, and the ``req_ready``
+port is that flop ANDed with ``rst_n`` (section 8). The last term charges
 the request that may arrive at the edge whatever its kind, because its charge
 is decoded only once it is in R. These counts are never below the exact
 ones, so the checks are conservative. They are exact for single-pass loads,
-uncharged stores and permutes.
+single-pass uncharged stores and permutes.
 
 A first pass never waits at P for a credit. A replay pass of a store issues
 at the first unfrozen edge at which, for every bank its warp writes,
