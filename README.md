@@ -219,6 +219,13 @@ Open items:
   The next placement run keeps the scan tree together. The router keeps
   a whole batch of workers until the batch ends, so the routing stages
   need 64 GB of memory and swap together.
+- Timing of the post-freeze mends (`runs/flow_r18.rst`, design review
+  section 5): the row test of the store charge needs about 620 ps from the
+  request pins against about 560 ps of budget, and its capture clocks come
+  73 to 90 ps early; `rst_n` to `req_ready` has 170 ps for 297 um between
+  the frozen pins and reads -49.8 ps after placement. The end of the tree
+  stage reads -217.9 ps at SS on the changed RTL (`flow_r18b`). Proposed
+  fixes are in the review table; none has run.
 - Timing: setup -205.8 ps at SS on the route after 13 iterations, -69.0 ps
   after the ECO stage on those wires; the worst paths have x1 gates driving
   long routed wires and a capture clock behind a different clock gate,
