@@ -191,11 +191,13 @@ store is one that passes the quad test or the row test of the Skipper-RSU
 Specification, section 6.3. In the quad test every group of four lanes is
 inactive or writes the four words of one row, in an order in which lanes
 ``4q`` and ``4q+1`` differ in ``a[0]``, as do lanes ``4q+2`` and ``4q+3``. In
-the row test every active lane writes one row, no word twice, every bank it
-reaches in all four words, with no routing conflict (section 8). A row
-stored with its words reversed in each group of four, or rotated, is
-therefore a full-row store, while an order with a routing conflict, such as
-words 0, 2, 1 and 3 in each group of four, is not. Such a stream moves 128 bytes
+the row test, under the bank mapping in force, no two active lanes meet in
+one bank on different rows, no word is named twice, every bank reached is
+written in all four words, and no two lanes collide on a route (section 8).
+A row stored with its words reversed in each group of four, or rotated, and
+the halves of two rows that lie in disjoint banks, each in any routable
+order, are therefore full-row stores. An order with a routing conflict, such
+as words 0, 2, 1 and 3 in each group of four, is not. Such a stream moves 128 bytes
 per cycle. ``req_ready`` stays high for it while each bank's queue drains as fast
 as stores enter it, which a full-row store stream to one bank at one per cycle
 does when no other warp reads that bank. Loads that read a bank every cycle

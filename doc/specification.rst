@@ -222,26 +222,31 @@ cycles where the bank's port is free, which is when the pass at A does not
 read that bank. An entry is eligible from the cycle after it enters.
 
 A store is uncharged when it passes either of the tests below, and charged
-otherwise. Both read the request's own address and mask fields.
+otherwise.
 
 * Quad test: every group of four lanes (``4q`` to ``4q+3``) is wholly
   inactive, or wholly active with equal ``a[12:2]`` and four different
   ``a[1:0]``, where lanes ``4q`` and ``4q+1`` differ in ``a[0]``, as do lanes
   ``4q+2`` and ``4q+3``. Such a quad has no routing conflict inside it, and
   it meets every other lane of the warp as a whole, so the pass select serves
-  it whole and every pass writes full rows.
-* Row test: every active lane names one row ``a[12:5]``, no two active lanes
-  name the same ``a[4:0]``, each bank field ``a[4:2]`` is named by none or all
-  four of its words, and no two active lanes ``i`` and ``j`` have
-  ``sconf(i, j)`` on ``a[4:0]`` (with ``M`` the highest set bit of
-  ``i XOR j``, ``M <= 3`` and ``a_i[M:0] == a_j[M:0]``). Such a store takes
-  one pass, which writes full rows.
+  it whole and every pass writes full rows. The test reads the request's own
+  address and mask fields. Four lanes of one row take one swizzle value, so
+  the outcome does not depend on the mapping.
+* Row test: with ``bank`` the swizzled bank of section 3 and ``slot`` the
+  pair ``{bank, a[1:0]}`` of each active lane, no two active lanes have the
+  same ``bank`` and different rows ``a[12:5]``, no two name the same
+  ``slot``, each bank is named in none or all four of its slots, and no two
+  active lanes ``i`` and ``j`` have ``sconf(i, j)`` on ``slot`` (with ``M``
+  the highest set bit of ``i XOR j``, ``M <= 3`` and
+  ``slot_i[M:0] == slot_j[M:0]``). These are exactly the stores that take one
+  pass with no bank conflict under the mapping in force, write every word of
+  each bank row they write and name no word twice. The pass writes full rows
+  of one or more rows.
 
-On one row the swizzle XORs one value into every bank field, which changes
-neither test, so both read the raw address, independent of a configuration
-write still in the skid or R. A store in which two active lanes name one
-word fails the row test and is charged unless it passes the quad test,
-although its pass may still write full rows.
+The row test reads the swizzled banks that D is loaded with, so a
+configuration write applies to it as to the lane fields. A store in which two
+active lanes name one word fails the row test and is charged unless it passes
+the quad test, although its pass may still write full rows.
 
 The two tests are made in different stages. The quad test compares only the
 four lanes of a quad, so it is made at the request pins and registered with
@@ -405,11 +410,14 @@ queue entry at the read, an entry may drain in the cycle after it enters.
 6.5 Configuration and counters
 ------------------------------
 
-The configuration register (swizzle enable and field position) and the
-counters of passes, replays and write queue stall cycles live in bank control.
-A configuration write takes effect at D for every younger request. A
-configuration read returns the counters including every pass of every older
-warp. Their layout is in the Interface Specification.
+The configuration register (swizzle enable and field position) is in decode,
+and the counters of passes, replays and write queue stall cycles are in bank
+control. A configuration write takes effect at the edge that moves it from R
+to D. R loads the swizzled bank of every lane, and the request that enters R
+at that same edge takes the written value, so the write applies to every
+younger request and to no older one. A configuration read returns the
+counters including every pass of every older warp. Their layout is in the
+Interface Specification.
 
 7. Pipeline
 ===========
@@ -418,11 +426,11 @@ Every operation uses the network in the same stages. Store and permute data is
 delayed alongside the addresses. "Ends at edge" counts from the edge that loads
 the request register.
 
-=====  ============  ==============================================================
+=====  ============  ============================================================================
 Stage  Ends at edge  Work
-=====  ============  ==============================================================
-R      0             request register at the south pins, request skid, quad test
-D      1             decode, bank, row and slot per lane, permute selects, row test
+=====  ============  ============================================================================
+R      0             request register at the south pins, request skid, quad test, swizzled bank
+D      1             decode, row and slot per lane, permute selects, row test
 P      2             pass select, credits, bank reads, routing tags (centre)
 A      3             macro address, enable and write data, latched at this edge
 M      4             macro access (218 ps), capture beside the macro pins
@@ -430,7 +438,7 @@ N1     5             input select with forwards, network stages 1, 2 and 4
 N2     6             network stages 8 and 16 (the centre crossing)
 W      7             store merge, queue entry, own-value select, response lanes
 O      8             response register and response skid at the south pins
-=====  ============  ==============================================================
+=====  ============  ============================================================================
 
 The raw ``rsp_ready`` drives only the clock gate enables of O and the response
 skid. When a response is not taken, the next one goes to the skid, and the full

@@ -14,10 +14,13 @@ module rsu_decode
     input  logic          r_valid,
     input  logic [1023:0] r_data,
     input  logic [415:0]  r_addr,
+    input  logic [95:0]   r_bank,
     input  logic [31:0]   r_mask,
     input  logic [14:0]   r_desc,
     input  logic [7:0]    r_tag,
     input  logic          r_cost,
+
+    output logic [3:0]    config_value,
 
     output logic          d_valid,
     output kind_t         d_kind,
@@ -40,96 +43,6 @@ module rsu_decode
     output logic [495:0]  d_pair_load,
     output logic [495:0]  d_pair_store
 );
-
-    // -------------------------------------------------------------------------
-    // Row test of the store charge
-    // -------------------------------------------------------------------------
-    // R charges a store that fails the quad test (rsu_request). A store
-    // passes the row test when its lanes name one row, no word twice, every
-    // bank they reach in all four words, and collide on no route. It then
-    // takes one pass of full rows and reads no bank, so D and P carry it
-    // uncharged. With one row the swizzle XORs one value into every bank
-    // field, which changes none of these relations, so the test reads the
-    // raw address. It gathers all 32 lanes, so it is made from R's flops in
-    // the R cycle and not at the request pins.
-    logic [7:0] row_any;
-    logic [7:0] row_all;
-    logic       one_row;
-
-    always_comb begin
-        row_any = 8'h00;
-        row_all = 8'hFF;
-        for (int lane = 0; lane < 32; lane++) begin
-            if (r_mask[lane]) begin
-                row_any = row_any | r_addr[13*lane+5 +: 8];
-                row_all = row_all & r_addr[13*lane+5 +: 8];
-            end
-        end
-    end
-
-    assign one_row = row_any == row_all;
-
-    // Whole banks
-    logic [31:0] slots_named;
-    logic [7:0]  bank_whole;
-
-    always_comb begin
-        slots_named = 32'd0;
-        for (int lane = 0; lane < 32; lane++) begin
-            if (r_mask[lane]) begin
-                slots_named[r_addr[13*lane +: 5]] = 1'b1;
-            end
-        end
-    end
-
-    for (genvar b = 0; b < 8; b++) begin : g_bank_whole
-        assign bank_whole[b] = slots_named[4*b +: 4] == 4'b0000 || slots_named[4*b +: 4] == 4'b1111;
-    end
-
-    // Route collisions
-    // Lanes that first differ in bit m collide when their words agree in
-    // a[m:0] (m up to 3), so each aligned block of 2^(m+1) lanes compares the
-    // a[m:0] values named by its two halves. Level 4 compares all of a[4:0]
-    // across the two half warps, which with the lower levels rules out a word
-    // named twice.
-    logic [4:0] level_clash;
-
-    for (genvar level = 0; level < 5; level++) begin : g_level
-        localparam int HALF   = 1 << level;
-        localparam int KEYS   = 2 << level;
-        localparam int BLOCKS = 16 >> level;
-
-        logic [BLOCKS-1:0] block_clash;
-
-        for (genvar block = 0; block < BLOCKS; block++) begin : g_block
-            localparam int LOWER = 2 * HALF * block;
-            localparam int UPPER = LOWER + HALF;
-
-            logic [KEYS-1:0] lower_keys;
-            logic [KEYS-1:0] upper_keys;
-
-            always_comb begin
-                lower_keys = '0;
-                upper_keys = '0;
-                for (int lane = 0; lane < HALF; lane++) begin
-                    if (r_mask[LOWER+lane]) begin
-                        lower_keys[r_addr[13*(LOWER+lane) +: level+1]] = 1'b1;
-                    end
-                    if (r_mask[UPPER+lane]) begin
-                        upper_keys[r_addr[13*(UPPER+lane) +: level+1]] = 1'b1;
-                    end
-                end
-            end
-
-            assign block_clash[block] = |(lower_keys & upper_keys);
-        end
-
-        assign level_clash[level] = |block_clash;
-    end
-
-    logic row_full;
-
-    assign row_full = one_row && &bank_whole && !(|level_clash);
 
     // -------------------------------------------------------------------------
     // Operation kind
@@ -160,10 +73,9 @@ module rsu_decode
     // -------------------------------------------------------------------------
     // Configuration register
     // -------------------------------------------------------------------------
-    // The swizzle changes at the edge that moves the write into D, so the next
-    // request is the first one decoded with it.
-    logic       cfg_clk;
-    logic [3:0] config_value;
+    // The swizzle changes at the edge that moves the write into D, and the
+    // request that enters R at that edge is the first to take it (rsu_request).
+    logic cfg_clk;
 
     rsu_clock_gate u_gate_cfg (
         .clk         (clk),
@@ -180,10 +92,6 @@ module rsu_decode
         end
     end
 
-    logic [2:0] swizzle_position;
-
-    assign swizzle_position = (config_value[2:0] > 3'd5) ? 3'd5 : config_value[2:0];
-
     // -------------------------------------------------------------------------
     // Lane address fields
     // -------------------------------------------------------------------------
@@ -191,17 +99,11 @@ module rsu_decode
     logic [255:0] row;
     logic         is_memory;
 
+    assign bank      = r_bank;
     assign is_memory = kind == KIND_LOAD || kind == KIND_STORE;
 
     for (genvar lane = 0; lane < 32; lane++) begin : g_lane
-        logic [7:0] lane_row;
-        logic [2:0] swizzle;
-
-        assign lane_row = r_addr[13*lane+5 +: 8];
-        assign swizzle  = config_value[3] ? lane_row[swizzle_position +: 3] : 3'd0;
-
-        assign row[8*lane +: 8]  = lane_row;
-        assign bank[3*lane +: 3] = r_addr[13*lane+2 +: 3] ^ swizzle;
+        assign row[8*lane +: 8] = r_addr[13*lane+5 +: 8];
     end
 
     logic [7:0] store_banks;
@@ -265,6 +167,96 @@ module rsu_decode
             end
         end
     end
+
+    // -------------------------------------------------------------------------
+    // Row test of the store charge
+    // -------------------------------------------------------------------------
+    // R charges a store that fails the quad test (rsu_request). A store
+    // passes the row test when, under the mapping in force, no two active
+    // lanes meet in one bank on different rows, no slot (bank and word) is
+    // named twice, every bank they reach is named in all four words, and no
+    // two of them collide on a route. It then takes one pass of full rows
+    // and reads no bank, so D and P carry it uncharged. It reads the swizzled
+    // banks held in R, and it gathers all 32 lanes, so it is made from R's
+    // flops in the R cycle and not at the request pins.
+    logic [4:0] slot [32];
+
+    for (genvar lane = 0; lane < 32; lane++) begin : g_slot
+        assign slot[lane] = {bank[3*lane +: 3], r_addr[13*lane +: 2]};
+    end
+
+    // Bank conflicts: two active lanes in one bank on different rows
+    logic [495:0] pair_split;
+
+    for (genvar lane = 1; lane < 32; lane++) begin : g_split_lane
+        for (genvar other = 0; other < lane; other++) begin : g_split_other
+            localparam int PAIR = lane * (lane - 1) / 2 + other;
+
+            assign pair_split[PAIR] = r_mask[lane] && r_mask[other] && pair_bank[PAIR] && !pair_row[PAIR];
+        end
+    end
+
+    // Whole banks
+    logic [31:0] slots_named;
+    logic [7:0]  bank_whole;
+
+    always_comb begin
+        slots_named = 32'd0;
+        for (int lane = 0; lane < 32; lane++) begin
+            if (r_mask[lane]) begin
+                slots_named[slot[lane]] = 1'b1;
+            end
+        end
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_bank_whole
+        assign bank_whole[b] = slots_named[4*b +: 4] == 4'b0000 || slots_named[4*b +: 4] == 4'b1111;
+    end
+
+    // Route collisions
+    // Lanes that first differ in bit m collide when their slots agree in
+    // bits m:0 (m up to 3), so each aligned block of 2^(m+1) lanes compares
+    // the slot bits m:0 named by its two halves. Level 4 compares the whole
+    // slot across the two half warps, which with the lower levels rules out
+    // a slot named twice.
+    logic [4:0] level_clash;
+
+    for (genvar level = 0; level < 5; level++) begin : g_level
+        localparam int HALF   = 1 << level;
+        localparam int KEYS   = 2 << level;
+        localparam int BLOCKS = 16 >> level;
+
+        logic [BLOCKS-1:0] block_clash;
+
+        for (genvar block = 0; block < BLOCKS; block++) begin : g_block
+            localparam int LOWER = 2 * HALF * block;
+            localparam int UPPER = LOWER + HALF;
+
+            logic [KEYS-1:0] lower_keys;
+            logic [KEYS-1:0] upper_keys;
+
+            always_comb begin
+                lower_keys = '0;
+                upper_keys = '0;
+                for (int lane = 0; lane < HALF; lane++) begin
+                    if (r_mask[LOWER+lane]) begin
+                        lower_keys[slot[LOWER+lane][level:0]] = 1'b1;
+                    end
+                    if (r_mask[UPPER+lane]) begin
+                        upper_keys[slot[UPPER+lane][level:0]] = 1'b1;
+                    end
+                end
+            end
+
+            assign block_clash[block] = |(lower_keys & upper_keys);
+        end
+
+        assign level_clash[level] = |block_clash;
+    end
+
+    logic row_full;
+
+    assign row_full = !(|pair_split) && &bank_whole && !(|level_clash);
 
     // Configuration read takes the setting here, ahead of any younger write
     logic [1023:0] data;

@@ -23,10 +23,12 @@ module rsu_request
     input  logic          front_move,
     input  logic          room,
     input  logic          wait_over,
+    input  logic [3:0]    config_value,
 
     output logic          r_valid,
     output logic [1023:0] r_data,
     output logic [415:0]  r_addr,
+    output logic [95:0]   r_bank,
     output logic [31:0]   r_mask,
     output logic [14:0]   r_desc,
     output logic [7:0]    r_tag,
@@ -39,13 +41,18 @@ module rsu_request
     // -------------------------------------------------------------------------
     // Transfer steering
     // -------------------------------------------------------------------------
-    logic skid_valid;
-    logic r_free;
-    logic accept;
-    logic r_load;
-    logic skid_capture;
-    logic skid_release;
-    logic skid_valid_next;
+    logic          skid_valid;
+    logic [1023:0] skid_data;
+    logic [415:0]  skid_addr;
+    logic [31:0]   skid_mask;
+    logic [14:0]   skid_desc;
+    logic [7:0]    skid_tag;
+    logic          r_free;
+    logic          accept;
+    logic          r_load;
+    logic          skid_capture;
+    logic          skid_release;
+    logic          skid_valid_next;
 
     assign r_free       = !r_valid || front_move;
     assign accept       = req_valid && req_ready;
@@ -103,16 +110,43 @@ module rsu_request
     assign arriving_store = !req_desc[14] && req_desc[3:0] == OP_STORE;
 
     // -------------------------------------------------------------------------
+    // Swizzled bank
+    // -------------------------------------------------------------------------
+    // R holds each lane's bank under the mapping that applies to the request.
+    // A configuration write that leaves R at this edge applies to the request
+    // that enters R at the same edge, so that request takes the written value.
+    // Both banks are formed ahead of the select, which keeps front_move off
+    // the swizzle path.
+    function automatic logic [2:0] swizzle(input logic [3:0] setting, input logic [7:0] row);
+        logic [2:0] position;
+        position = (setting[2:0] > 3'd5) ? 3'd5 : setting[2:0];
+        return setting[3] ? row[position +: 3] : 3'd0;
+    endfunction
+
+    logic [415:0] load_addr;
+    logic         config_change;
+    logic [95:0]  load_bank;
+
+    assign load_addr     = skid_valid ? skid_addr : req_addr;
+    assign config_change = front_move && r_valid && r_desc[14] && r_desc[3:0] == OP_CFG_WRITE;
+
+    for (genvar lane = 0; lane < 32; lane++) begin : g_bank
+        logic [7:0] lane_row;
+        logic [2:0] kept_bank;
+        logic [2:0] written_bank;
+
+        assign lane_row     = load_addr[13*lane+5 +: 8];
+        assign kept_bank    = load_addr[13*lane+2 +: 3] ^ swizzle(config_value, lane_row);
+        assign written_bank = load_addr[13*lane+2 +: 3] ^ swizzle(r_data[3:0], lane_row);
+
+        assign load_bank[3*lane +: 3] = config_change ? written_bank : kept_bank;
+    end
+
+    // -------------------------------------------------------------------------
     // Request register
     // -------------------------------------------------------------------------
     logic       r_ctrl_clk;
     logic [7:0] r_slice_clk;
-
-    logic [1023:0] skid_data;
-    logic [415:0]  skid_addr;
-    logic [31:0]   skid_mask;
-    logic [14:0]   skid_desc;
-    logic [7:0]    skid_tag;
 
     rsu_clock_gate u_gate_r_ctrl (
         .clk         (clk),
@@ -138,6 +172,7 @@ module rsu_request
         );
 
         always_ff @(posedge r_slice_clk[slice]) begin
+            r_bank[12*slice +: 12] <= load_bank[12*slice +: 12];
             if (skid_valid) begin
                 r_data[128*slice +: 128] <= skid_data[128*slice +: 128];
                 r_addr[52*slice +: 52]   <= skid_addr[52*slice +: 52];

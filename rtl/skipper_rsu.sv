@@ -57,6 +57,8 @@ module skipper_rsu
     logic          r_valid;
     logic [1023:0] r_data;
     logic [415:0]  r_addr;
+    logic [95:0]   r_bank;
+    logic [3:0]    config_value;
     logic [31:0]   r_mask;
     logic [14:0]   r_desc;
     logic [7:0]    r_tag;
@@ -82,9 +84,11 @@ module skipper_rsu
         .front_move   (front_move),
         .room         (room),
         .wait_over    (|bank_wait_over),
+        .config_value (config_value),
         .r_valid      (r_valid),
         .r_data       (r_data),
         .r_addr       (r_addr),
+        .r_bank       (r_bank),
         .r_mask       (r_mask),
         .r_desc       (r_desc),
         .r_tag        (r_tag),
@@ -124,10 +128,12 @@ module skipper_rsu
         .r_valid       (r_valid),
         .r_data        (r_data),
         .r_addr        (r_addr),
+        .r_bank        (r_bank),
         .r_mask        (r_mask),
         .r_desc        (r_desc),
         .r_tag         (r_tag),
         .r_cost        (r_cost),
+        .config_value  (config_value),
         .d_valid       (d_valid),
         .d_kind        (d_kind),
         .d_data        (d_data),
