@@ -12,9 +12,9 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from rsu_model import (LANES, MASK32, RsuModel, PortTiming, Result, encode_desc, responds, bit,
-                       warp_use, highest_bit, uncharged_store, WQ_DEPTH,
-                       OP_LOAD, OP_STORE, OP_XOR, OP_ROTATE, OP_SHIFT_UP,
+from rsu_model import (LANES, MASK32, RsuModel, PortTiming, PassUse, WarpUse, Result,
+                       encode_desc, responds, bit, warp_use, highest_bit, uncharged_store,
+                       WQ_DEPTH, OP_LOAD, OP_STORE, OP_XOR, OP_ROTATE, OP_SHIFT_UP,
                        OP_SHIFT_DOWN, OP_COMPACT, OP_REDUCE, OP_SCAN_INCL,
                        OP_SCAN_EXCL, CFG_WRITE, CFG_READ)
 
@@ -133,6 +133,85 @@ def near_miss_store(rng, rows):
     else:
         addresses[lane] = addresses[other]
     return addresses, mask
+
+
+# ============================================================================
+#  Whole-row stores of two rows
+# ============================================================================
+
+# Lanes 0 to 15 write half first_half of the first row and lanes 16 to 31
+# half second_half of the second, both rotated by shift words.
+def half_rows(first, first_half, second, second_half, shift):
+    return [32 * first + 16 * first_half + (lane + shift) % 16 for lane in range(16)] + \
+        [32 * second + 16 * second_half + (lane + shift) % 16 for lane in range(16)]
+
+
+def half_shift(rng):
+    return rng.choice([k for k in range(1, 16) if k % 4])
+
+
+# two rows that agree in row bit field+2, or differ in it
+def row_pair(rng, rows, field, agree):
+    first = rng.choice(rows)
+    second = rng.choice([row for row in rows if row != first
+                         and ((row ^ first) >> (field + 2) & 1) == int(not agree)])
+    return first, second
+
+
+# A row per bank pair in a route-free order. The raw fields pass the row
+# test, and under the model's swizzle every bank holds one row, but two lanes
+# meet at a node of the network.
+def route_clash_store(rng, model, rows):
+    raw = RsuModel()
+    while True:
+        pair_rows = [rng.choice(rows) for _ in range(4)]
+        addresses = [32 * pair_rows[word >> 3] + word for word in row_order(rng)]
+        banks, lane_rows, _ = model.fields(addresses)
+        if len(set(zip(banks, lane_rows))) == len(set(banks)) \
+                and uncharged_store(raw, FULL, addresses) \
+                and not uncharged_store(model, FULL, addresses):
+            return addresses
+
+
+# One step away from a whole-row store of two rows under the model's
+# mapping. With the swizzle on, the halves that meet and the route clashes
+# pass a row test made on the raw address.
+def two_row_near_miss(rng, model, rows):
+    field = min(model.swizzle_field, 5) if model.swizzle_enable else None
+    kinds = ["missing", "twice", "one half"]
+    if field is not None:
+        kinds += ["meet", "meet", "route", "route"]
+    kind = rng.choice(kinds)
+    upper = rng.randrange(2)
+    shift = half_shift(rng)
+    mask = FULL
+
+    if kind == "route":
+        return route_clash_store(rng, model, rows), mask
+    if field is None:
+        first, second = rng.sample(rows, 2)
+    else:
+        first, second = row_pair(rng, rows, field, kind != "meet")
+    if kind == "one half":
+        return half_rows(first, upper, second, upper, shift), mask
+
+    addresses = half_rows(first, upper, second, 1 - upper, shift)
+    lane = rng.randrange(LANES)
+    if kind == "missing":
+        mask &= ~(1 << lane)
+    elif kind == "twice":
+        addresses[lane] = addresses[lane ^ rng.randrange(1, 16)]
+    return addresses, mask
+
+
+# halves of two rows that are whole under one mapping and not under the other
+def remapped_store(rng, before, after, whole):
+    while True:
+        first, second = rng.sample(range(256), 2)
+        addresses = half_rows(first, rng.randrange(2), second, rng.randrange(2), half_shift(rng))
+        if uncharged_store(after, FULL, addresses) == whole \
+                and uncharged_store(before, FULL, addresses) != whole:
+            return addresses
 
 
 # ============================================================================
@@ -347,8 +426,8 @@ class Case:
     # ------------------------------------------------------------------------
 
     def write(self, directory):
-        # the testbench memories hold 4096 requests, 4096 data and 2048 responses
-        assert len(self.requests) < 4096 and len(self.data) <= 4096 \
+        # the testbench memories hold 8192 requests, 8192 data and 2048 responses
+        assert len(self.requests) < 8192 and len(self.data) <= 8192 \
             and len(self.responses) <= 2048, "%s: too many records" % self.name
         end = (self.repeat & 0xFFF) | (1 << 15) | (len(self.requests) << 50)
         files = {
@@ -1067,7 +1146,7 @@ def case_random():
                 addresses, mask = row_order_store(rng, rng.choice(rows), banks)
             else:
                 addresses, mask = near_miss_store(rng, rows)
-            assert uncharged_store(mask, addresses) == (choice < 0.35)
+            assert uncharged_store(case.model, mask, addresses) == (choice < 0.35)
             case.store(addresses, mask=mask, gap=rng.choice([0, 0, 1, GAP_RANDOM]))
             written = sorted({addresses[i] >> 5 for i in range(LANES) if bit(mask, i)})
             if written and rng.random() < 0.5:
@@ -1092,15 +1171,19 @@ def case_random():
 
 # Every stream below is timed: the request port timing model gives the edge
 # of each handshake, and the testbench fails on any other edge. The full-rate
-# streams must also keep req_ready high throughout. The two whole-row streams
-# are not timed, and the testbench counts their cycles instead. Four of them reach the
-# room limit of WQ_DEPTH at some edge, so a throttle that counts one store
-# too many drops req_ready inside them.
+# streams must also keep req_ready high throughout. The whole-row streams A
+# to E are not timed, and the testbench counts their cycles instead. Four of
+# them reach the room limit of WQ_DEPTH at some edge, so a throttle that
+# counts one store too many drops req_ready inside them.
 
 PHASE_FULL_RATE    = 5
 PHASE_ROW_STREAM_A = 6
 PHASE_ROW_STREAM_B = 7
+PHASE_ROW_STREAM_C = 8
+PHASE_ROW_STREAM_D = 9
+PHASE_ROW_STREAM_E = 10
 ROW_STREAM_STORES  = 600
+SUB_STREAM_STORES  = 100
 TARGET_BANK        = 3
 TARGET_LANES       = 0xF << (4 * TARGET_BANK)
 
@@ -1180,13 +1263,13 @@ def case_throttle():
         mask = 0
         while mask == 0:
             mask = sum(0xF << (4 * quad) for quad in range(8) if rng.random() < 0.5)
-        assert uncharged_store(mask, words)
+        assert uncharged_store(case.model, mask, words)
         return case.store(words, mask=mask, expect_passes=1, **kw)
 
     def row_order_target(**kw):
         banks = {TARGET_BANK} | set(rng.sample(range(8), rng.randrange(4)))
         addresses, mask = row_order_store(rng, target_row(), banks)
-        assert uncharged_store(mask, addresses)
+        assert uncharged_store(case.model, mask, addresses)
         return case.store(addresses, mask=mask, expect_passes=1, **kw)
 
     def near_miss_target(**kw):
@@ -1206,7 +1289,7 @@ def case_throttle():
             mask = 0xF << (4 * quad)
             if kind == 1:
                 mask &= ~(1 << (4 * quad + rng.randrange(4)))
-        assert not uncharged_store(mask, addresses)
+        assert not uncharged_store(case.model, mask, addresses)
         return case.store(addresses, mask=mask, **kw)
 
     kinds = {"S": full_store, "Q": partial_store, "R": target_load, "N": other,
@@ -1276,27 +1359,79 @@ def case_throttle():
         case.load(row_of_all_banks(row), gap=0)
     case.config_read(gap=0)
 
+    # rows written since the last read-back, with their words
+    touched = {}
+
+    def note_rows(addresses, mask):
+        for lane in range(LANES):
+            if bit(mask, lane):
+                row = addresses[lane] >> 5
+                touched[row] = touched.get(row, 0) | 1 << (addresses[lane] & 31)
+
+    # Read back under the mapping that wrote the words.
+    def read_touched():
+        for row in sorted(touched):
+            case.load(row_of_all_banks(row), mask=touched[row], gap=0, expect_passes=1)
+        touched.clear()
+
+    def row_stream(phase, count, words_of):
+        uses = []
+        for n in range(count):
+            words = words_of(n)
+            assert uncharged_store(case.model, FULL, words)
+            uses.append(warp_use(case.model, encode_desc(OP_STORE), FULL, words))
+            case.store(words, gap=TIMED_IDLE if n == 0 else 0, phase=phase, expect_passes=1)
+            note_rows(words, FULL)
+        assert not any(PortTiming().run(uses)), "throttle: a whole-row stream waits"
+        read_touched()
+
     # Whole-row stores in two other lane orders, offered every cycle. Stream A
     # reverses the words of each bank and stream B rotates the row by k words,
     # k not a multiple of 4. Neither reads a bank, so each store takes one
     # cycle, as in lane order.
-    for phase in (PHASE_ROW_STREAM_A, PHASE_ROW_STREAM_B):
-        uses = []
-        rows = set()
-        for n in range(ROW_STREAM_STORES):
-            row = 64 + rng.randrange(64)
-            if phase == PHASE_ROW_STREAM_A:
-                words = [address(row, i // 4, 3 - i % 4) for i in range(LANES)]
+    def reversed_row(n):
+        row = 64 + rng.randrange(64)
+        return [address(row, i // 4, 3 - i % 4) for i in range(LANES)]
+
+    def rotated_row(n):
+        row = 64 + rng.randrange(64)
+        shift = rng.choice([k for k in range(LANES) if k % 4])
+        return [32 * row + (i + shift) % LANES for i in range(LANES)]
+
+    row_stream(PHASE_ROW_STREAM_A, ROW_STREAM_STORES, reversed_row)
+    row_stream(PHASE_ROW_STREAM_B, ROW_STREAM_STORES, rotated_row)
+
+    # Whole rows of two rows in one store, each store with its own rows and
+    # its own k. Lanes 0 to 15 write the upper half of one row and lanes 16
+    # to 31 the lower half of another, both rotated by k words, and half of
+    # the stores swap the halves. Stream C runs with the swizzle off, and
+    # stream D at every field position s, on rows that agree in row bit s+2,
+    # so the two halves still reach different banks. Stream E puts the
+    # same half of both rows on the two half warps, on rows that differ in
+    # row bit s+2, and only the swizzle keeps their banks apart.
+    def two_row_stream(phase, count, field, same_half):
+        swaps = [n % 2 for n in range(count)]
+        rng.shuffle(swaps)
+        rows = list(range(128, 256)) if field is None else rng.sample(range(256), 48)
+
+        def words_of(n):
+            if field is None:
+                first, second = rng.sample(rows, 2)
             else:
-                shift = rng.choice([k for k in range(LANES) if k % 4])
-                words = [32 * row + (i + shift) % LANES for i in range(LANES)]
-            assert uncharged_store(FULL, words)
-            uses.append(warp_use(case.model, encode_desc(OP_STORE), FULL, words))
-            case.store(words, gap=TIMED_IDLE if n == 0 else 0, phase=phase, expect_passes=1)
-            rows.add(row)
-        assert not any(PortTiming().run(uses)), "throttle: a whole-row stream waits"
-        for row in sorted(rows):
-            case.load(row_of_all_banks(row), gap=0, expect_passes=1)
+                first, second = row_pair(rng, rows, field, not same_half)
+            half = 1 - swaps[n]
+            return half_rows(first, half, second, half if same_half else 1 - half, half_shift(rng))
+
+        if field is not None:
+            case.config_write(1, field, gap=0)
+        row_stream(phase, count, words_of)
+
+    two_row_stream(PHASE_ROW_STREAM_C, ROW_STREAM_STORES, None, False)
+    for field in range(6):
+        two_row_stream(PHASE_ROW_STREAM_D, SUB_STREAM_STORES, field, False)
+    for field in rng.sample(range(6), 2):
+        two_row_stream(PHASE_ROW_STREAM_E, SUB_STREAM_STORES, field, True)
+    case.config_write(0, 0, gap=0)
 
     # Whole rows in other lane orders on the bank at full rate, and near
     # misses that stay charged, so a charge rule that is too loose shows in
@@ -1307,6 +1442,94 @@ def case_throttle():
     timed("VPVWVPVW" + "RRRR")
     for _ in range(6):
         timed("".join(rng.choice("PWVVQRN") for _ in range(16)))
+
+    # Two-row stores one step away from whole rows, each behind eight rows
+    # rotated by k words, with the swizzle off and at every field position.
+    # The rotated rows hold the room check at WQ_DEPTH, so the bank reads of
+    # one charged store move the next handshake. Every flagged store must
+    # move the edges on its own if its charge were the other way.
+    flagged = []
+
+    def two_row_miss(**kw):
+        addresses, mask = two_row_near_miss(rng, case.model, range(256))
+        assert not uncharged_store(case.model, mask, addresses)
+        flagged.append(len(case.requests))
+        note_rows(addresses, mask)
+        return case.store(addresses, mask=mask, **kw)
+
+    def rotated_target(**kw):
+        row = target_row()
+        shift = rng.choice([k for k in range(LANES) if k % 4])
+        return case.store([32 * row + (i + shift) % LANES for i in range(LANES)],
+                          expect_passes=1, **kw)
+
+    def flip_charge(use):
+        reads = frozenset() if use.charged else use.store_banks
+        passes = [PassUse(reads, one.writes) for one in use.passes]
+        return WarpUse("store", passes, use.store_banks, not use.charged, charged_r=True)
+
+    def charge_stream(sequence):
+        flagged.clear()
+        case.begin_timed()
+        for n, kind in enumerate(sequence):
+            kinds[kind](gap=TIMED_IDLE if n == 0 else 0)
+        order = [index for index, _ in case.timed]
+        uses = [use for _, use in case.timed]
+        waits = PortTiming().run(uses)
+        for index in flagged:
+            where = order.index(index)
+            other = uses[:where] + [flip_charge(uses[where])] + uses[where + 1:]
+            assert PortTiming().run(other) != waits, "throttle: a charge that no handshake shows"
+        case.end_timed()
+        read_touched()
+
+    kinds["Y"] = two_row_miss
+    kinds["K"] = rotated_target
+
+    for field in [None] + list(range(6)):
+        if field is not None:
+            case.config_write(1, field, gap=0)
+        charge_stream("KKKKKKKKY" * 6 + "KKKK")
+
+    # A configuration write, and right behind it the halves of two rows that
+    # only one of the two mappings leaves whole. A partial store of every
+    # bank ahead of the write keeps the room check at WQ_DEPTH across the
+    # write's empty slot. In every other pair of streams two two-pass loads
+    # hold the front, so the store waits in the request skid while the write
+    # leaves R. Its charge need not show there, and its read-back checks the
+    # mapping that it took.
+    change = {}
+
+    def config_change(**kw):
+        change["before"] = copy.deepcopy(case.model)
+        field = change["field"]
+        return case.config_write(int(field is not None), field or 0, **kw)
+
+    def remapped(**kw):
+        addresses = remapped_store(rng, change["before"], case.model, change["whole"])
+        if change["flag"]:
+            flagged.append(len(case.requests))
+        note_rows(addresses, FULL)
+        return case.store(addresses, **kw)
+
+    def partial_every_bank(**kw):
+        return case.store(row_of_all_banks(rng.randrange(32)), mask=0x11111111 << rng.randrange(4),
+                          expect_passes=1, **kw)
+
+    def two_pass_load(**kw):
+        first = rng.randrange(32)
+        bank = case.model.location(address(first, 5, 0))[0]
+        second = rng.choice([row for row in range(32) if row != first
+                             and case.model.location(address(row, 5, 0))[0] == bank])
+        words = [address(first if i < 16 else second, 5, i % 4) for i in range(LANES)]
+        return case.load(words, expect_passes=2, **kw)
+
+    kinds.update({"G": config_change, "Z": remapped, "F": partial_every_bank, "J": two_pass_load})
+    for n, field in enumerate([0, 3, None, 5, 1, None, 2, 4]):
+        skid = n % 4 >= 2
+        change.update(field=field, whole=n % 2 == 0, flag=not skid)
+        charge_stream("KKKKKKKKF" + ("JJGZ" if skid else "GZ") + "KKKK")
+    case.config_write(0, 0, gap=0)
     for row in range(32):
         case.load(row_of_all_banks(row), gap=0)
     return case

@@ -420,15 +420,18 @@ def quad_whole(mask, addresses, quad):
             and (group[2] ^ group[3]) & 1 == 1)
 
 
-def row_whole(mask, addresses):
+def row_whole(mask, banks, rows, slots):
     active = [i for i in range(LANES) if bit(mask, i)]
-    fields = [addresses[i] & 0x1FFF for i in active]
-    words = [a & 0x1F for a in fields]
-    if len({a >> 5 for a in fields}) > 1 or len(set(words)) != len(words):
+    row_of_bank = {}
+    for i in active:
+        if row_of_bank.setdefault(banks[i], rows[i]) != rows[i]:
+            return False
+    named = [slots[i] for i in active]
+    if len(set(named)) != len(named):
         return False
-    if any(sum(1 for w in words if w >> 2 == bank) not in (0, 4) for bank in range(BANKS)):
+    if any(sum(1 for slot in named if slot >> 2 == bank) not in (0, 4) for bank in range(BANKS)):
         return False
-    return not any(store_conflict(active[n], active[m], words[n], words[m])
+    return not any(store_conflict(active[n], active[m], named[n], named[m])
                    for m in range(len(active)) for n in range(m))
 
 
@@ -436,11 +439,13 @@ def quad_store(mask, addresses):
     return all(quad_whole(mask, addresses, q) for q in range(LANES // 4))
 
 
-# Both tests read the request's address fields, not the swizzled bank. Every
-# lane of one row takes the same swizzle constant, so the outcome is the same.
-def uncharged_store(mask, addresses):
-    return all(quad_whole(mask, addresses, q) for q in range(LANES // 4)) \
-        or row_whole(mask, addresses)
+# The quad test reads the raw address, which is safe because the four words
+# of one row take one swizzle value. The row test reads the swizzled banks,
+# because lanes of two rows can meet in one bank or on one route under one
+# mapping and not under another.
+def uncharged_store(model, mask, addresses):
+    banks, rows, slots = model.fields(addresses)
+    return quad_store(mask, addresses) or row_whole(mask, banks, rows, slots)
 
 
 def warp_use(model, desc, mask, addresses):
@@ -455,8 +460,8 @@ def warp_use(model, desc, mask, addresses):
     is_store = d["opcode"] == OP_STORE
     banks, rows, slots = model.fields(addresses)
     lane_banks = frozenset(banks[i] for i in range(LANES) if bit(mask, i))
-    charged = is_store and not uncharged_store(mask, addresses)
     charged_r = is_store and not quad_store(mask, addresses)
+    charged = charged_r and not row_whole(mask, banks, rows, slots)
     reads_every_pending = not is_store or charged
     passes = []
     pending = mask
@@ -642,11 +647,38 @@ def self_test():
     reverse_words = [32 * 5 + 4 * (i // 4) + 3 - i % 4 for i in range(LANES)]
     rotated = [32 * 7 + (i + 5) % LANES for i in range(LANES)]
     swapped_pairs = [32 * 2 + 4 * (i // 4) + (0, 2, 1, 3)[i % 4] for i in range(LANES)]
-    assert uncharged_store(MASK32, unit) and uncharged_store(0, unit)
-    assert uncharged_store(MASK32, reverse_words) and uncharged_store(MASK32, rotated)
-    assert uncharged_store(0x07F8, rotated) and not uncharged_store(0x0FF8, rotated)
-    assert not uncharged_store(MASK32, swapped_pairs)
+    assert uncharged_store(model, MASK32, unit) and uncharged_store(model, 0, unit)
+    assert uncharged_store(model, MASK32, reverse_words) and uncharged_store(model, MASK32, rotated)
+    assert uncharged_store(model, 0x07F8, rotated) and not uncharged_store(model, 0x0FF8, rotated)
+    assert not uncharged_store(model, MASK32, swapped_pairs)
     assert store_passes(model, swapped_pairs) == 2
+
+    # whole rows of two rows, each half warp on half a row
+    two_rows = [32 * 9 + 16 + (i + 5) % 16 for i in range(16)] + \
+        [32 * 12 + (i + 5) % 16 for i in range(16)]
+    one_half = [32 * 9 + (i + 5) % 16 for i in range(16)] + \
+        [32 * 12 + (i + 5) % 16 for i in range(16)]
+    assert uncharged_store(model, MASK32, two_rows) and store_passes(model, two_rows) == 1
+    assert not uncharged_store(model, MASK32 & ~(1 << 20), two_rows)
+    assert not uncharged_store(model, MASK32, one_half) and store_passes(model, one_half) == 2
+
+    # Swizzle at field 0. Row 12 flips bank bit 2 and row 9 does not, so the
+    # halves of two_rows meet and those of one_half part.
+    swizzled = RsuModel()
+    swizzled.swizzle_enable = 1
+    assert not uncharged_store(swizzled, MASK32, two_rows) and store_passes(swizzled, two_rows) == 2
+    assert uncharged_store(swizzled, MASK32, one_half) and store_passes(swizzled, one_half) == 1
+
+    # Bank pairs on four rows reach eight banks under the swizzle, but lanes
+    # i and i+8 of each half warp then need one node of the network.
+    route = [32 * (8, 22, 30, 32)[i // 8] + 8 * (i // 8) + (i + 1) % 8 for i in range(LANES)]
+    assert uncharged_store(model, MASK32, route) and store_passes(model, route) == 1
+    assert not uncharged_store(swizzled, MASK32, route) and store_passes(swizzled, route) == 2
+
+    # both run at one store per cycle
+    store = encode_desc(OP_STORE)
+    assert not any(PortTiming().run([warp_use(model, store, MASK32, two_rows)] * 40))
+    assert not any(PortTiming().run([warp_use(swizzled, store, MASK32, one_half)] * 40))
 
     # the fourth warp behind a scan fills the request skid, so the fifth waits
     scan = warp_use(model, encode_desc(OP_REDUCE), MASK32, [0] * LANES)

@@ -10,8 +10,8 @@ module skipper_rsu_tb;
   //  Vector files
   // ==========================================================================
 
-  localparam int MAX_REQUESTS  = 4096;
-  localparam int MAX_DATA      = 4096;
+  localparam int MAX_REQUESTS  = 8192;
+  localparam int MAX_DATA      = 8192;
   localparam int MAX_RESPONSES = 2048;
   localparam int MAX_EDGES     = 40000;
   localparam int STUCK_EDGES   = 1500;
@@ -27,7 +27,7 @@ module skipper_rsu_tb;
   localparam int          PHASE_STREAM       = 1;
   localparam int          PHASE_FULL_RATE    = 5;
   localparam int          PHASE_ROW_STREAM_A = 6;
-  localparam int          PHASE_ROW_STREAM_B = 7;
+  localparam int          PHASE_ROW_STREAM_E = 10;
   localparam int          RESET_EDGES        = 3;
 
   logic [575:0]  request_vectors  [MAX_REQUESTS];
@@ -161,6 +161,7 @@ module skipper_rsu_tb;
   int    phase_cycles [16];
   int    phase_warps  [16];
   int    phase_waits  [16];
+  bit    row_stream_shown [16];
   bit    full_rate_offer = 1'b0;
   int    full_rate_edges = 0;
 
@@ -260,6 +261,25 @@ module skipper_rsu_tb;
     int           phase;
     v = request_vectors[offered_vector];
 
+    // throughput phases
+    phase = field_phase(v);
+    if (phase != phase_now) begin
+      if (phase_now != 0) begin
+        phase_cycles[phase_now] += phase_last - phase_first + 1;
+        phase_warps[phase_now]  += phase_accepted;
+      end
+      phase_now = phase;
+      phase_first = handshake_edge;
+      phase_accepted = 0;
+    end
+    phase_last = handshake_edge;
+    phase_accepted++;
+
+    // A short whole-row stream also moves the handshakes of the timed
+    // streams behind it, so the whole-row streams are judged first.
+    if (field_timed(v))
+      row_streams_check();
+
     // handshake edge of a timed stream
     if (field_timed(v) && handshake_edge != first_offer_edge + field_wait(v))
       fail($sformatf("handshake %0d edges after the first offer, the room and replay rules give %0d",
@@ -288,37 +308,32 @@ module skipper_rsu_tb;
       response_mode = field_rsp_mode(v);
     if (is_store(field_desc(v)))
       ready_high_since_store = 0;
-
-    // throughput phases
-    phase = field_phase(v);
-    if (phase != phase_now) begin
-      if (phase_now != 0) begin
-        phase_cycles[phase_now] += phase_last - phase_first + 1;
-        phase_warps[phase_now]  += phase_accepted;
-        if (phase_now == PHASE_ROW_STREAM_A || phase_now == PHASE_ROW_STREAM_B)
-          row_stream_check(phase_now);
-      end
-      phase_now = phase;
-      phase_first = handshake_edge;
-      phase_accepted = 0;
-    end
-    phase_last = handshake_edge;
-    phase_accepted++;
   endtask
 
   // ==========================================================================
   //  Whole-row store streams
   // ==========================================================================
 
+  function automatic bit row_stream(input int phase);
+    return phase >= PHASE_ROW_STREAM_A && phase <= PHASE_ROW_STREAM_E;
+  endfunction
+
   function automatic string row_stream_figure(input int phase);
-    return $sformatf("whole-row store stream %s: %0d cycles for %0d stores (%0.1f bytes per cycle), req_ready low at %0d offers",
-                     phase == PHASE_ROW_STREAM_A ? "A" : "B", phase_cycles[phase], phase_warps[phase],
+    return $sformatf("whole-row store stream %c: %0d cycles for %0d stores (%0.1f bytes per cycle), req_ready low at %0d offers",
+                     8'("A" + phase - PHASE_ROW_STREAM_A), phase_cycles[phase], phase_warps[phase],
                      128.0 * phase_warps[phase] / phase_cycles[phase], phase_waits[phase]);
   endfunction
 
-  task automatic row_stream_check(input int phase);
-    if (phase_cycles[phase] != phase_warps[phase] || phase_waits[phase] != 0)
-      fail({row_stream_figure(phase), ", expected one store per cycle with req_ready high"});
+  // every stream is shown before the first short one fails the run
+  task automatic row_streams_check();
+    for (int phase = PHASE_ROW_STREAM_A; phase <= PHASE_ROW_STREAM_E; phase++) begin
+      if (phase_warps[phase] != 0 && !row_stream_shown[phase])
+        $display("%s", row_stream_figure(phase));
+      row_stream_shown[phase] = phase_warps[phase] != 0;
+    end
+    for (int phase = PHASE_ROW_STREAM_A; phase <= PHASE_ROW_STREAM_E; phase++)
+      if (phase_cycles[phase] != phase_warps[phase] || phase_waits[phase] != 0)
+        fail({row_stream_figure(phase), ", expected one store per cycle with req_ready high"});
   endtask
 
   // ==========================================================================
@@ -359,8 +374,7 @@ module skipper_rsu_tb;
 
     // waits inside the whole-row store streams
     phase = (offered_vector >= 0) ? field_phase(request_vectors[offered_vector]) : 0;
-    if (req_valid && rst_n && req_ready !== 1'b1
-        && (phase == PHASE_ROW_STREAM_A || phase == PHASE_ROW_STREAM_B))
+    if (req_valid && rst_n && req_ready !== 1'b1 && row_stream(phase))
       phase_waits[phase]++;
 
     // transfers at the coming edge
@@ -694,6 +708,7 @@ module skipper_rsu_tb;
       phase_cycles[i] = 0;
       phase_warps[i] = 0;
       phase_waits[i] = 0;
+      row_stream_shown[i] = 1'b0;
     end
 
     // reset at the start of the run
@@ -763,12 +778,7 @@ module skipper_rsu_tb;
         fail($sformatf("partial store stream: %0.3f cycles per store", value));
     end
 
-    for (int phase = PHASE_ROW_STREAM_A; phase <= PHASE_ROW_STREAM_B; phase++) begin
-      if (phase_warps[phase] != 0) begin
-        $display("%s", row_stream_figure(phase));
-        row_stream_check(phase);
-      end
-    end
+    row_streams_check();
   endtask
 
 endmodule
