@@ -183,6 +183,7 @@ puts "cts_tree: leaf split: $split_nets clock nets over $leaf_span um cut, $spli
 # Propagated clock
 # ------------------------------------------------------------------------------
 set ::clock_tree_built 1
+port_reference_parasitics
 read_func_sdc
 set_placement_padding -global -left 0 -right 0
 detailed_placement

@@ -58,9 +58,23 @@ proc open_stage_corners {} {
     }
     define_scene slow -liberty [corner_libraries SS]
     define_scene fast -liberty [corner_libraries FF]
-    read_func_sdc
     set_flow_rc
     set_wire_rc -clock -layer M5
+    port_reference_parasitics
+    read_func_sdc
+}
+
+# The port delays take as reference the register nearest the mean clock
+# arrival when the SDC is first read (at_mean_arrival). Read with no wire
+# estimate, that register (a d_data flop) arrived 61 ps after the mean on
+# the global route of flow_r19b, which moved 61 ps of every input path's
+# budget to the outputs in the repairs. Once the tree is built the wires are
+# therefore estimated before the SDC is read, which put the chosen register
+# on the mean of that estimate at both corners.
+proc port_reference_parasitics {} {
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        estimate_parasitics -placement
+    }
 }
 
 # ------------------------------------------------------------------------------
