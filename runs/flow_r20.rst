@@ -1,0 +1,134 @@
+..
+   ==========================================================================
+   flow_r20.rst
+   Two-row whole-row store charge, port reference, laid out
+   ==========================================================================
+
+Two-row store charge and port reference, laid out
+=================================================
+
+The row test of 1fb75d5 needed every active lane to name one row. A
+conflict-free store that writes whole rows of two rows, with quads that
+straddle banks (two half rows, each rotated by ``k``), failed both the quad
+test and the row test. It was charged from D on and read every bank before
+writing it, so a stream of such stores ran at 64 bytes per cycle. Commit
+b94dcf1 makes the row test on each lane's swizzled bank: no two active lanes
+in one bank on different rows, no slot named twice, whole banks and no route
+collision. R loads the swizzled bank (``r_bank``), formed from the skid or
+pin address with the configuration value in force, or with the value of a
+configuration write that leaves R at the same edge. This record gives the
+checks of the change, a fault in the flow's port reference found on the
+global route of ``flow_r19b``, and the layout of the changed RTL.
+
+1. Checks of the change
+-----------------------
+
+A first version formed the swizzle in the R cycle in front of the test.
+Placed alone with ``rsu_decode`` (Yosys and ABC at SS, OpenROAD placement
+and repair, inputs at 60 ps), its row test was 195 ps deeper than the
+old one at a 1 ns clock, where nothing is repaired. With the swizzled bank
+loaded into R the comparison at a 450 ps clock, after repair, is given in
+the following table.
+
+=========================================  ===============  ===============
+Figure (standalone, SS, 450 ps clock)      ae8a922          b94dcf1
+=========================================  ===============  ===============
+Arrival at the ``d_cost`` flop             597.4 ps         513.9 ps
+Worst slack of ``rsu_decode``              -177.5 ps        -79.1 ps
+=========================================  ===============  ===============
+
+The old decode's worst path was the swizzle into the lane pair relations,
+which the registered bank also removes. Placed alone with the input budget
+of 380 ps and a 560 ps clock, ``rsu_request`` reads -5.4 ps into ``r_bank``
+and -22.1 ps into the quad-test flags, so the new pin path is shallower
+than the quad test's.
+
+The results of the project's checks are given in the following table.
+
+============================================  ==============================================
+Check                                         Result
+============================================  ==============================================
+Bench on ae8a922 with the new vectors         FAIL: stream C 1,192 cycles for 600 stores
+                                              (64.4 bytes per cycle), D 1,152 (66.7),
+                                              E 384 for 200
+Bench on b94dcf1 (5ad65b4)                    design 14 of 14, bench 15 of 15, 94 s;
+                                              C and D 600 cycles, E 200, ``req_ready``
+                                              high throughout
+Swizzle-blind row test (scratch copy)         FAIL on stream E; without E, the
+                                              ``a_uncharged_whole_rows`` assertion and a
+                                              handshake edge
+Coverage                                      100% of 503 lines and 178 branches
+Mutants                                       30 of 30, control 20 of 20
+============================================  ==============================================
+
+Stream C writes the upper half of row ``r0`` from lanes 0 to 15 and the
+lower half of row ``r1`` from lanes 16 to 31, each rotated by ``k`` (1 to
+15, not a multiple of 4), with the halves swapped in half of the stores.
+Stream D is the same under each swizzle position after its own
+configuration write, with row bit ``s+2`` equal in both rows. Stream E keeps
+the halves apart only through the swizzle. The timed near misses (a
+missing word, a word named twice, halves that meet after the swizzle, route
+clashes that only the swizzle makes) must stay charged, and the generator
+checks that each one moves a handshake edge in the port timing model when
+its charge is flipped. The Murphi models were not run again: the charge
+still starts in R and ends at D, which is what they model.
+
+A store that waits in the request skid while a configuration write leaves
+R is checked only by its data read back. Its charge could not be made to
+show in a handshake edge.
+
+2. Port reference
+-----------------
+
+The worst path on the global route of ``flow_r19b`` (-109.5 ps) ran from
+``req_addr[412]`` through two hold delay cells (164 ps) and the quad test
+into ``r_quad_full[7]``. The port delays take as reference the register
+that ``at_mean_arrival`` finds nearest the mean clock arrival when the SDC
+is read, and every stage read it before any wire estimate. A probe on that
+database gave the figures below.
+
+==============================================  ==========  ==========
+Figure at SS (``flow_r19b``, global route)      Reference   Mean
+==============================================  ==========  ==========
+Chosen with no wire estimate (``d_data[390]``)  629.7 ps    568.5 ps
+Chosen on the placement estimate                582.1 ps    582.1 ps
+(``skid_addr[386]``, placement estimate)
+==============================================  ==========  ==========
+
+The repairs and figures of the tree stage and the global route therefore
+charged 61 ps of every input path's budget to the inputs and gave it to the
+outputs, where sign-off, which chooses on its own parasitics, would not.
+Commit 1c6613d estimates the wires before the SDC is read once the tree is
+built. The capture clock of ``r_quad_full[7]`` was still 60 ps ahead of the
+mean, which is the spread of the port registers that the clock report
+already fails.
+
+3. Layout run ``flow_r20``
+--------------------------
+
+``flow_r20`` is the flow of 1c6613d on the RTL of b94dcf1, 8 threads, from
+an empty build folder. Synthesis gave 181,663 cells, 34,932.2 um2 and 34,426
+flops (179,545, 34,754.2 um2 and 34,426 in ``flow_r19b``).
+
+The placement figures are given in the following table. The path figures
+come from a single-scene session on the placed database (ideal clock).
+
+==============================================  ======================  =====================
+Figure (SS, placement parasitics)               ``flow_r19b``           ``flow_r20``
+==============================================  ======================  =====================
+Worst slack after placement repair              -65.6 ps                -66.6 ps
+Violating endpoints / TNS (stage, two scenes)   783 / -6.2 ns           936 / -6.1 ns
+Worst endpoint                                  scan tree ``n2_stored`` ``rst_n`` to ``req_ready``
+Row test into ``d_cost``                        +46.0 ps                +50.0 ps
+Swizzled bank into ``r_bank``                   (none)                  +95.8 ps
+Quad-test flags ``r_quad_full``                 not read                +195.6 ps
+``req_ready_q``                                 not read                +65.0 ps
+``rst_n`` to ``req_ready``                      -54.4 ps                -66.6 ps
+Violators at SS by unit                         not read                scan tree 467, bank
+                                                                        control 12, port 1
+Global place / repair / detailed place          not read                24.9 / 13.7 / 1.7 min
+==============================================  ======================  =====================
+
+The row test's path runs from ``r_mask[26]`` through the slot keys into
+the 32-lane OR and the AND of the whole-bank and clash terms, 896 ps at the
+``d_cost`` flop.

@@ -56,7 +56,7 @@ before the post-freeze changes.
 | Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | -2.5 ps at SS and -3.2 ps at FF at the end of the tree stage, after 1,707 `func` and 735 `shift` delay cells that met hold before the stage's last legalisation (the misses wait for the ECO stage); `shift` hold +5.2 ps with every register timed | `flow_r19b`, f1c511d |
 | Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | on the tree's estimate (own clock report): skew 196.6 ps at SS and 130.6 ps at FF, port registers within 80.8 ps of their mean at SS (294 of 4,101 beyond 30 ps; 100.9 ps and 574 in `flow_r18b`); FAIL: bank 2's macro clock 25.8 ps after its earliest launch register at SS (9.5 ps at FF), the other seven ahead; on the route of the RTL before the post-freeze changes (`route_r14s`): skew 180.1 ps, slew 112.56 ps at TT on 227 pins | `flow_r19b`, f1c511d; `route_r14s`, 2abee9e |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
-| Stream rate, other lane orders | 128 bytes per cycle for conflict-free full-row stores | 128: 600 stores with words reversed in each quad and 600 rotated rows, each in 600 cycles with `req_ready` high (64.4 before the mend), with the row test behind R and 8 queue entries | bench `+test=throttle`, 1fb75d5 |
+| Stream rate, other lane orders | 128 bytes per cycle for conflict-free full-row stores | 128: 600 stores with words reversed in each quad, 600 rotated rows, and 600 stores of two rotated half rows of two rows with the swizzle off (stream C) and on (stream D, every position), each in 600 cycles with `req_ready` high (64.4 and 66.7 for C and D before the mend) | bench `+test=throttle`, 5ad65b4 (RTL b94dcf1) |
 | Reset at the request port | no transfer while the logic behind the port is in reset | no transfer at an edge that samples `rst_n` low in nine trials with a store offered as `rst_n` falls (a transfer and a lost store before the mend); the four-state reset simulation passes on the synthesized netlist; `rst_n` to `req_ready` -62.9 ps against its 200 ps at the end of the tree stage, -9.1 ps with only its own nets routed globally | bench `+test=reset`, 1fb75d5; `flow_r19b`, f1c511d |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
@@ -70,8 +70,8 @@ before the post-freeze changes.
 | DRC | no class beyond a stock block's | not measured on a finished route | none |
 | LVS | no short or open | not measured on a finished route | none |
 | IR drop | 3% per rail | not measured on a finished route | none |
-| Bench coverage | 90% lines and branches | 100% of 505 lines and 176 branches | `signoff run --only coverage`, 1fb75d5 |
-| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught | `signoff run --only mutants`, 1fb75d5 |
+| Bench coverage | 90% lines and branches | 100% of 503 lines and 178 branches | `signoff run --only coverage`, 5ad65b4 (RTL b94dcf1) |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30 and 20 of 20 caught | `signoff run --only mutants`, 5ad65b4 (RTL b94dcf1) |
 | Logic checks on the final netlist | pass | not measured on a finished route | none |
 | Own checks on the final design | pass | not measured on a finished route | none |
 | Sign-off | SIGNOFF PASS | not run on a finished route | none |
@@ -301,7 +301,11 @@ per cycle (441235d, f7ba3e8); and the shift constraints time `scan_en` and
 every register (c76ccfb). The row test of that charge missed its input
 budget at the pins, so it is now made from R into `d_cost`, R charges a
 store unless it passes the quad test, and the write queues are 8 deep
-(1fb75d5, `runs/flow_r19.rst`). The pin order is unchanged. The floorplan
+(1fb75d5, `runs/flow_r19.rst`). The row test then still charged
+conflict-free stores that write whole rows of two rows, so it now reads the
+swizzled bank of each lane, which R loads, and passes every store that
+takes one pass with no bank conflict under the mapping in force, writes
+whole rows and names no word twice (b94dcf1, `runs/flow_r20.rst`). The pin order is unchanged. The floorplan
 stage sized the die from the netlist until f1c511d, so the cells added after freeze had widened it
 (399.60 x 200.88 um at f7ba3e8, 401.76 x 203.04 um at 1fb75d5); it now
 builds the frozen outline, and `check-floorplan` fails on any other. No ECO
