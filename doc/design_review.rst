@@ -357,7 +357,16 @@ same way, with random traffic of row-test, quad-test, partial and two-pass
 stores, loads, response stalls and configuration writes run on the RTL at
 queue depths of 5, 6 and 8, and with all 390,625 back-to-back streams of eight
 quad-test, partial and two-pass stores and two-pass loads run through the port
-timing model at depths of 6, 7 and 8.
+timing model at depths of 6, 7 and 8. The change of b94dcf1 (row test on the
+swizzled banks, which R loads) was reviewed with 300,000 lane patterns run on
+``rsu_decode`` and ``rsu_pass_select`` against a reference of the rule, with
+the swizzle off and at every position (no difference either way, and no
+partial row in any pass of an uncharged store), with 300,000 cycles of
+configuration writes, reads and stores on ``rsu_request`` and ``rsu_decode``
+under random front holds and resets (50,982 writes with a request behind
+them, 5,595 of those in the skid, every ``d_bank`` under the mapping of its
+request), and with 9,000 random streams through the port timing model at a
+depth of 8. It found F8 and F9 and no fault in the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -452,3 +461,22 @@ timing model at depths of 6, 7 and 8.
        floorplans of ``flow_r18b`` and ``flow_r19``. Layout run
        ``flow_r19b`` on the frozen outline (run record ``flow_r19``). The
        sign-off judges the die goals on the final layout.
+   * - F8
+     - Section 7 of the Interface Specification called the halves of two
+       rows in disjoint banks full-row stores in any routable order, but
+       halves interleaved on even and odd lanes are not. Lane 2k on address
+       288 + k and lane 2k + 1 on 400 + k: each half passes the row test
+       alone, and together lanes 2k and 2k + 1 meet on slots k and 16 + k,
+       so the store takes two passes and is charged.
+     - low
+     - The section names halves on lanes 0 to 15 and 16 to 31, which never
+       meet on a route.
+     - The model's self test (the store is charged and takes two passes,
+       each half alone is uncharged), and a standalone run of
+       ``rsu_decode`` and ``rsu_pass_select`` on the same vector.
+   * - F9
+     - The banner of ``rsu_decode.sv`` still named the swizzle, which b94dcf1
+       moved to ``rsu_request.sv``.
+     - low
+     - Both banners name where the swizzled bank is formed.
+     - Reading of the two files.

@@ -194,9 +194,10 @@ inactive or writes the four words of one row, in an order in which lanes
 the row test, under the bank mapping in force, no two active lanes meet in
 one bank on different rows, no word is named twice, every bank reached is
 written in all four words, and no two lanes collide on a route (section 8).
-A row stored with its words reversed in each group of four, or rotated, and
-the halves of two rows that lie in disjoint banks, each in any routable
-order, are therefore full-row stores. An order with a routing conflict, such
+A row stored with its words reversed in each group of four, or rotated, is
+therefore a full-row store, and so is a store whose lanes 0 to 15 write
+whole banks of one row and lanes 16 to 31 whole banks of another, in
+disjoint banks, each half in a routable order. An order with a routing conflict, such
 as words 0, 2, 1 and 3 in each group of four, is not. Such a stream moves 128 bytes
 per cycle. ``req_ready`` stays high for it while each bank's queue drains as fast
 as stores enter it, which a full-row store stream to one bank at one per cycle

@@ -662,6 +662,12 @@ def self_test():
     assert not uncharged_store(model, MASK32 & ~(1 << 20), two_rows)
     assert not uncharged_store(model, MASK32, one_half) and store_passes(model, one_half) == 2
 
+    # Halves interleaved on even and odd lanes: each alone is whole, but
+    # lanes 2k and 2k+1 meet on slots k and 16+k.
+    interleaved = [(32 * 9 + i // 2) if i % 2 == 0 else (32 * 12 + 16 + i // 2) for i in range(LANES)]
+    assert uncharged_store(model, 0x55555555, interleaved) and uncharged_store(model, 0xAAAAAAAA, interleaved)
+    assert not uncharged_store(model, MASK32, interleaved) and store_passes(model, interleaved) == 2
+
     # Swizzle at field 0. Row 12 flips bank bit 2 and row 9 does not, so the
     # halves of two_rows meet and those of one_half part.
     swizzled = RsuModel()
