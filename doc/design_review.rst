@@ -476,7 +476,10 @@ depth of 8. It found F8 and F9 and no fault in the RTL.
        ``rsu_decode`` and ``rsu_pass_select`` on the same vector.
    * - F9
      - The banner of ``rsu_decode.sv`` still named the swizzle, which b94dcf1
-       moved to ``rsu_request.sv``.
+       moved to ``rsu_request.sv``, whose banner does not name it.
      - low
-     - Both banners name where the swizzled bank is formed.
+     - Open. The banners change with the next edit of the RTL. The flow
+       reruns a stage on any change to its inputs' content, so a comment
+       change now would synthesize and lay out the block again behind the
+       layout of b94dcf1 (``flow_r20``).
      - Reading of the two files.

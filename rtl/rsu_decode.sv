@@ -1,6 +1,6 @@
 // =============================================================================
 // rsu_decode.sv
-// Descriptor decode, lane fields and row test
+// Descriptor decode, swizzle and lane bank fields
 // =============================================================================
 
 module rsu_decode
