@@ -132,3 +132,45 @@ Global place / repair / detailed place          not read                24.9 / 1
 The row test's path runs from ``r_mask[26]`` through the slot keys into
 the 32-lane OR and the AND of the whole-bank and clash terms, 896 ps at the
 ``d_cost`` flop.
+
+The tree stage read its port reference on the placement estimate (section
+2). Its figures, on placement parasitics, are given in the following table.
+
+==============================================  ======================  =====================
+Figure (placement parasitics)                   ``flow_r19b``           ``flow_r20``
+==============================================  ======================  =====================
+Setup after the tree's repair, SS / FF          -83.4 / -13.8 ps        -96.2 / -29.1 ps
+Setup at the end of the stage, SS (TNS)         -79.6 ps (-11.6 ns)     -93.3 ps (-40.4 ns)
+Setup at the end of the stage, FF               -13.8 ps                -29.1 ps
+Hold at the end of the stage, SS / FF           -2.5 / -3.2 ps          +5.6 / +2.3 ps
+Hold delay cells, ``func`` / ``shift``          1,707 / 735             9,152 / 1
+Hold endpoints before repair, ``func``          8,592                   9,177
+Quad-test flags ``r_quad_full`` (one scene)     -97.6 ps                +37.3 ps
+Row test into ``d_cost`` (one scene)            -10.4 ps                -41.1 ps
+Swizzled bank into ``r_bank`` (one scene)       (none)                  +3.3 ps
+``req_ready_q`` (one scene)                     +35.8 ps                -7.1 ps
+``rst_n`` to ``req_ready`` (one scene)          -62.9 ps                -75.7 ps
+Violators at SS (one scene)                     574 (scan tree 447)     1,203 (scan tree 1,084,
+                                                                        bank control 101)
+Skew over every register, SS / FF (own report)  196.6 / 130.6 ps        205.0 / 122.6 ps
+Port registers from their mean, SS              80.8 ps (294 > 30 ps)   90.6 ps (181 > 30 ps)
+Macro clock ahead of its earliest launch        fails bank 2 (25.8 ps   passes every bank
+                                                late)                   (14.9 to 53.5 ps ahead)
+==============================================  ======================  =====================
+
+With the reference on the mean, the input paths gained what the outputs and
+hold lost: the quad-test flags pass, and the hold repair needed 9,152 delay
+cells for about the same count of endpoints, many of them on request inputs
+whose capture registers come late. Their area is +2.3%, against +2.0% for
+the 1,707 cells of ``flow_r19b``. The row test into ``d_cost`` misses by
+41.1 ps because the ``d_cost`` flop is clocked 92 ps before ``r_mask[30]``
+(572.8 against 664.7 ps), with 845 ps of logic between them. ``rst_n`` to
+``req_ready`` does not depend on the reference and stays the worst port
+path (finding F2).
+
+The own checks on the tree database all pass: clock report at SS and FF
+(every macro clock ahead of its launch registers), ``check-floorplan``
+(47.8% at the floorplan against 44 to 48%, 16 chains of 2,151 to 2,152
+flops, SLVT 5.5% of 202,680 cells), ``check-shift-timing`` (every register
+and 34,426 flop and 175 gate SE pins timed in ``shift``) and the four-state
+reset simulation on the synthesized netlist (29 s).

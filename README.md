@@ -42,28 +42,29 @@ thirteenth iteration leave slack, electrical and LVS open, and the open
 items are listed in `signoff/pending`. Three faults changed the RTL and
 constraints after freeze (`runs/flow_r18.rst`), and the timing of one of
 those mends moved the row test of the store charge behind R, with write
-queues 8 deep (`runs/flow_r19.rst`). The layout of that RTL on the frozen
-outline (`flow_r19b`, flow of f1c511d) has reached the end of the tree
-stage, not a detailed route, and the routed figures below are of the RTL
-before the post-freeze changes.
+queues 8 deep (`runs/flow_r19.rst`). A fourth fault made that row test
+read the swizzled banks, which R now loads (b94dcf1, `runs/flow_r20.rst`).
+The layout of that RTL on the frozen outline (`flow_r20`, flow of 1c6613d)
+has not reached a detailed route, and the routed figures below are of the
+RTL before the post-freeze changes.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS -65.6 ps (783 endpoints, TNS -6.2 ns) at SS, ideal clock, worst the scan tree's adder chain into `n2_stored`; row test into `d_cost` +46.0 ps; `rst_n` to `req_ready` -54.4 ps (+12.5 ps on the RTL before the post-freeze changes, `flow_placement_r6`, bf0b070) | `flow_r19b`, f1c511d (RTL 1fb75d5) |
-| Clock after the tree | as above, propagated clock | setup -79.6 ps (TNS -11.6 ns) at SS, -13.8 ps at FF, placement parasitics; worst the scan tree's adder chain; in a single-scene session -97.6 ps into the quad-test flags, `rst_n` to `req_ready` -62.9 ps, row test into `d_cost` -10.4 ps (-217.9 ps with the row test at the pins, `flow_r18b`, 2cac344; -69.9 ps on the RTL before the post-freeze changes, `flow_cts_r16_split`, f63a8d2) | `flow_r19b`, f1c511d |
+| Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS -66.6 ps (936 endpoints, TNS -6.1 ns) at SS, ideal clock, worst `rst_n` to `req_ready`; row test into `d_cost` +50.0 ps, swizzled bank into `r_bank` +95.8 ps, quad-test flags +195.6 ps; 467 of 480 SS violators in the scan tree (`rst_n` to `req_ready` +12.5 ps on the RTL before the post-freeze changes, `flow_placement_r6`, bf0b070) | `flow_r20`, 1c6613d (RTL b94dcf1) |
+| Clock after the tree | as above, propagated clock | setup -93.3 ps (TNS -40.4 ns) at SS, -29.1 ps at FF, placement parasitics, port reference on the mean clock arrival (1c6613d); worst the scan tree's adder chain; in a single-scene session the row test into `d_cost` -41.1 ps (its flop clocked 92 ps before `r_mask`), `rst_n` to `req_ready` -75.7 ps, `req_ready_q` -7.1 ps, quad-test flags +37.3 ps, `r_bank` +3.3 ps (-79.6 ps with the reference 61 ps late and the one-row test, `flow_r19b`, f1c511d; -69.9 ps on the RTL before the post-freeze changes, `flow_cts_r16_split`, f63a8d2) | `flow_r20`, 1c6613d (RTL b94dcf1) |
 | Clock on the global route | as above | setup -109.5 ps (TNS -24.9 ns) at SS, +32.3 ps at FF, hold -9.5 and -20.2 ps, on the global route's estimate (-59.8 ps on the RTL before the post-freeze changes, `global_route_r16_split`, f63a8d2) | `flow_r19b`, f1c511d |
 | Clock on the finished route | as above, extracted by the sign-off | not measured: no route has finished | none |
-| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | -2.5 ps at SS and -3.2 ps at FF at the end of the tree stage, after 1,707 `func` and 735 `shift` delay cells that met hold before the stage's last legalisation (the misses wait for the ECO stage); `shift` hold +5.2 ps with every register timed | `flow_r19b`, f1c511d |
-| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | on the tree's estimate (own clock report): skew 196.6 ps at SS and 130.6 ps at FF, port registers within 80.8 ps of their mean at SS (294 of 4,101 beyond 30 ps; 100.9 ps and 574 in `flow_r18b`); FAIL: bank 2's macro clock 25.8 ps after its earliest launch register at SS (9.5 ps at FF), the other seven ahead; on the route of the RTL before the post-freeze changes (`route_r14s`): skew 180.1 ps, slew 112.56 ps at TT on 227 pins | `flow_r19b`, f1c511d; `route_r14s`, 2abee9e |
+| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | +5.6 ps at SS and +2.3 ps at FF at the end of the tree stage, with 9,152 `func` and 1 `shift` delay cells (1,707 and 735 in `flow_r19b`, whose port reference was 61 ps late); `shift` hold +5.1 ps with every register timed | `flow_r20`, 1c6613d |
+| Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | on the tree's estimate (own clock report): skew 205.0 ps at SS and 122.6 ps at FF, port registers within 90.6 ps of their mean at SS (181 of 4,101 beyond 30 ps; 80.8 ps and 294 in `flow_r19b`), every macro clock 14.9 to 53.5 ps ahead of its earliest launch register at SS (bank 2 was 25.8 ps late in `flow_r19b`); on the route of the RTL before the post-freeze changes (`route_r14s`): skew 180.1 ps, slew 112.56 ps at TT on 227 pins | `flow_r20`, 1c6613d; `route_r14s`, 2abee9e |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
 | Stream rate, other lane orders | 128 bytes per cycle for conflict-free full-row stores | 128: 600 stores with words reversed in each quad, 600 rotated rows, and 600 stores of two rotated half rows of two rows with the swizzle off (stream C) and on (stream D, every position), each in 600 cycles with `req_ready` high (64.4 and 66.7 for C and D before the mend) | bench `+test=throttle`, 5ad65b4 (RTL b94dcf1) |
-| Reset at the request port | no transfer while the logic behind the port is in reset | no transfer at an edge that samples `rst_n` low in nine trials with a store offered as `rst_n` falls (a transfer and a lost store before the mend); the four-state reset simulation passes on the synthesized netlist; `rst_n` to `req_ready` -62.9 ps against its 200 ps at the end of the tree stage, -9.1 ps with only its own nets routed globally | bench `+test=reset`, 1fb75d5; `flow_r19b`, f1c511d |
+| Reset at the request port | no transfer while the logic behind the port is in reset | no transfer at an edge that samples `rst_n` low in nine trials with a store offered as `rst_n` falls (a transfer and a lost store before the mend); the four-state reset simulation passes on the synthesized netlist; `rst_n` to `req_ready` -75.7 ps against its 200 ps at the end of the tree stage (-62.9 ps in `flow_r19b`, -9.1 ps there with only its own nets routed globally) | bench `+test=reset`, 1fb75d5; `flow_r20`, 1c6613d |
 | Scan rate | at most 2 cycles per warp | 1.984 | bench `+test=workload`, bf0b070 |
 | Conflict-free load latency | at most 8 cycles | 8, checked on every eligible load | bench, all runs, bf0b070 |
-| Size | about 50,000 cells estimated; 170,000 planned in the limits (section 11.1 of the specification), at most 1.5 times that synthesized | 179,545 synthesized, 34,426 flops, 34,754.2 um2 (175,201 and 33,328 with 7 queue entries, `flow_r18b`; 172,671 and 33,314 before the post-freeze changes) | `flow_r19`, 1fb75d5 |
+| Size | about 50,000 cells estimated; 170,000 planned in the limits (section 11.1 of the specification), at most 1.5 times that synthesized | 181,663 synthesized, 34,426 flops, 34,932.2 um2 (179,545 and 34,754.2 um2 at 1fb75d5; 175,201 and 33,328 flops with 7 queue entries, `flow_r18b`; 172,671 and 33,314 before the post-freeze changes); 202,680 cells after the tree | `flow_r20`, b94dcf1 |
 | Outline | about 2:1 at 46%, frozen at RTL freeze | 397.44 x 200.88 um (1.98:1), 47.2% at the floorplan with the cells of 1fb75d5 (46.0% at freeze, `flow_placement_r6`, bf0b070); `check-floorplan` fails on any other die | `flow_r19b`, f1c511d |
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
-| SLVT share | at most 28% of cells | 3.9% placed, 3.5% after the tree | `flow_placement_r6`, `flow_cts_r7`, bf0b070 |
+| SLVT share | at most 28% of cells | 5.5% of 202,680 cells after the tree (3.9% placed and 3.5% after the tree on the RTL before the post-freeze changes, `flow_placement_r6`, `flow_cts_r7`, bf0b070) | `flow_r20`, 1c6613d |
 | Scan chains | 16 chains, west pins | 16 chains of 2,151 to 2,152 flops (34,426), ordered by clock leaf after the tree; the shift simulation passes through all 34,426 flops of the tree's netlist (2,216 bits shifted, 1,232 s); `shift` timing covers every register and `scan_en` to every SE pin (`make check-shift-timing`) | `flow_r19b`, f1c511d |
 | Global route | no overflow | on the changed RTL on the frozen outline (`flow_r19b`, f1c511d): 0 overflow, 34.79% used (M2 45.6%, M3 47.1%), wire 2,757,270 um, 71 minutes on 8 threads; on the RTL before the post-freeze mends: 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`), nor at the placer's own 0.35/0.25 after 170 minutes (`global_route_r17_adj`); CUGR (`-use_cugr`) took 5.3 minutes but left 158,656 overflow in its own model and setup at -587.2 ps at SS on its detours (`global_route_r17_cugr`): not taken; on the changed RTL of `flow_r18` (a41862c): 2 overflow on M6 after 130 minutes on 10 threads, wire 2,935,752 um (12% more), 36.9% used | `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16; `global_route_r17_adj`, `global_route_r17_cugr`, f63a8d2; `flow_r19b`, f1c511d |
 | Detailed route | no violation, within about two hours on 14 threads | not measured: no route has finished | none |
