@@ -11,8 +11,8 @@ to the response register.
 
 ![Placed layout](doc/layout.png)
 
-The picture shows the placed block of run `flow_r19b` (flow of commit
-f1c511d, RTL of 1fb75d5, `runs/flow_r19.rst`), with the flops coloured by unit: scan tree green, network and
+The picture shows the placed block of run `flow_r20` (flow of commit
+1c6613d, RTL of b94dcf1, `runs/flow_r20.rst`), with the flops coloured by unit: scan tree green, network and
 forwarding blue, bank control red, banks and write queues orange, request
 stage purple, response stage brown, decode pink, logic grey. The eight macros
 (dark) stand along the north edge in MY/R0 pairs above their lanes, and the
