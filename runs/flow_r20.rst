@@ -172,5 +172,9 @@ The own checks on the tree database all pass: clock report at SS and FF
 (every macro clock ahead of its launch registers), ``check-floorplan``
 (47.8% at the floorplan against 44 to 48%, 16 chains of 2,151 to 2,152
 flops, SLVT 5.5% of 202,680 cells), ``check-shift-timing`` (every register
-and 34,426 flop and 175 gate SE pins timed in ``shift``) and the four-state
-reset simulation on the synthesized netlist (29 s).
+and 34,426 flop and 175 gate SE pins timed in ``shift``) the four-state
+reset simulation on the synthesized netlist (29 s), and the scan shift
+simulation through all 34,426 flops of the tree's netlist (2,216 bits, 1,103
+s). ``signoff run --early`` on the tree database gives SIGNOFF PARTIAL with
+its five checks passing (lock, placement taps, exceptions, constrained 19 of
+19 and sdc 20 of 20).
