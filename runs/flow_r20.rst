@@ -178,3 +178,22 @@ simulation through all 34,426 flops of the tree's netlist (2,216 bits, 1,103
 s). ``signoff run --early`` on the tree database gives SIGNOFF PARTIAL with
 its five checks passing (lock, placement taps, exceptions, constrained 19 of
 19 and sdc 20 of 20).
+
+The global route of ``flow_r20`` started at 09:11 on 8 threads and had not
+ended after 2 h 37 min, when the session's work was landed. The run ends
+with the session. A stack sample after 2 h 6 min found it in the router's maze
+routing (``FastRouteCore::mazeRouteMSMD``), that is, still resolving
+congestion. The stage prints the router's log only at its end, so its
+overflow at that time is not known. The same stage took 76 min on
+``flow_r19b``, whose tree stage had placed 1,707 hold delay cells against
+9,152 here. Where those cells sit, and whether they crowd the router, was
+not measured: the congestion map is written only when the route ends.
+
+4. Not run
+----------
+
+The global route of ``flow_r20`` did not finish, so no global-route
+figures exist for b94dcf1, and no detailed route, extraction, ECO, final
+stage, GDS or sign-off ran on it. The Murphi models were not run again.
+The stage holds the router's log until the route ends, so a long route
+cannot be judged while it runs.

@@ -92,3 +92,4 @@ flow_r19b_cts,2026-12-25,f1c511d,clock tree,-0.0796,-11.6,-0.0025,,,,200845,end 
 flow_r19b_grt,2026-12-25,f1c511d,global route,-0.1095,-24.9,-0.0202,0,,,,8 threads; 0 overflow; 34.79% used (M2 45.6%, M3 47.1%); wire 2757270 um; routing 71.2 min, stage 76.0 min; FF setup +32.3 ps; hold -9.5 / -20.2 ps at SS / FF; runs/flow_r19.rst
 flow_r20_place,2026-12-25,1c6613d,placement,-0.0666,-6.1,,,,34932.2,181663,RTL of b94dcf1 (row test on swizzled banks; R loads r_bank); 8 threads; after repair 936 endpoints; worst rst_n to req_ready; single-scene session: d_cost +50.0 ps; r_bank +95.8 ps; r_quad_full +195.6 ps; req_ready_q +65.0 ps; cell area and cells are synthesis's; runs/flow_r20.rst
 flow_r20_cts,2026-12-25,1c6613d,clock tree,-0.0933,-40.4,0.0023,,,,202680,RTL of b94dcf1; port reference read on the placement estimate; end of the tree stage at SS; FF setup -29.1 ps and hold +2.3 ps; 9152 func and 1 shift delay cells; single-scene session d_cost -41.1 ps; rst_n to req_ready -75.7 ps; r_quad_full +37.3 ps; req_ready_q -7.1 ps; own clock report passes (skew 205.0 ps SS; port registers within 90.6 ps); scan shift simulation passes 34426 flops; check-floorplan and shift timing pass; signoff --early PARTIAL with 5 of 5 passing; runs/flow_r20.rst
+flow_r20_grt,2026-12-25,1c6613d,global route (unfinished),,,,,,,,8 threads; not finished after 2 h 37 min (flow_r19b: 76 min); still in maze routing at a stack sample after 2 h 6 min; overflow not known; ends with the session; runs/flow_r20.rst

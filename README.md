@@ -66,7 +66,7 @@ RTL before the post-freeze changes.
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
 | SLVT share | at most 28% of cells | 5.5% of 202,680 cells after the tree (3.9% placed and 3.5% after the tree on the RTL before the post-freeze changes, `flow_placement_r6`, `flow_cts_r7`, bf0b070) | `flow_r20`, 1c6613d |
 | Scan chains | 16 chains, west pins | 16 chains of 2,151 to 2,152 flops (34,426), ordered by clock leaf after the tree; the shift simulation passes through all 34,426 flops of the tree's netlist (2,216 bits shifted, 1,103 s); `shift` timing covers every register and `scan_en` to every SE pin (`make check-shift-timing`) | `flow_r20`, 1c6613d |
-| Global route | no overflow | on the changed RTL on the frozen outline (`flow_r19b`, f1c511d): 0 overflow, 34.79% used (M2 45.6%, M3 47.1%), wire 2,757,270 um, 71 minutes on 8 threads; on the RTL before the post-freeze mends: 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`), nor at the placer's own 0.35/0.25 after 170 minutes (`global_route_r17_adj`); CUGR (`-use_cugr`) took 5.3 minutes but left 158,656 overflow in its own model and setup at -587.2 ps at SS on its detours (`global_route_r17_cugr`): not taken; on the changed RTL of `flow_r18` (a41862c): 2 overflow on M6 after 130 minutes on 10 threads, wire 2,935,752 um (12% more), 36.9% used | `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16; `global_route_r17_adj`, `global_route_r17_cugr`, f63a8d2; `flow_r19b`, f1c511d |
+| Global route | no overflow | on the RTL of b94dcf1 (`flow_r20`, 1c6613d): not finished after 2 h 37 min on 8 threads, still in the router's maze routing when the session's work was landed, overflow not known; on the RTL of 1fb75d5 on the frozen outline (`flow_r19b`, f1c511d): 0 overflow, 34.79% used (M2 45.6%, M3 47.1%), wire 2,757,270 um, 71 minutes on 8 threads; on the RTL before the post-freeze mends: 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`), nor at the placer's own 0.35/0.25 after 170 minutes (`global_route_r17_adj`); CUGR (`-use_cugr`) took 5.3 minutes but left 158,656 overflow in its own model and setup at -587.2 ps at SS on its detours (`global_route_r17_cugr`): not taken; on the changed RTL of `flow_r18` (a41862c): 2 overflow on M6 after 130 minutes on 10 threads, wire 2,935,752 um (12% more), 36.9% used | `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16; `global_route_r17_adj`, `global_route_r17_cugr`, f63a8d2; `flow_r19b`, f1c511d |
 | Detailed route | no violation, within about two hours on 14 threads | not measured: no route has finished | none |
 | DRC | no class beyond a stock block's | not measured on a finished route | none |
 | LVS | no short or open | not measured on a finished route | none |
