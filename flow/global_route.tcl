@@ -52,11 +52,13 @@ set_global_routing_layer_adjustment M2-M7 0.15
 # -229 ps on the global route, with M7 5% used. M2 and M3 have three times
 # the resistance of M6 and M7, so layer assignment weighs each net's
 # resistance.
-set route_log [capture_output {
-    global_route -congestion_iterations 30 -allow_congestion -resistance_aware -verbose \
-        -congestion_report_file $reports/congestion.rpt
-}]
-puts $route_log
+# The router's messages go to a file as they come, so that a long route
+# shows its congestion iterations while it runs.
+tee -file $reports/global_route.log [list global_route -congestion_iterations 30 \
+    -allow_congestion -resistance_aware -verbose -congestion_report_file $reports/congestion.rpt]
+set file [open $reports/global_route.log]
+set route_log [read $file]
+close $file
 
 set table [open $reports/global_route.txt w]
 set in_table 0
