@@ -40,8 +40,12 @@ proc route_overflow {log} {
 # route left half of its violations there, did not serve: at 0.45 on M2 and
 # 0.30 on M3, and at 0.65 and 0.50, the global route had not ended after
 # 3 hours, against 38 minutes at 0.15 on the same machine (flow_route_r9).
+# On the tree of b94dcf1 (flow_r20) the route at 0.15 was still in its 21st
+# congestion iteration after 66 minutes, and an earlier attempt had not
+# ended after 2 h 37 min. At 0.10 it ended with no overflow after 12
+# iterations in 41 minutes (grt_r21_adj10), 33.2% used.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.15
+set_global_routing_layer_adjustment M2-M7 0.10
 
 # ------------------------------------------------------------------------------
 # Global route
