@@ -143,7 +143,8 @@ Setup after the tree's repair, SS / FF          -83.4 / -13.8 ps        -96.2 / 
 Setup at the end of the stage, SS (TNS)         -79.6 ps (-11.6 ns)     -93.3 ps (-40.4 ns)
 Setup at the end of the stage, FF               -13.8 ps                -29.1 ps
 Hold at the end of the stage, SS / FF           -2.5 / -3.2 ps          +5.6 / +2.3 ps
-Hold delay cells, ``func`` / ``shift``          1,707 / 735             9,152 / 1
+Hold delay cells, ``func`` / ``shift`` (log)    1,707 / 735             9,152 / 1
+``HB4xp67`` cells in the stage's database       8,734                   9,153
 Hold endpoints before repair, ``func``          8,592                   9,177
 Quad-test flags ``r_quad_full`` (one scene)     -97.6 ps                +37.3 ps
 Row test into ``d_cost`` (one scene)            -10.4 ps                -41.1 ps
@@ -159,10 +160,11 @@ Macro clock ahead of its earliest launch        fails bank 2 (25.8 ps   passes e
 ==============================================  ======================  =====================
 
 With the reference on the mean, the input paths gained what the outputs and
-hold lost: the quad-test flags pass, and the hold repair needed 9,152 delay
-cells for about the same count of endpoints, many of them on request inputs
-whose capture registers come late. Their area is +2.3%, against +2.0% for
-the 1,707 cells of ``flow_r19b``. The row test into ``d_cost`` misses by
+hold lost: the quad-test flags pass. The repair's message (RSZ-0032)
+counts 9,152 hold buffers here against 1,707 in ``flow_r19b``, but the two
+databases hold 8,734 and 9,153 delay cells (``HB4xp67``), counted on each
+stage's database in this session, so the delay cells grew by 5% and not
+fivefold. The row test into ``d_cost`` misses by
 41.1 ps because the ``d_cost`` flop is clocked 92 ps before ``r_mask[30]``
 (572.8 against 664.7 ps), with 845 ps of logic between them. ``rst_n`` to
 ``req_ready`` does not depend on the reference and stays the worst port
@@ -179,17 +181,47 @@ s). ``signoff run --early`` on the tree database gives SIGNOFF PARTIAL with
 its five checks passing (lock, placement taps, exceptions, constrained 19 of
 19 and sdc 20 of 20).
 
-The global route of ``flow_r20`` started at 09:11 on 8 threads and had not
-ended after 2 h 37 min, when the session's work was landed. The run ends
-with the session. A stack sample after 2 h 6 min found it in the router's maze
-routing (``FastRouteCore::mazeRouteMSMD``), that is, still resolving
-congestion. The stage prints the router's log only at its end, so its
-overflow at that time is not known. The same stage took 76 min on
-``flow_r19b``, whose tree stage had placed 1,707 hold delay cells against
-9,152 here. Where those cells sit, and whether they crowd the router, was
-not measured: the congestion map is written only when the route ends.
+4. Global route
+---------------
 
-4. Not run
+The global route of ``flow_r20`` (1c6613d, all layers at 0.15) started on
+8 threads and had not ended after 2 h 37 min, when the work of that session
+was landed, and the run ended with the session. A stack sample after 2 h 6
+min found it in the router's maze routing (``FastRouteCore::mazeRouteMSMD``).
+The stage printed the router's log only at its end, so its congestion
+iterations could not be followed. Since 54bff35 the stage writes the
+router's messages to ``reports/global_route.log`` as they come.
+
+The same stage was started again on the tree database (8 threads), and a
+trial with every layer at 0.10 (``grt_r21_adj10``, the stage script run
+outside ``make`` into a build folder of its own) ran beside it. The
+delay cells are not the cause of the slower route, since ``flow_r19b``,
+whose route ended in 76 minutes, holds nearly as many (section 3).
+
+======================================  ======================  ======================
+Figure (8 threads each)                 0.15 (stage)            0.10 (``grt_r21_adj10``)
+======================================  ======================  ======================
+Congestion iterations                   21 started, stopped     12, 0 overflow
+Time                                    66 min, not ended       41 min (stage)
+Usage (M2 / M3 / M6)                    \-                      33.2% (46.3 / 45.0 /
+                                                                40.2%)
+Wire / vias                             \-                      2,769,780 um / 1,964,690
+Setup SS / FF (global-route estimate)   \-                      -98.7 / +45.0 ps
+Hold SS / FF                            \-                      -11.1 / -10.0 ps
+Antenna check                           \-                      0 nets, 0 pins
+======================================  ======================  ======================
+
+At 0.15 the iterations took 3 minutes each at first and 5 by the
+twentieth, so the route would have needed most of an hour more, and it
+could still end with overflow as ``flow_r18`` did (2 on M6 after 30
+iterations). Commit 0828e1d sets 0.10, which leaves the detailed router a
+third less of the margin that the global route keeps back. The trial's
+database, built by the stage script of that commit on the same input, was
+taken as the stage's output in ``flow_r20``. ``flow_r19b`` read -109.5 ps
+at SS and +32.3 ps at FF on its global route, with hold at -9.5 and -20.2
+ps.
+
+5. Not run
 ----------
 
 The global route of ``flow_r20`` did not finish, so no global-route

@@ -93,3 +93,5 @@ flow_r19b_grt,2026-12-25,f1c511d,global route,-0.1095,-24.9,-0.0202,0,,,,8 threa
 flow_r20_place,2026-12-25,1c6613d,placement,-0.0666,-6.1,,,,34932.2,181663,RTL of b94dcf1 (row test on swizzled banks; R loads r_bank); 8 threads; after repair 936 endpoints; worst rst_n to req_ready; single-scene session: d_cost +50.0 ps; r_bank +95.8 ps; r_quad_full +195.6 ps; req_ready_q +65.0 ps; cell area and cells are synthesis's; runs/flow_r20.rst
 flow_r20_cts,2026-12-25,1c6613d,clock tree,-0.0933,-40.4,0.0023,,,,202680,RTL of b94dcf1; port reference read on the placement estimate; end of the tree stage at SS; FF setup -29.1 ps and hold +2.3 ps; 9152 func and 1 shift delay cells; single-scene session d_cost -41.1 ps; rst_n to req_ready -75.7 ps; r_quad_full +37.3 ps; req_ready_q -7.1 ps; own clock report passes (skew 205.0 ps SS; port registers within 90.6 ps); scan shift simulation passes 34426 flops; check-floorplan and shift timing pass; signoff --early PARTIAL with 5 of 5 passing; runs/flow_r20.rst
 flow_r20_grt,2026-12-25,1c6613d,global route (unfinished),,,,,,,,8 threads; not finished after 2 h 37 min (flow_r19b: 76 min); still in maze routing at a stack sample after 2 h 6 min; overflow not known; ends with the session; runs/flow_r20.rst
+flow_r20_grt_b,2026-12-25,54bff35,global route (stopped),,,,,,,,second start of the stage at 0.15 on the tree of flow_r20; 8 threads; stopped in its 21st congestion iteration after 66 minutes (3 to 5 min each); runs/flow_r20.rst
+grt_r21_adj10,2026-12-25,0828e1d,global route,-0.0987,-49.1,-0.0111,0,,,,every layer at 0.10 on the tree of flow_r20; stage script outside make; 8 threads; 12 congestion iterations; 41 min; 33.2% used (M2 46.3%; M3 45.0%); wire 2769780 um; FF setup +45.0 ps and hold -10.0 ps; taken as the stage output of flow_r20; runs/flow_r20.rst
