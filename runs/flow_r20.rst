@@ -221,7 +221,50 @@ taken as the stage's output in ``flow_r20``. ``flow_r19b`` read -109.5 ps
 at SS and +32.3 ps at FF on its global route, with hold at -9.5 and -20.2
 ps.
 
-5. Not run
+5. Detailed route, final and GDS
+--------------------------------
+
+The detailed route ran on the global route of section 4 with
+``FLOW_DRT_END_ITER=0`` and ``FLOW_ECO=0`` (14 threads, snapshots on), so
+that a route of b94dcf1 could reach the final views and the sign-off in one
+session. It is the router's first iteration only, a dirty route, and no ECO
+stage ran on it. The router's table after that iteration::
+
+   [INFO DRT-0199]   Number of violations = 132476.
+   Viol/Layer          M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0      0   1545      0    707      0    874      0    686      0
+   EOL                  0      0   7708      0   2248      0   1357      0    241      0    219      0     27
+   Metal Spacing      286      0   3450      0   7706      0   2686      0    369      0   1570      0    206
+   Recheck             38      0   9261      0   6467      0   2239      0   1104      0    640      0     96
+   Short                0      1  14468    603   4441     90   4006    146    580    176   2873     91    461
+   eolKeepOut           0      0  36063      0   7477      0   7116      0   1145      0    917      0     90
+   [INFO DRT-0267] cpu time = 18:05:17, elapsed time = 01:21:50, memory = 4271.08 (MB), peak = 47786.85 (MB)
+
+===========================================  =====================  =====================
+Figure                                       ``detail_route_r17``   ``flow_r20``
+===========================================  =====================  =====================
+RTL, global route adjustment                 f63a8d2 flow, 0.15     b94dcf1, 0.10
+Cells after the tree                         192,560                202,680
+Violations after the first iteration         107,461                132,476
+M2 end-of-line keep-out / M2 shorts          29,877 / 10,960        36,063 / 14,468
+First iteration (threads)                    83.8 min (12)          81.8 min (14)
+Stage, peak memory                           \-                     92.5 min, 48.9 GB
+Wire length after the first iteration        \-                     2,404,596 um
+===========================================  =====================  =====================
+
+The first iteration left 23% more violations than that of the flow of
+f63a8d2, in the same classes, led by M2 pin access. The RTL has 5% more
+cells and the global route keeps a third less margin, and which of the two
+weighs more was not separated. The stage's marker file lists 54,921
+markers, since it leaves out repeated ones (``flow_route_r17``, section 4).
+
+The final stage (fill, netlist and DEF, 73 s) and the GDS (41 s) followed.
+The GDS check reads 2,816,109 vias in the DEF's signal nets and 2,961,744
+via instances in the GDS, PASS. The final database holds 202,680 standard
+cells, 5.5% of them SLVT. ``doc/layout_routed.png`` is drawn from this GDS
+by ``flow/route_picture.py``.
+
+7. Not run
 ----------
 
 The global route of ``flow_r20`` did not finish, so no global-route

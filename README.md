@@ -21,16 +21,15 @@ draws it again from a placed database.
 
 ![Routed layout](doc/layout_routed.png)
 
-The second picture is the GDS of run `route_r14s` (flow of commit
-6d45797, `runs/flow_cts_r14.rst`, section 7): the detailed route of
-`flow_cts_r14` as it stood after its thirteenth router iteration, with 927
-router violations left and no ECO, taken as the route by
-`FLOW_DRT_END_ITER=-1`. `make route-picture` draws it with only the signal
-metals shown: M2 blue, M3 green, M4 orange, M5 red, M6 purple and M7 black
-(the supply straps and, in the middle, the lane network's long vertical
-wires). Upper layers are drawn over lower ones, so the middle of the block,
-where the lane network crosses it, shows mostly M6 and M7, although M3
-holds the most wire (702 mm of 2,262 mm).
+The second picture is the GDS of run `flow_r20` (flow of commit 0828e1d,
+RTL of b94dcf1, `runs/flow_r20.rst`, section 5): the detailed route after
+its first router iteration, with 132,476 router violations left and no ECO
+(`FLOW_DRT_END_ITER=0 FLOW_ECO=0`). `make route-picture` draws it with only
+the signal metals shown: M2 blue, M3 green, M4 orange, M5 red, M6 purple
+and M7 black (the supply straps and, in the middle, the lane network's long
+vertical wires). Upper layers are drawn over lower ones, so the middle of
+the block, where the lane network crosses it, shows mostly M6 and M7,
+although M3 holds the most wire (756 mm of 2,405 mm).
 
 ## Targets and results
 
