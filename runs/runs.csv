@@ -95,3 +95,4 @@ flow_r20_cts,2026-12-25,1c6613d,clock tree,-0.0933,-40.4,0.0023,,,,202680,RTL of
 flow_r20_grt,2026-12-25,1c6613d,global route (unfinished),,,,,,,,8 threads; not finished after 2 h 37 min (flow_r19b: 76 min); still in maze routing at a stack sample after 2 h 6 min; overflow not known; ends with the session; runs/flow_r20.rst
 flow_r20_grt_b,2026-12-25,54bff35,global route (stopped),,,,,,,,second start of the stage at 0.15 on the tree of flow_r20; 8 threads; stopped in its 21st congestion iteration after 66 minutes (3 to 5 min each); runs/flow_r20.rst
 grt_r21_adj10,2026-12-25,0828e1d,global route,-0.0987,-49.1,-0.0111,0,,,,every layer at 0.10 on the tree of flow_r20; stage script outside make; 8 threads; 12 congestion iterations; 41 min; 33.2% used (M2 46.3%; M3 45.0%); wire 2769780 um; FF setup +45.0 ps and hold -10.0 ps; taken as the stage output of flow_r20; runs/flow_r20.rst
+flow_r20_route,2026-12-25,0828e1d,detailed route (first iteration),,,,,132476,,202680,FLOW_DRT_END_ITER=0 FLOW_ECO=0 on the global route of grt_r21_adj10; 14 threads; first iteration 81.8 min; stage 92.5 min; peak 48.9 GB; M2 end-of-line keep-out 36063 and shorts 14468; final stage 73 s and GDS 41 s (GDS check passes); picture doc/layout_routed.png; runs/flow_r20.rst

@@ -51,9 +51,9 @@ RTL before the post-freeze changes.
 |---|---|---|---|
 | Clock | 1.0 GHz at SS (0.63 V, 100 C), uncertainty 30/8 ps, 5% OCV | placed setup WNS -66.6 ps (936 endpoints, TNS -6.1 ns) at SS, ideal clock, worst `rst_n` to `req_ready`; row test into `d_cost` +50.0 ps, swizzled bank into `r_bank` +95.8 ps, quad-test flags +195.6 ps; 467 of 480 SS violators in the scan tree (`rst_n` to `req_ready` +12.5 ps on the RTL before the post-freeze changes, `flow_placement_r6`, bf0b070) | `flow_r20`, 1c6613d (RTL b94dcf1) |
 | Clock after the tree | as above, propagated clock | setup -93.3 ps (TNS -40.4 ns) at SS, -29.1 ps at FF, placement parasitics, port reference on the mean clock arrival (1c6613d); worst the scan tree's adder chain; in a single-scene session the row test into `d_cost` -41.1 ps (its flop clocked 92 ps before `r_mask`), `rst_n` to `req_ready` -75.7 ps, `req_ready_q` -7.1 ps, quad-test flags +37.3 ps, `r_bank` +3.3 ps (-79.6 ps with the reference 61 ps late and the one-row test, `flow_r19b`, f1c511d; -69.9 ps on the RTL before the post-freeze changes, `flow_cts_r16_split`, f63a8d2) | `flow_r20`, 1c6613d (RTL b94dcf1) |
-| Clock on the global route | as above | setup -109.5 ps (TNS -24.9 ns) at SS, +32.3 ps at FF, hold -9.5 and -20.2 ps, on the global route's estimate (-59.8 ps on the RTL before the post-freeze changes, `global_route_r16_split`, f63a8d2) | `flow_r19b`, f1c511d |
+| Clock on the global route | as above | setup -98.7 ps (TNS -49.1 ns) at SS, +45.0 ps at FF, hold -11.1 and -10.0 ps, on the global route's estimate (-109.5 ps on the RTL of 1fb75d5, `flow_r19b`; -59.8 ps on the RTL before the post-freeze changes, `global_route_r16_split`, f63a8d2) | `flow_r20`, 0828e1d (RTL b94dcf1) |
 | Clock on the finished route | as above, extracted by the sign-off | not measured: no route has finished | none |
-| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | +5.6 ps at SS and +2.3 ps at FF at the end of the tree stage, with 9,152 `func` and 1 `shift` delay cells (1,707 and 735 in `flow_r19b`, whose port reference was 61 ps late); `shift` hold +5.1 ps with every register timed | `flow_r20`, 1c6613d |
+| Hold at SS and FF | no negative slack; a few thousand hold buffers in each mode | +5.6 ps at SS and +2.3 ps at FF at the end of the tree stage, with 9,153 delay cells in the database (8,734 in `flow_r19b`); `shift` hold +5.1 ps with every register timed | `flow_r20`, 1c6613d |
 | Clock tree | skew 50 ps at SS, port registers within 30 ps of their mean, clock slew 60 ps at TT, macro clocks ahead of their launch registers (section 9.1) | on the tree's estimate (own clock report): skew 205.0 ps at SS and 122.6 ps at FF, port registers within 90.6 ps of their mean at SS (181 of 4,101 beyond 30 ps; 80.8 ps and 294 in `flow_r19b`), every macro clock 14.9 to 53.5 ps ahead of its earliest launch register at SS (bank 2 was 25.8 ps late in `flow_r19b`); on the route of the RTL before the post-freeze changes (`route_r14s`): skew 180.1 ps, slew 112.56 ps at TT on 227 pins | `flow_r20`, 1c6613d; `route_r14s`, 2abee9e |
 | Stream rate | 128 bytes per cycle | 128 | bench `+test=workload`, bf0b070 |
 | Stream rate, other lane orders | 128 bytes per cycle for conflict-free full-row stores | 128: 600 stores with words reversed in each quad, 600 rotated rows, and 600 stores of two rotated half rows of two rows with the swizzle off (stream C) and on (stream D, every position), each in 600 cycles with `req_ready` high (64.4 and 66.7 for C and D before the mend) | bench `+test=throttle`, 5ad65b4 (RTL b94dcf1) |
@@ -65,7 +65,7 @@ RTL before the post-freeze changes.
 | Pins | wide pins south on M5/M7 in lane order | 2,563 south pins; `check-floorplan` passes | `flow_placement_r6`, bf0b070 |
 | SLVT share | at most 28% of cells | 5.5% of 202,680 cells after the tree (3.9% placed and 3.5% after the tree on the RTL before the post-freeze changes, `flow_placement_r6`, `flow_cts_r7`, bf0b070) | `flow_r20`, 1c6613d |
 | Scan chains | 16 chains, west pins | 16 chains of 2,151 to 2,152 flops (34,426), ordered by clock leaf after the tree; the shift simulation passes through all 34,426 flops of the tree's netlist (2,216 bits shifted, 1,103 s); `shift` timing covers every register and `scan_en` to every SE pin (`make check-shift-timing`) | `flow_r20`, 1c6613d |
-| Global route | no overflow | on the RTL of b94dcf1 (`flow_r20`, 1c6613d): not finished after 2 h 37 min on 8 threads, still in the router's maze routing when the session's work was landed, overflow not known; on the RTL of 1fb75d5 on the frozen outline (`flow_r19b`, f1c511d): 0 overflow, 34.79% used (M2 45.6%, M3 47.1%), wire 2,757,270 um, 71 minutes on 8 threads; on the RTL before the post-freeze mends: 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`), nor at the placer's own 0.35/0.25 after 170 minutes (`global_route_r17_adj`); CUGR (`-use_cugr`) took 5.3 minutes but left 158,656 overflow in its own model and setup at -587.2 ps at SS on its detours (`global_route_r17_cugr`): not taken; on the changed RTL of `flow_r18` (a41862c): 2 overflow on M6 after 130 minutes on 10 threads, wire 2,935,752 um (12% more), 36.9% used | `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16; `global_route_r17_adj`, `global_route_r17_cugr`, f63a8d2; `flow_r19b`, f1c511d |
+| Global route | no overflow | on the RTL of b94dcf1 (`flow_r20`, 0828e1d): 0 overflow at an adjustment of 0.10, 33.2% used (M2 46.3%, M3 45.0%), wire 2,769,780 um, 41 minutes on 8 threads (at 0.15 not ended after 2 h 37 min, and stopped in its 21st congestion iteration after 66 min); on the RTL of 1fb75d5 on the frozen outline (`flow_r19b`, f1c511d): 0 overflow, 34.79% used (M2 45.6%, M3 47.1%), wire 2,757,270 um, 71 minutes on 8 threads; on the RTL before the post-freeze mends: 0 overflow at an adjustment of 0.15, 33.0% used (M2 43.8%, M3 45.7%); 51.8 minutes on 14 threads on the machine of `flow_cts_r16` (34 minutes on an earlier one); M2 and M3 held back (0.45/0.30, 0.65/0.50) had not ended after 3 hours (`flow_route_r9`), nor at the placer's own 0.35/0.25 after 170 minutes (`global_route_r17_adj`); CUGR (`-use_cugr`) took 5.3 minutes but left 158,656 overflow in its own model and setup at -587.2 ps at SS on its detours (`global_route_r17_cugr`): not taken; on the changed RTL of `flow_r18` (a41862c): 2 overflow on M6 after 130 minutes on 10 threads, wire 2,935,752 um (12% more), 36.9% used | `grt_r21_adj10` (stage output of `flow_r20`), 0828e1d; `global_route_r16_split`, f63a8d2; `global_route_r16`, 9d1fe16; `global_route_r17_adj`, `global_route_r17_cugr`, f63a8d2; `flow_r19b`, f1c511d |
 | Detailed route | no violation, within about two hours on 14 threads | not measured: no route has finished | none |
 | DRC | no class beyond a stock block's | not measured on a finished route | none |
 | LVS | no short or open | not measured on a finished route | none |
