@@ -41,10 +41,12 @@ module rsu_bank
     // -------------------------------------------------------------------------
     // New entries shift in at index 0, so the youngest entry is always entry 0
     // and the oldest is the highest valid one.
-    logic [WQ_DEPTH-1:0] entry_valid;
-    logic [1:0]          entry_ticks [WQ_DEPTH];
-    logic [7:0]          entry_row   [WQ_DEPTH];
-    logic [127:0]        entry_data  [WQ_DEPTH];
+    // Packed, so that synthesis keeps the RTL's register names. As unpacked
+    // arrays of 8 they were inferred as memories and renamed as wider words.
+    logic [WQ_DEPTH-1:0]        entry_valid;
+    logic [WQ_DEPTH-1:0][1:0]   entry_ticks;
+    logic [WQ_DEPTH-1:0][7:0]   entry_row;
+    logic [WQ_DEPTH-1:0][127:0] entry_data;
 
     logic [WQ_DEPTH-1:0] head;
     logic [7:0]          head_row;

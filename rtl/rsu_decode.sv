@@ -1,6 +1,6 @@
 // =============================================================================
 // rsu_decode.sv
-// Descriptor decode, swizzle and lane bank fields
+// Descriptor decode, lane fields and row test
 // =============================================================================
 
 module rsu_decode

@@ -1,6 +1,6 @@
 // =============================================================================
 // rsu_request.sv
-// Request register, request skid and ready throttle
+// Request register, request skid, swizzled bank and ready throttle
 // =============================================================================
 
 module rsu_request
