@@ -478,8 +478,6 @@ depth of 8. It found F8 and F9 and no fault in the RTL.
      - The banner of ``rsu_decode.sv`` still named the swizzle, which b94dcf1
        moved to ``rsu_request.sv``, whose banner does not name it.
      - low
-     - Open. The banners change with the next edit of the RTL. The flow
-       reruns a stage on any change to its inputs' content, so a comment
-       change now would synthesize and lay out the block again behind the
-       layout of b94dcf1 (``flow_r20``).
+     - Fixed in 8b5cd74, with the packed write-queue arrays that change
+       the RTL after the layout of b94dcf1 (``flow_r20``) in any case.
      - Reading of the two files.

@@ -264,11 +264,120 @@ via instances in the GDS, PASS. The final database holds 202,680 standard
 cells, 5.5% of them SLVT. ``doc/layout_routed.png`` is drawn from this GDS
 by ``flow/route_picture.py``.
 
+6. Sign-off and own checks on the first-iteration route
+------------------------------------------------------
+
+``signoff run signoff/skipper_rsu.toml -D flow_build=build/flow_r20 -j 10
+--record`` ran on the final database and GDS of section 5 (checks in the
+order they ended). After 2 h 30 min, when this record was landed, its
+timing audits in ``shift`` mode were still running, and routing, ir,
+clocks, sdc, constrained, exceptions and record had not reported, so the
+run has no verdict line. With ``rtl`` failing it cannot pass. The checkout
+moved to 8b5cd74 (packed queue arrays) while those last checks ran. The route is a first iteration, so routing, DRC and LVS
+carry its router violations, and its timing rests on wires that the router
+had not yet finished.
+
+============  ========  ====================================================
+Check         Time      Result
+============  ========  ====================================================
+lock          0 s       pass
+size          108 s     pass
+design        135 s     pass, 14 of 14
+structure     149 s     pass, 6 of 6
+bench         164 s     pass, 15 of 15
+placement     224 s     pass, 4 of 4
+coverage      419 s     pass
+equiv         460 s     pass (``scan_en`` = 0)
+mutants       517 s     pass
+grid          766 s     pass, 7 of 7
+gatesim       781 s     pass, 24 of 24
+drc           2,397 s   open, 3 of 25 items: M4.AUX.3 1,312, M4.S.1 1,104,
+                        M4.S.2 742, M5.S.2 144, M6.S.2 132 and 17 more
+                        rules judged; 89,939 markers in 15 rules that stock
+                        blocks break too, not judged (168 of 840 windows)
+rtl           2,498 s   fail, 4 of 6 items: 3,312 registers of the RTL and
+                        3,315 of the netlist without a partner, all of them
+                        the write queues' ``entry_data``, ``entry_row`` and
+                        ``entry_ticks``; through them 1,034 registers and
+                        1,088 macro inputs differ
+macros        3,338 s   pass, 7 of 7
+power         4,811 s   pass, 3 of 3
+lvs           5,082 s   open, 6 of 7 items: 6,023 shorts, one group joining
+                        VDD and VSS; no open
+crossings     5,571 s   pass, 4 of 4
+electrical    6,282 s   open, 7 of 13 items: slew over 0.32 ns on 624, 206
+                        and 183 pins at SS, TT and FF, worst 1.01 ns on the
+                        SE pin of a cloned clock gate
+                        (``clone_1_u_forward.u_gate_n1_ctrl.u_icg``)
+parasitics    6,291 s   pass, 3 of 3
+slack         6,301 s   open, 28 of 36 items: ``func`` setup -165.0 ps at SS
+                        (2,041 of 70,131 endpoints, -99.48 ns), +20.8 ps at
+                        TT, +36.7 ps at FF; ``rst_n`` to ``req_ready``
+                        -8.0 ps; hold -17.8, -17.8 and -20.4 ps at SS, TT
+                        and FF (21, 40 and 335 endpoints), the same in
+                        ``shift``; ``shift`` setup passes
+corners       6,301 s   pass, 11 of 11
+============  ========  ====================================================
+
+The worst setup path runs from ``u_request.r_bank[51]`` into
+``u_decode.d_cost``, the row test of b94dcf1, and the next ones end in the
+bank control (``a_bits``, ``a_select``) and in the forward stage's N1
+register. The worst hold path is a scan link inside the scan tree
+(``g_level[1]`` to ``g_level[2]``), on an unrepaired route.
+
+The ``rtl`` failure is one of names and not of logic. Since the queues are
+8 deep (1fb75d5), synthesis infers each unpacked array of 8 entries as a
+memory and widens it into two words, so the netlist holds
+``entry_data[0..1][0..511]`` where the check names the RTL's registers
+``entry_data[0..7][0..127]``. At 7 entries (``flow_r18b`` and earlier) the
+netlist kept the RTL's names. The bench passes on both netlists
+(``gatesim``). Commit 8b5cd74 declares the three arrays packed, so that
+both sides name the bits ``entry_data[0..1023]``. A synthesis of that RTL
+(181,565 cells and 34,916.2 um2, against 181,663 and 34,932.2), floorplanned
+and judged with ``signoff run --only rtl`` as its own run
+(``synth_r21_packed``), passes 7 of 7 items, with 2 of 105,464 compare
+points resting on random cycles. Bench, coverage and mutants pass on it.
+It has not been laid out.
+
+The project's own checks on the final database (``make own-checks`` parts,
+``checks_r20f``):
+
+======================  ====================================================
+Check                   Result
+======================  ====================================================
+Scan shift              pass, 16 chains, 34,426 flops, 2,216 bits, 1,450 s
+Reset simulation        pass on ``synth.v`` (39 s) and ``6_final.v`` (59 s)
+Clock report, SS        fail: 7 of 8 macro clocks 2.4 to 36.4 ps after their
+                        earliest launch register (bank 5 3.5 ps ahead); skew
+                        277.6 ps; port registers within 183.9 ps of their
+                        mean (538 of 4,101 beyond 30 ps)
+Clock report, FF        fail: 5 of 8 macro clocks 2.4 to 17.8 ps late; skew
+                        170.5 ps; port registers within 115.0 ps (96 beyond)
+Shift timing reach      pass: 0 unconstrained endpoints, 34,426 flop and
+                        175 gate SE pins timed
+Floorplan and scan      pass (run directly on the final database)
+======================  ====================================================
+
+On the tree's estimate every macro clock was 14.9 to 53.5 ps ahead at SS
+(section 3). The clock nets of a first-iteration route carry the router's
+detours and shorts, so these figures say little about a finished route,
+but the macro lead of the tree stage is not large enough to survive them.
+
+The first attempt at these checks ran ``make own-checks`` with
+``FLOW_BUILD`` alone. Its floorplan check asks ``make`` for the final
+database, which with the default ``FLOW_DRT_END_ITER`` and ``FLOW_ECO``
+started the detailed route again. That run was stopped after 13 minutes,
+before it wrote a database, but it had already replaced the detailed
+route's logs and marker file. The figures of section 5 were read before
+that. ``make own-checks`` needs the same stage settings as the route it
+checks.
+
 7. Not run
 ----------
 
-The global route of ``flow_r20`` did not finish, so no global-route
-figures exist for b94dcf1, and no detailed route, extraction, ECO, final
-stage, GDS or sign-off ran on it. The Murphi models were not run again.
-The stage holds the router's log until the route ends, so a long route
-cannot be judged while it runs.
+The detailed route stopped after its first iteration by its setting, and
+no ECO stage, ECO route or later router iteration ran on it, so the
+sign-off above judges a dirty route. The hand-off views were not built
+from it. The Murphi models were not run again. The packed queue arrays of
+8b5cd74 were synthesized and judged by the ``rtl`` check only, and have not
+been laid out.

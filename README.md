@@ -35,17 +35,21 @@ although M3 holds the most wire (756 mm of 2,405 mm).
 
 The table gives each target of the specification against the latest
 measured figure, with the run that produced it. The block is **not signed
-off**: no detailed route has finished, the whole sign-off of the first,
-dirty route gave SIGNOFF FAIL, the checks run on the route after its
-thirteenth iteration leave slack, electrical and LVS open, and the open
-items are listed in `signoff/pending`. Three faults changed the RTL and
-constraints after freeze (`runs/flow_r18.rst`), and the timing of one of
-those mends moved the row test of the store charge behind R, with write
-queues 8 deep (`runs/flow_r19.rst`). A fourth fault made that row test
-read the swizzled banks, which R now loads (b94dcf1, `runs/flow_r20.rst`).
-The layout of that RTL on the frozen outline (`flow_r20`, flow of 1c6613d)
-has not reached a detailed route, and the routed figures below are of the
-RTL before the post-freeze changes.
+off**: no detailed route has finished, and the open items are listed in
+`signoff/pending`. Three faults changed the RTL and constraints after
+freeze (`runs/flow_r18.rst`), and the timing of one of those mends moved
+the row test of the store charge behind R, with write queues 8 deep
+(`runs/flow_r19.rst`). A fourth fault made that row test read the swizzled
+banks, which R now loads (b94dcf1, `runs/flow_r20.rst`). That RTL was laid
+out on the frozen outline to a first-iteration detailed route with no ECO,
+the final views and the GDS (`flow_r20`, flow of 0828e1d), and the whole
+sign-off was run on it (section 6 of the record). Its `rtl` check fails,
+so the run cannot pass, and some of its timing audits had not ended when
+this was written. Its figures are in the second table, with the other unfinished routes. The
+`rtl` check failed there on the names of the write queues' registers, and
+8b5cd74 declares those arrays packed so that the netlist keeps the RTL's
+names. That commit passes the `rtl` check on a synthesis of its own but
+has not been laid out.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -79,17 +83,23 @@ RTL before the post-freeze changes.
 The table above carries figures of finished routes only. No detailed route
 has finished yet, so the routing, DRC, LVS, drop and sign-off rows are not
 measured there. Unfinished routes are diagnostics, and the following table
-keeps their figures apart: the route of `flow_cts_r14` as it stood after
+keeps their figures apart: the first-iteration route of b94dcf1 (`flow_r20`,
+132,476 router violations), the route of `flow_cts_r14` as it stood after
 its thirteenth router iteration (927 violations), taken as the route
 (`FLOW_DRT_END_ITER=-1`) in run `route_r14s`, and the first-iteration routes
-before it (about 116,000 violations), which say little about the finished
-block.
+before it (about 116,000 violations). A first-iteration route says little
+about the finished block.
 
 | Diagnostic (unfinished route) | Specification | Measured | Run, commit |
 |---|---|---|---|
+| Sign-off on the first-iteration route of b94dcf1 | SIGNOFF PASS | whole run, no verdict yet: after 2 h 30 min, when the work was landed, 22 checks had ended and its timing audits (clocks, exceptions) were still running. Pass: lock, size, design, structure, bench, placement, coverage, equiv, mutants, grid, gatesim, macros, power, crossings, parasitics and corners. `rtl` fails on register names (3,312 registers of the RTL and 3,315 of the netlist unpaired, all in the write queues' entry arrays; mended in 8b5cd74, not laid out). Open: drc, lvs, electrical and slack. Not reported: routing, ir, clocks, sdc, constrained, exceptions and record. With `rtl` failing, the verdict is SIGNOFF FAIL in any case | `flow_r20`, 0828e1d (RTL b94dcf1) |
+| Clock on that route | as above, extracted by the sign-off | setup -165.0 ps in `func` at SS (2,041 of 70,131 endpoints, -99.48 ns), worst `r_bank` into `d_cost`; +20.8 ps at TT and +36.7 ps at FF; `rst_n` to `req_ready` -8.0 ps; hold -17.8, -17.8 and -20.4 ps at SS, TT and FF (21, 40 and 335 endpoints), the same in `shift`, whose setup passes; no ECO | `flow_r20`, 0828e1d |
+| Electrical on that route | slew 0.32 ns, Liberty's capacitance | 624, 206 and 183 pins over the slew limit at SS, TT and FF, worst 1.01 ns on the SE pin of a cloned clock gate | `flow_r20`, 0828e1d |
+| LVS and DRC on that route | no short or open; no DRC class beyond a stock block's | 6,023 shorts, one group joining VDD and VSS, 0 opens; DRC fails 22 of 25 judged rules on 168 of 840 windows (M4.AUX.3 1,312, M4.S.1 1,104, M4.S.2 742), 89,939 markers in rules that stock blocks break too | `flow_r20`, 0828e1d |
+| Own checks on that route | pass | scan shift (1,450 s), four-state reset on both netlists, shift timing reach, floorplan, pin and scan rules and the SLVT share (5.5%) pass; the clock report fails: 7 of 8 macro clocks up to 36.4 ps after their earliest launch register at SS (5 of 8 at FF), skew 277.6 ps, port registers within 183.9 ps of their mean | `flow_r20`, 0828e1d |
 | Clock on the route after 13 iterations | as above, extracted by the sign-off | setup -205.8 ps in `func` at SS (1,782 endpoints, -68.15 ns); hold -6.6, -7.5 and -6.8 ps at SS, TT and FF. `shift` was then read with `scan_en` held at 1, which left every register behind a clock gate untimed, so that run gave no `shift` figure. The ECO stage on these wires reaches -69.0 ps (TNS -4.8 ns) and repairs hold with 232 buffers; its reroute has not run | `route_r14s`, `eco_r14s`, 2abee9e |
 | Electrical on that route | slew 0.32 ns, Liberty's capacitance | 1,320, 601 and 481 pins over the slew limit at SS, TT and FF, worst 1.118 ns on the scan tree's clock gate SE pins; 2 pins over capacitance | `route_r14s`, 2abee9e |
-| Detailed route | no violation, within about two hours on 14 threads | 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231. With the hot spot spread at placement: 112,821 and 30,438 after the first two iterations (40.0 and 54 min), not ended. With the delay-cell hold repair: 107,064 and 28,041 after the first two (76.7 and 107.6 min on a slower machine, peak 47.1 GB), not ended. The flow as committed (with the leaf split): 107,461 and 27,448 (83.8 and 136 min on 12 threads, peak 45.2 GB), stopped; 69% of the second iteration's markers lie in x 120 to 260 um, y 0 to 120 um (`doc/route_markers_r17.png`) | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4; `detail_route_r15`, 53ceae6; `detail_route_r16`, 9d1fe16; `detail_route_r17`, f63a8d2 |
+| Detailed route | no violation, within about two hours on 14 threads | b94dcf1 with the global route at 0.10: 132,476 violations after the first iteration (81.8 min on 14 threads, peak 48.9 GB), stopped there by its setting. Before the post-freeze changes: 121,490 violations after the first iteration, 927 after the thirteenth (4 h 32 min, 14 threads, peak 47.8 GB), not ended; taking it up again from a snapshot rewinds it (3,873 after the first resumed iteration) and stops on DRT-1231. With the hot spot spread at placement: 112,821 and 30,438 after the first two iterations (40.0 and 54 min), not ended. With the delay-cell hold repair: 107,064 and 28,041 after the first two (76.7 and 107.6 min on a slower machine, peak 47.1 GB), not ended. The flow as committed (with the leaf split): 107,461 and 27,448 (83.8 and 136 min on 12 threads, peak 45.2 GB), stopped; 69% of the second iteration's markers lie in x 120 to 260 um, y 0 to 120 um (`doc/route_markers_r17.png`) | `detail_route_r14`, 6d45797; `detail_route_r14resume`, 6b70dd4; `detail_route_r15`, 53ceae6; `detail_route_r16`, 9d1fe16; `detail_route_r17`, f63a8d2; `flow_r20`, 0828e1d |
 | LVS | no short or open | 96 short groups, 0 opens; no group joins VDD and VSS (each supply touches three signal nets through router shorts); on the first-iteration routes 5,492 shorts with one VDD-VSS group | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
 | IR drop | 3% per rail | passes: 1.21% on VDD and 2.53% on VSS | `route_r14s`, 2abee9e |
 | Routing and DRC | no violation; no DRC class beyond a stock block's | 0 of 204,741 nets open, 205 shorts and 913 rule markers, nearly all in the hot spot; DRC 27 judged markers in 7 rules on 168 of 840 windows (4,035 on the first-iteration route), 103,140 in rules that stock blocks break too | `route_r14s`, 2abee9e; `flow_route_r11`, 0e631ba |
@@ -123,7 +133,14 @@ What the top can have now, and how it is built:
   without physical cells, SPEF and the SDC of both modes: every view check
   of `make handoff-check` passes on them (27 of 27, run `handoff_r14s`).
   They are views of an unfinished route and carry its open items.
-- Signed off: nothing as a whole. On that route the sign-off's grid,
+- Those views carry the RTL before the post-freeze changes. The layout of
+  b94dcf1 reached only a first-iteration route (`flow_r20`), built at
+  commit 32f9334 by `make gds FLOW_DRT_END_ITER=0 FLOW_ECO=0` in a build
+  folder of its own and judged by `signoff run signoff/skipper_rsu.toml
+  -D flow_build=FOLDER`. `make own-checks` on such a folder needs the same
+  `FLOW_` settings, or its floorplan check starts the route again. No
+  views were built from it.
+- Signed off: nothing as a whole. On `route_r14s` the sign-off's grid,
   power, IR drop and parasitics checks pass; see the targets table and
   `signoff/pending` for the rest.
 - Open, each with its best figure and cause: `signoff/pending`.
@@ -139,8 +156,10 @@ of the ordering rules follow the queue rules as built and pass (section 12
 of the specification). The flow runs through `make` from synthesis through
 scan stitching, the clock tree, global and detailed routing, extraction, the ECO stage and its reroute, fill and GDS,
 and `make handoff` builds the views for the top. No detailed route has run
-to its end. The whole sign-off has run once, on a first-iteration route
-(`runs/flow_route_r10.rst`), and gave SIGNOFF FAIL.
+to its end. The whole sign-off has run on two first-iteration routes, of
+the RTL at freeze (`runs/flow_route_r10.rst`, SIGNOFF FAIL) and of b94dcf1
+(`runs/flow_r20.rst`, section 6), where `rtl` fails and the timing audits
+had not ended when the work was landed.
 
 A rebuild (`runs/flow_cts_r13.rst`) tried a spread placement (target
 density 0.55, one site of padding kept through every legalization) and a
@@ -310,7 +329,11 @@ stage sized the die from the netlist until f1c511d, so the cells added after fre
 (399.60 x 200.88 um at f7ba3e8, 401.76 x 203.04 um at 1fb75d5); it now
 builds the frozen outline, and `check-floorplan` fails on any other. No ECO
 script or metal patch of an earlier layout exists outside the flow: the
-ECO stage (`flow/eco.tcl`) is part of `make`.
+ECO stage (`flow/eco.tcl`) is part of `make`. The sign-off's `rtl` check on
+the layout of b94dcf1 found the write queues' registers renamed by
+synthesis, which at 8 entries infers each entry array as a memory and
+widens it. Commit 8b5cd74 declares those arrays packed, with no change of
+logic, so that the netlist keeps the RTL's register names.
 
 ## Integration
 
