@@ -408,8 +408,8 @@ views of another build folder than `build/flow`.
 `signoff run --only lock,design,bench,coverage,mutants`, the flow through global
 placement, `signoff run --early` on the placed database, the floorplan
 rule check and the shift timing check on the placed database. On a clean
-clone of commit 4bcd487 with an empty HOME it took 45.0 minutes (8 of 8
-steps pass), 33.6 of them in the flow, beside a layout run on the same
+clone of commit 8b5cd74 with an empty HOME it took 46.3 minutes (8 of 8
+steps pass), 33.5 of them in the flow, beside a sign-off run on the same
 machine.
 
 The block has one level, so there is no flat timing across a hierarchy to
